@@ -1,6 +1,189 @@
 Kettledrum-VEQ specification
 ============================
 
+Kettledrum-VEQ is the virtual event-queue injector of a server IOMMU. It takes
+fault and page-request records from the translation units, finds the guest
+that owns each record's host stream ID and PASID, rewrites the record with the
+guest's identifiers and appends it to that guest's event ring in memory over
+an AXI4 write master. It also carries the hypervisor's configuration packets
+and the guests' sync markers, and it hosts the power team's droop and thermal
+sensor. One instance serves one root-complex group. It is built in ASAP7 for
+``clk`` at 900 MHz.
+
+The block is a top (``veq_top``) with four copies of one hardened lookup bank
+(``veq_bank``), one hardened ring writer (``veq_ring``) and the sensor macro
+(``droop_sensor``). What is seen at the ports is specified in the interface
+note (Kettledrum-VEQ interface). This note is the plan behind it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Function
+   * - ingress
+     - top
+     - ingress register at the west pins, two-entry skid, packet kind decode,
+       key hash, tag counter and credit limit, update hold, sync and response
+       limits, scan token every 256 cycles
+   * - dispatch
+     - top
+     - dispatch register, one dispatch station in the spine, a ``dsp_valid``
+       for each bank
+   * - return merge
+     - top
+     - valid-gated OR along the spine and one return station near the ring
+       writer
+   * - response
+     - top
+     - eight-entry response FIFO behind ``rrsp_``, ``rsp_`` output skid
+   * - sensor interface
+     - top
+     - enable and trim registers, read strobe, synchronizer on the code
+       toggle, code capture and capture count, sensor responses
+   * - reset and test
+     - top
+     - reset synchronizer with test-mode bypass, registered reset tree, scan
+       port hookup
+   * - lookup bank (x4)
+     - ``veq_bank``
+     - two ways of 256 sets in two 256x128 SRAMs, stash of ``STASH_DEPTH``
+       flop entries, payload buffer of four 64x64 register files indexed by
+       tag, lookup and rewrite, insert, delete, entry read and write, parity
+       check, miss, parity and insert-failure counts, init sweep
+   * - ring writer
+     - ``veq_ring``
+     - ring table (256x128), queue state (two 128x64), R1 to R3 pipeline with
+       same-queue forwarding, full check and overflow, coalescing by count and
+       timer, sync and MSI tables, per-ID write counts, write buffer (four
+       64x64), AW field array, in-order retirement and credit return, AXI4
+       write master, configuration responses, init sweep
+
+The sensor is a black box from the power team. Its views in ``views/`` were
+written from the statement of work.
+
+Data flow
+---------
+
+Every accepted packet takes the same path and the same number of cycles,
+whatever its kind and whichever bank it visits.
+
+#. The top registers the packet at the west pins. It moves into the dispatch
+   register when no hold applies, or waits in the skid. On the way it is
+   classified, its key is hashed to a bank and a set, and it takes the next
+   tag.
+#. The dispatch bus carries it east along the spine through one station.
+   Only the selected bank's ``dsp_valid`` is set.
+#. The bank reads both ways of the set and compares the stash, parks the
+   256-bit body in its payload register files at the tag, and on a hit
+   rewrites the record. Packets that are not records pass through unchanged,
+   apart from the response word of a bank operation.
+#. All banks have the same latency and at most one packet enters per cycle,
+   so at most one bank drives its return bus in a cycle. The merge is a plain
+   OR.
+#. The ring writer reads the queue's ring table word and state word, checks
+   for a full ring, computes the address, writes the state back and hands the
+   record to the AXI write master. It also answers configuration reads, tracks
+   syncs and raises MSIs.
+
+There is no reorder buffer and nothing inside the pipeline stalls. Flow control
+is by tags and counts at the skid, described under `Credits and tags`_.
+
+Pipeline and latency
+--------------------
+
+Cycle 0 is the cycle in which ``ing_valid`` and ``ing_ready`` are both high.
+The table gives the stage whose logic works on the packet in each cycle, with
+the skid empty and no hold. Each stage ends in registers or SRAM inputs at the
+end of its cycle. Rows 0 to 12 are read from the top, bank and ring writer
+pipeline RTL as first written. The ring writer's AXI side is not written yet,
+so row 13 is the plan. Each stage added later is entered here with the path
+that required it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Where
+     - Work in the cycle
+   * - 0
+     - ingress register
+     - top, west pins
+     - none, since the input budget leaves no time for logic
+   * - 1
+     - dispatch register
+     - top, west strip
+     - acceptance, kind decode, hold and limit checks, key hash, tag, bank
+       valids, sensor operations
+   * - 2
+     - dispatch station
+     - top, spine
+     - none
+   * - 3
+     - bank input register
+     - bank
+     - none
+   * - 4
+     - bank stage 1
+     - bank
+     - set address to both way SRAMs, body into the payload register files,
+       stash compare
+   * - 5
+     - bank stage 2
+     - bank
+     - way SRAM read (240 ps), key compare, parity check, hit select
+   * - 6
+     - bank stage 3
+     - bank
+     - record outcome, insert placement, counts, response word, payload read
+       address
+   * - 7
+     - bank output register
+     - bank
+     - payload read, record rewrite, response word into ``ret_data``, way and
+       stash writes of an update
+   * - 8
+     - return station
+     - top, spine
+     - valid-gated OR of the four return buses
+   * - 9
+     - ring writer input register
+     - ring writer
+     - none
+   * - 10
+     - R1
+     - ring writer
+     - ring table and queue state read addresses, record body into the write
+       buffer, ring table write of a ring setup
+   * - 11
+     - R2
+     - ring writer
+     - SRAM read, forwarding of the whole state word, full check, address
+       add, count and timer update, MSI decision
+   * - 12
+     - R3
+     - ring writer
+     - state write-back, MSI raise if the table has room, per-ID counts and
+       captures, AW array and order FIFO writes, retirement of packets that
+       are not written, response register
+   * - 13
+     - AXI output registers
+     - ring writer
+     - AW and W issue from the order FIFOs
+   * - 14
+     - 
+     - port
+     - ``axi_awvalid`` is high
+
+The latency from acceptance to ``axi_awvalid`` is therefore 14 cycles against
+the limit of 16, one more than the 13 aimed at, because the bank takes five
+cycles from its ``dsp_`` inputs to its ``ret_`` outputs. The workload run
+measures it as ``latency_cycles``.
+
 Partition ports
 ---------------
 
@@ -95,3 +278,712 @@ Ring writer to top:
 
 The ring writer's ``axi_`` and ``sync_`` ports are the top's ports, with only
 buffers between.
+
+Packets
+-------
+
+Ingress packets, configuration opcodes and the response word are defined in
+the interface note (Kettledrum-VEQ interface, sections Ingress packets and
+Event ring writes). Inside the block we add the following.
+
+* Kind 3 on the ingress is accepted and discarded at the ingress register. It
+  takes no tag.
+* Kind 3 inside the block is the scan token. The top sends it to bank 0 with
+  the queue index in ``dsp_data[7:0]``. The bank passes it through unchanged.
+* Every packet other than a token goes to the bank that its key hash
+  selects.
+* Sensor control (0x20) and sensor read (0x21) are carried out by the top at
+  the dispatch register. Sensor control loads the enable and trim registers,
+  and sensor read pulses ``read_strobe`` for one cycle. The top puts the
+  response word of both in ``dsp_data[127:64]``, and the bank passes them
+  through.
+* A bank operation (0x01 to 0x05) leaves the bank with its response word in
+  ``ret_data[127:64]``.
+* The ring writer returns ``ret_data[127:64]`` as the response of 0x01 to
+  0x05, 0x20 and 0x21, and makes the response of every other opcode itself.
+  An unknown opcode is answered by the ring writer with status 4.
+
+Key hash
+--------
+
+The key hash folds the 40-bit key into ten bits with an XOR of its four
+10-bit slices (``veq_pkg::key_hash``)::
+
+   h = key[9:0] ^ key[19:10] ^ key[29:20] ^ key[39:30]
+
+Bits ``h[1:0]`` select the bank and ``h[9:2]`` the set. A record and the
+configuration packets that manage its key therefore always meet in the same
+bank. The hash costs two levels of XOR gates in the dispatch cycle.
+
+Stored words
+------------
+
+Field positions are held in ``rtl/veq_pkg.sv``.
+
+Table entry, one 128-bit word of a way SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [0]
+     - valid
+   * - [40:1]
+     - host key (stream ID and PASID)
+   * - [52:41]
+     - VM ID
+   * - [72:53]
+     - virtual stream ID
+   * - [92:73]
+     - virtual PASID
+   * - [100:93]
+     - guest queue
+   * - [126:101]
+     - 0
+   * - [127]
+     - even parity over [126:0]
+
+An all-zero word is a free way with good parity, which is what the init sweep
+and a delete write. A stash entry holds the same fields without parity:
+``{valid, key, VM, vsid, vpasid, queue}``.
+
+Ring table word, one for each queue in the 256x128 SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [42:0]
+     - ring base, address bits [47:5]
+   * - [46:43]
+     - log2 of the ring size in records (1 to 15)
+   * - [92:47]
+     - MSI address, bits [47:2]
+   * - [124:93]
+     - MSI data
+   * - [125]
+     - MSI enable
+   * - [126]
+     - ring enable
+   * - [127]
+     - 0
+
+Queue state word, one queue a 64-bit word. Bit ``queue[0]`` selects one of
+the two 128x64 register files and ``queue[7:1]`` the word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [15:0]
+     - producer index
+   * - [31:16]
+     - consumer index
+   * - [32]
+     - overflow
+   * - [40:33]
+     - count, records written since the last MSI (saturates at 255)
+   * - [48:41]
+     - count threshold, 0 turns count interrupts off
+   * - [54:49]
+     - timer, token visits with records pending (saturates at 63)
+   * - [60:55]
+     - timer limit, 0 turns timer interrupts off
+   * - [63:61]
+     - 0
+
+Every write of a state word writes the whole word, so the bit write mask of
+the register files is not used.
+
+Credits and tags
+----------------
+
+Tags come from a 6-bit counter in the top, in order. A packet leaves the skid
+only while fewer than 64 tags are live. The ring writer retires tags strictly
+in tag order and pulses ``crd_valid`` once for each, at most one a cycle, and
+the top then frees one tag. A tag is therefore never reissued while its last
+packet still holds the entry at that tag in a payload buffer, the write
+buffer or the AW array.
+
+A packet is done at its R3, except a record that is written, which is done
+once both its AW and its W have been accepted. A dropped record, a sync and a
+token are all done at R3. The retirement pointer moves over done tags, one a
+cycle.
+
+The top also keeps two counts of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Count
+     - Up
+     - Down
+     - Holds in the skid
+   * - syncs pending
+     - a sync leaves the skid
+     - ``crd_sync_done``
+     - a sync while 16 are pending
+   * - responses outstanding
+     - a configuration packet leaves the skid
+     - a response is accepted on ``rsp_``
+     - a configuration packet while 8 are outstanding
+
+The response FIFO has eight entries and ``rrsp_`` has no ready, so the FIFO
+can never overflow and ``rsp_ready`` low never stalls the pipeline.
+
+``ing_ready`` is registered. It is computed from the skid occupancy as if a
+packet arrived in every cycle, so the skid always has room for the packets
+accepted before a fall of ``ing_ready`` reaches the pin. It is low in reset
+and until all five ``init_done`` inputs are high. Every hold acts where
+packets leave the skid, never at the pin.
+
+A tag comes back about 17 cycles after it is issued, counting the register
+that ``crd_`` meets on arrival in the top, so the 64 tags cover an AXI slave
+that holds a beat for up to about 45 cycles without a loss of rate.
+
+Update hold
+-----------
+
+An update is a packet that writes state that later packets read: ops 0x01,
+0x02, 0x04, 0x10, 0x11, 0x12, 0x13 and 0x20. After an update leaves the skid
+in cycle t, no packet and no scan token leaves it before cycle t + 12
+(``UPDATE_HOLD``).
+
+The pipeline runs in lockstep, so a packet that leaves the skid 12 cycles
+after an update reaches each stage 12 cycles after it. Every unit therefore
+keeps a local rule. An update's last state write must land no later than 11
+cycles after the cycle in which that unit read the state for it.
+The bank reads its ways for an update in cycle 4 and writes them at the end
+of cycle 7. The ring writer reads its state at R1 and writes it at R3, and a
+ring setup writes the ring table at R1 in place of the read. The hold
+therefore leaves at least eight cycles of margin for stages added later.
+
+Because of the hold the bank can read, modify and write its single-port way
+SRAMs for an update without arbitration, and the ring writer can write its
+ring table the same way. Assertions check the rule where it matters: the top
+that nothing leaves the skid within 12 cycles of an update, the bank that no
+way read meets an update's write and that no packet enters while an update is
+in its stages, and the ring writer the same for its ring table.
+
+Read operations (0x03, 0x05, 0x14, 0x15, 0x21) take no hold. They see every
+earlier packet because each unit reads its counts and state at or after the
+stage in which records change them. An update costs 11 empty slots, and the
+throughput figure is only promised while no update is in flight.
+
+Syncs and MSIs
+--------------
+
+AXI ``awid`` is ``queue[3:0]``, so writes of one ID complete in order but the
+ID cannot tell which queue a response belongs to. The ring writer keeps two
+9-bit counts for each of the 16 IDs (``WRITE_COUNT_BITS``).
+
+* ``issued[id]`` advances at the R3 of each record that will be written, and
+  for each MSI at the R3 that raises it.
+* ``responses[id]`` advances on each B handshake with ``bid`` = id, whatever
+  ``bresp`` says.
+
+A sync takes ``capture = issued[id]`` at its own R3, which includes every
+earlier record of the ID, because the count of the record just ahead of it is
+forwarded. An MSI raised at R3, by a record or by a token, takes
+``capture = issued[id]`` including that record, and in the same R3 advances
+``issued[id]`` by one for itself. MSI responses are thus counted like records,
+and a later sync waits for the MSI's response too. Without that, an MSI that
+overtakes a record's AW could supply the response that the sync was waiting
+for.
+
+Each sync and MSI entry sets its ready bit in the first cycle in which
+``responses[id] - capture``, taken modulo 512 as a signed 9-bit number, is 0
+or positive. Once set it stays set. Nine bits are needed because up to 144
+writes of one ID can be past R3 without a response:
+
+* 64 that have been issued and await their response (AW issue stops at 64),
+* 64 records that hold tags and wait for AW issue,
+* 16 MSIs waiting in the MSI table.
+
+At the capture the difference therefore lies between -144 and 0, which an
+8-bit signed number cannot hold. Responses advance by at most one a cycle, so
+the entry sees the difference reach 0, and the latch keeps it ready however
+far the responses run on while it waits at the head of its table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Entries
+     - Entry
+     - Leaves
+   * - sync
+     - 16, FIFO
+     - queue, sequence, ID, capture, ready
+     - in marker order, through a ``sync_`` output skid whose enable is
+       ``sync_ready``, pulsing ``crd_sync_done`` as each is accepted
+   * - MSI
+     - 16, FIFO
+     - MSI address[47:2], MSI data, ID, capture, ready
+     - in raise order, when ready and at the head
+
+An MSI issues its AW and W only when its entry is ready, it is at the head of
+the MSI table, and the record AW and W streams stand at the same point (as
+many record AWs accepted as record Ws). Both of its beats then go before the
+next record beat. AW issue, for records and MSIs alike, is held while 64
+writes await their response. An MSI can be issued ahead of records accepted
+after the packet that raised it, and the order of MSIs against sync
+completions is free.
+
+The MSI table has room for 16. If it is full at R3, the queue keeps its count
+and timer unchanged and no MSI is raised, so the next record or token visit of
+that queue raises it. No MSI is lost and R3 never stalls.
+
+Coalescing
+----------
+
+At the R3 of a record that will be written, the queue's count becomes
+``min(count + 1, 255)``. If MSI is enabled, the threshold is not 0, the count
+has reached the threshold and the MSI table has room, an MSI is raised and
+the count and timer return to 0.
+
+The top sends a scan token every 256 cycles (``TOKEN_INTERVAL``) in place of a
+packet from the skid. Tokens carry queue indices 0 to 255 in turn. At the
+token's R3, if the queue's count is not 0, the timer becomes
+``min(timer + 1, 63)``. If MSI is enabled, the limit is not 0, the timer has
+reached the limit and the MSI table has room, an MSI is raised with the
+address and data of the token's own ring table read, and the count and timer
+return to 0. The token goes through R1 to R3 with the same forwarding as a
+record, so it never loses a record's count.
+
+A count MSI that was deferred because the MSI table was full must not wait
+for another record, which may never come. A token visit therefore also raises
+the MSI when MSI is enabled, the threshold is not 0, the count has reached it
+and the table has room. Either condition raises one MSI, and both the count
+and the timer return to 0.
+
+Under full load each queue is visited every 256 x 256 = 65,536 cycles
+(72.8 us). The first visit after a record's R3 comes at most 65,536 cycles
+later, so with a limit of L the MSI is raised at most L x 65,536 cycles after
+that R3 and at least (L - 1) x 65,536 cycles after it.
+
+The token interval counter runs freely. A due token goes ahead of the skid
+head and waits only for the update hold and the tag limit, so an update delays
+a visit by at most 11 cycles without moving the later ones. Adding 12 cycles
+from acceptance to R3, 11 for an update hold and two from R3 to the AXI port,
+a timer MSI reaches ``axi_awvalid`` at most L x 65,536 + 25 cycles after the
+first record that it covers was accepted. At L = 63 that is 4,128,793 cycles
+(4.59 ms). The interface note allows L x 65,536 + 32. The bound assumes that
+the MSI table has room, that the slave answers the covered records and
+accepts the MSI, and that the tag limit holds no token past the next one. A
+token held that long merges with the next, and the visits of every queue move
+later by the length of the stall.
+
+Tokens take one slot in 256, so the rate is at most 255/256 = 0.996 records a
+cycle. The MSI beats use the same bubbles, so a workload with at most one MSI
+for 256 records loses no more.
+
+Drops and errors
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Where
+     - Outcome
+   * - key misses in both ways and the stash
+     - bank
+     - ``ret_kill``, miss count (24 bits) rises
+   * - parity error in either way of the set
+     - bank
+     - ``ret_kill``, parity count (12 bits) rises, even if the other way or
+       the stash hits
+   * - insert with no free way and a full stash
+     - bank
+     - status 2, insert-failure count (12 bits) rises, table unchanged
+   * - ring disabled
+     - ring writer
+     - dropped, disabled-ring count (16 bits) rises, no overflow
+   * - ring full, (prod - cons) mod 2^16 at least 2^log2size
+     - ring writer
+     - dropped, overflow set until 0x13, full-ring count (16 bits) rises
+   * - ``bresp`` not 0
+     - ring writer
+     - error count (16 bits) rises, the response counts as any other
+
+Every count saturates. A dropped record retires at its R3 and does not advance
+``issued``. A way with a parity error counts as free for an insert.
+
+An entry write can leave one key in more than one place. A lookup then takes
+way 0 first, then way 1, then the stash, an insert replaces the first copy in
+that order, and a delete clears every copy.
+
+Reset and initialization
+------------------------
+
+There are two clock domains and only ``clk`` has a reset. ``rst_n`` is
+asserted asynchronously and released through a two-flop synchronizer in the
+top. The synchronized reset reaches the top's logic and each partition as a
+synchronous ``rst_n`` through one register for each destination, placed next
+to it. Every register is therefore reset at the second ``clk`` edge after
+``rst_n`` falls. ``rst_n`` must stay low for at least 8 ``clk`` cycles with
+``clk`` running. No other flop has an asynchronous reset, because no ASAP7
+scan flop has one.
+
+A reset of ``clk`` alone has these effects.
+
+* All control state of the top, the banks and the ring writer returns to its
+  reset value: tags, credits, counts, skid, response FIFO, sync and MSI
+  tables, done mask, order FIFOs and every valid. Packets in flight are lost.
+* The sensor's enable and trim return to 0, so no new conversion starts.
+* The banks sweep 256 sets of both ways to 0, and the ring writer sweeps 256
+  ring table words and 2 x 128 queue state words to 0. ``init_done`` rises in
+  each when its sweep ends, 256 cycles after the partition's reset is
+  released, within the 260 cycles that the interface note allows.
+* ``ing_ready`` stays low until all five ``init_done`` are high.
+  ``rsp_valid``, ``sync_valid``, ``axi_awvalid``, ``axi_wvalid`` and
+  ``axi_bready`` stay low until then.
+* The AXI slave must be reset by the same ``rst_n``. A write accepted on any
+  channel before the reset is forgotten, and a response owed for it must
+  never arrive.
+
+The sensor's reference domain has no reset and the sensor keeps running. The
+code toggle synchronizer has no reset either. In the first cycle after reset
+the top learns the synchronized toggle level without counting it, so a
+conversion that ends during reset is neither counted nor captured, and the
+capture count starts again from 0.
+
+``test_mode`` bypasses the synchronizer and takes ``rst_n`` straight through,
+so that reset is controllable in scan.
+
+Scan and clock gating
+---------------------
+
+Every flop except the two of the reset synchronizer becomes a scan flop
+(SDFHx1) in the flow. The reset synchronizer's flops keep their asynchronous
+reset and stay out of the chains. The RTL has the scan ports, and the flow
+stitches the chains by placement. No chain ends on the first stage of a
+synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Level
+   * - 0 to 3
+     - top
+   * - 4 to 7
+     - ring writer
+   * - 8 and 9, 10 and 11, 12 and 13, 14 and 15
+     - banks 0, 1, 2 and 3
+
+In RTL each partition ties ``scan_out`` to 0, and the top wires the partition
+ports to its own and ties its own four outputs to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk``
+   * - ``func``
+     - 0
+     - 0
+     - 1.111 ns
+   * - ``shift``
+     - 1
+     - 1
+     - 10 ns
+
+Register groups of 16 bits or more that load on an enable are clocked through
+``veq_clock_gate`` (ICGx1), whose SE is ``scan_en``. These are the stash
+entries, the AW array, the sync and MSI table entries, the response FIFO
+entries and every other group of that width with a load enable. The flow
+infers no further gates.
+
+Memories
+--------
+
+There are 31 SRAM macros. All are the platform's abstract views, whose
+Liberty is typical only, so every figure that rests on them is an estimate
+and sign-off derates them by 10%.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Count
+     - Macro
+     - Wrapper
+     - Contents
+   * - each bank
+     - 2
+     - ``fakeram_256x128``
+     - ``veq_sram_256x128``
+     - way 0 and way 1 table entries
+   * - each bank
+     - 4
+     - ``fakeregfile_64x64``
+     - ``veq_rf_64x64``
+     - payload, 64 bits of the body each, indexed by tag
+   * - ring writer
+     - 1
+     - ``fakeram_256x128``
+     - ``veq_sram_256x128``
+     - ring table
+   * - ring writer
+     - 2
+     - ``fakeregfile_128x64``
+     - ``veq_rf_128x64``
+     - queue state, even and odd queues
+   * - ring writer
+     - 4
+     - ``fakeregfile_64x64``
+     - ``veq_rf_64x64``
+     - write buffer, indexed by tag
+
+The count is 4 x 6 + 7 = 31. The 256x128 is single port without a write mask.
+The register files have one read and one write port, both on ``clk``, and
+their behavioural models return the old word when a word is read and written
+in the same cycle. We do not rely on that. Same-queue forwarding replaces the
+whole state word whenever one of the two packets ahead writes the same queue,
+which covers the write that lands at the same clock edge as the read. A tag is
+never read in the write buffer or a payload buffer in the cycle in which it is
+written. Assertions in the ring
+writer check that a state read takes the forwarded word exactly when an
+earlier write to its queue is still in flight.
+
+SRAM contents are not reset, hence the init sweeps.
+
+Every SRAM input needs about 25 ps of extra hold delay at FF against the 50 ps
+hold of the views. The cell estimates leave these delay cells out.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Reaches
+   * - ``clk``
+     - port
+     - 1.111 ns in ``func``, 10 ns in ``shift``
+     - every flop and SRAM at both levels, the sensor's ``clk`` pin
+   * - ``sns_ref_clk``
+     - port
+     - 10 ns, asynchronous to ``clk``
+     - the sensor's ``ref_clk`` pin only
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps. Setup is signed off at
+SS (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets.
+At most 28% of the cells may be SLVT.
+
+Insertion delay from the ``clk`` port to every flop and SRAM clock pin must
+be at most 560 ps through both levels, with skew within 100 ps. We split it as
+250 ps inside a partition and 280 ps for the top tree to the partition clock
+pins, 530 ps in all. With the 5% late derate that is 556.5 ps, so only about
+3.5 ps remain. The partition trees are therefore built to a target, and the
+top's own flops are balanced to the mean arrival at the partitions' flops,
+because the partition buses run register to register across the levels. The
+budgets for each partition's ports are given in the partition budget note.
+
+The sensor crossing is handled as follows.
+
+* ``enable``, ``trim`` and ``read_strobe`` are launched on ``clk`` and timed
+  to the sensor's pins with 90 ps setup and 25 ps hold.
+* ``code_toggle`` passes through ``veq_sync2``. A change of the synchronized
+  level loads ``code`` into the capture register and raises the 8-bit capture
+  count.
+* ``code`` changes at the same ``ref_clk`` edge as the toggle and then holds
+  for at least 10 ns. The capture comes two to three ``clk`` cycles after the
+  toggle reaches the first synchronizer stage, well inside that window. We
+  bound the ``code`` paths and the toggle's path to the first stage to one
+  ``clk`` period with ``set_max_delay -ignore_clock_latency`` and a
+  ``set_false_path -hold``, which leaves at least one period of margin.
+
+Power grid and IR drop
+----------------------
+
+Partitions use M1 to M6 for signals and power, with rails on M1 and straps on
+M5 and M6, and bring VDD and VSS out as M6 pins. The top routes signals up to
+M7, has its power mesh on M8 and M9, fed from bumps on M9, and reaches the
+partitions' M6 pins through M7. ``VDD_SNS`` is a separate net from its own
+bump to the sensor's M5 pins.
+
+The static IR-drop limit is shared between the levels, because their drops
+add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Partition
+     - Top
+     - Total at a cell
+   * - VDD, VSS
+     - 0.5%
+     - 2.0%
+     - 2.5%
+   * - ``VDD_SNS``
+     - 
+     - 2.0%
+     - 2.0%
+
+For analysis each 256x128 counts 3 mW, each register file 1 mW and the
+sensor 1 mW, so a bank's macros count 10 mW, the ring writer's 9 mW and the
+block's 50 mW. The cells' power comes from the workload run's activity.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle with ``ing_`` and ``rsp_`` on the west edge
+and ``axi_`` and ``sync_`` on the east edge. The figures below are the first
+cut, derived here from the estimated cell counts. The floorplan note holds the
+measured sizes, which replace them, and the outline is frozen at RTL freeze.
+
+::
+
+   y=H +-----+----------+--+----------+--+---------------+
+       |     |  bank 0  |  |  bank 1  |  |    bank 2     |
+       | W   |  R0      |  |  R0      |  |    R0         |
+       |     +----------+--+----------+--+---------------+
+       |strip|  spine: dispatch east, return merge, stations |
+       |     +----------+------------+----+------+-------+
+       |     |  bank 3  | top logic  |[S] | ring | east  |
+       |     |  MX      |            |    |writer| strip |
+   y=0 +-----+----------+------------+----+------+-------+
+       x=0                         0.6 W             x=W
+
+Partition sizes come from 54% utilization of standard cells and macros over
+the partition area. We take 0.14 um2 for an average ASAP7 cell of a
+synthesized netlist with its flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - Cell area
+     - Macro area
+     - Area at 54%
+     - Size
+   * - bank
+     - 20,000
+     - 2,800 um2
+     - 3,745 um2
+     - 12,120 um2
+     - 124 x 98 um
+   * - ring writer
+     - 22,000
+     - 3,080 um2
+     - 2,903 um2
+     - 11,080 um2
+     - 113 x 98 um
+
+The macro areas come from the LEFs: 256x128 is 16.72 x 84.0 um, 64x64 is
+8.36 x 28.0 um and 128x64 is 8.36 x 33.6 um.
+
+* A partition row is 98 um tall. The 84 um SRAM sits flush with one edge, and
+  the row strip beside it must be at least 14 um to get taps, so
+  84 + 14 = 98. This margin is zero, so the floorplan check and the tap rule
+  of the early sign-off run watch it.
+* The spine is 25 um tall, which gives about 520 tracks on M4 and 390 on M6.
+  The widest cross-section carries the dispatch bus (316 wires), one merged
+  return bus (274), ``rrsp_`` (65), ``crd_`` (2) and the five ``init_done``
+  and reset lines, about 675 wires, which is 74% of those 910 tracks. The
+  top's global-route map confirms the margin.
+* The die is 98 + 25 + 98 = 221 um tall and therefore 442 um wide.
+* North row: the west strip, then banks 0 to 2 (R0, pins south) with two
+  plain channels of 6 um, bank 2 reaching the east edge. That leaves the west
+  strip 442 - 3 x 124 - 12 = 58 um for the ingress, dispatch register, credit
+  logic and response FIFO.
+* Pins: the west edge carries about 403 (``ing_`` 300, ``rsp_`` 66, scan 34,
+  clocks and reset 3) over 221 um. The east edge carries 407 (``axi_`` 373,
+  ``sync_`` 34) below the north row, over 123 um, which is about 0.3 um a pin
+  on M4 and M6.
+* South row: bank 3 (MX, pins north) under bank 0, then the top logic, the
+  sensor, the ring writer and the east strip.
+* The sensor centre is at 0.6 W = 265.2 um from the west edge and 0.25 H =
+  55.3 um from the south edge. Its 20 um body and 5 um ring give a keep-out
+  from x = 250.2 to 280.2 um and y = 40.3 to 70.3 um, with a placement
+  blockage and routing blockages on M1 to M4. The spine passes north of it.
+* The ring writer's west edge is on the keep-out's east edge at 280.2 um. At
+  113 um wide it ends at 393.2 um, which leaves an east strip of about 49 um
+  for the ``axi_`` and ``sync_`` port buffers and any station that they need.
+  Its SRAMs and write buffer, the hot spot, lie on its west side next to the
+  sensor. Its ``ret_`` pins face the spine and its ``axi_`` and ``sync_``
+  pins face east.
+* Between bank 3 (ending at 182 um) and the keep-out there are about 68 um of
+  top logic for the configuration decode and the sensor interface.
+* Inside a partition, SRAMs sit flush with an edge with their pins towards
+  the logic that uses them, and no row strip under 14 um is left beside a
+  macro.
+
+Test plan
+---------
+
+A reference model and a self-checking testbench of ``veq_top``, written from
+this note and the interface note by someone other than the RTL's authors,
+check every output. The bench has the runs below (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cases
+   * - workload
+     - at least 4,096 records over every bank distribution (uniform, one bank,
+       two banks alternating), slave always ready, at most one MSI for 256
+       records. It prints ``FIGURE records_per_cycle`` (at least 0.99) and
+       ``FIGURE latency_cycles`` (at most 16) and gives the activity for power
+   * - reset
+     - reset in mid-traffic with AW, W and B outstanding and the slave reset
+       with the block, a packet in the first cycle after ``ing_ready`` rises,
+       a reset during a sensor conversion
+   * - backpressure
+     - long ``axi_awready`` stalls, alternating AW and W stalls,
+       ``axi_wready`` low while misses and reads retire, ``rsp_ready`` and
+       ``sync_ready`` low, every record's data checked
+   * - overflow
+     - a full ring under continued records, then overflow clear, and a disabled
+       ring
+   * - table
+     - insert then a record for the key in the next cycle, delete then record,
+       two inserts of one key, 200 misses then an insert, a set with both ways
+       and the stash full then one more insert (status 2 and the count)
+   * - errors
+     - entry write with bad parity in either way, then records, entry read and
+       insert into that set, and ``bresp`` errors
+   * - sync
+     - record then sync in the next cycle with a late response, 17 syncs back
+       to back, responses withheld with 64 writes issued and 63 more records
+       past R3 and a sync on the last, then released one at a time
+   * - msi
+     - MSI by count and by timer under full load, every queue interrupting on
+       each record with responses withheld (MSI table full and retried), a
+       deferred count MSI raised by a token visit with the timer off, an MSI
+       overtaking a record's AW before a sync of its ID
+   * - config
+     - every opcode, unknown opcodes, reads with ``rsp_ready`` low, consumer
+       index and ring setup then a record, sensor control then sensor read,
+       capture count
+   * - ordering
+     - records for queues 0, 8 and 1 in consecutive cycles, records of one ID
+       over several queues, responses out of order between IDs
+   * - credits
+     - all 64 tags live with the slave stalled, tag reuse, the 64-write cap
+   * - random
+     - random mix of all kinds with random stalls and delays
+
+Assertions in the RTL cover the one-hot dispatch and return merge, the
+update hold at the skid, no way read against an update's write, no write to a
+live write-buffer or payload entry, and the forwarded state word taken exactly
+when a write to the same queue is in flight.
+
+The ordering of syncs, MSIs and write responses and the ring writer pipeline
+are model-checked with Murphi before their RTL is written. The model note
+gives the models, what they leave out and what they found. Each of their
+counterexamples becomes a directed case in the runs above.
