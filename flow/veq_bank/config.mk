@@ -1,0 +1,50 @@
+export DESIGN_NAME     = veq_bank
+export DESIGN_NICKNAME = veq_bank
+export PLATFORM        = asap7
+
+# SOURCES
+VEQ_RTL ?= $(VEQ_ROOT)/rtl/veq_pkg.sv $(sort $(wildcard $(VEQ_ROOT)/rtl/common/*.sv)) \
+  $(sort $(wildcard $(VEQ_ROOT)/rtl/bank/*.sv))
+export VERILOG_FILES      = $(VEQ_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE           = $(VEQ_ROOT)/constraints/veq_bank_func.sdc
+
+# MACROS
+VEQ_MACROS = fakeram_256x128 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach m,$(VEQ_MACROS),$(FLOW_HOME)/platforms/asap7/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(VEQ_MACROS),$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+# SYNTHESIS
+# The stock adder map and ABC inside synth gave slower logic on ASAP7 than the speed script alone.
+export CORNER         = WC
+export ASAP7_USE_VT   = RVT LVT
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+
+# CORNERS
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+export VEQ_CORE_HEIGHT     = 98.01
+export VEQ_UTILIZATION     = 0.54
+export PRE_FLOORPLAN_TCL   = $(VEQ_ROOT)/flow/common/outline.tcl
+export FOOTPRINT_TCL       = $(VEQ_ROOT)/flow/veq_bank/pins.tcl
+export POST_FLOORPLAN_TCL  = $(VEQ_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(VEQ_ROOT)/flow/veq_bank/floorplan.tcl
+# The macro placer only has to find every macro fixed, and its default halo of 10 um does not fit the height.
+export MACRO_PLACE_HALO    = 1 1
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(VEQ_ROOT)/flow/common/pdn.tcl
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# PLACEMENT
+export PLACE_DENSITY         = 0.62
+export VEQ_SCAN_CHAINS       = 2
+export POST_GLOBAL_PLACE_TCL = $(VEQ_ROOT)/flow/common/scan_stitch.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,83 @@
+include = "signoff/veq_bank.limits.toml"
+design = "designs/veq_bank.json"
+
+[files]
+synth = "build/flow/results/asap7/veq_bank/base/1_2_yosys.v"
+odb = "build/flow/veq_bank/placed.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/veq_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/veq_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# PORT BUDGETS
+# Derived in the partition budget note; they hold at all four bank placements.
+[[timing.port]]
+name = "dsp_*"
+modes = ["func"]
+input_ns = [0.03, 0.65]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ret_*"
+modes = ["func"]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.03, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "init_done"
+modes = ["func"]
+output_ns = [0.0, 0.65]
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+output_ns = [0.0, 0.70]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "test_mode"
+modes = ["func"]
+input_ns = [0.0, 0.40]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and chains stitched after floorplan and global placement"
