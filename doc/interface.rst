@@ -125,8 +125,8 @@ Reset and initialization
 While it is low and until the tables have been cleared, no port accepts a
 transfer: ``ing_ready`` and ``axi_bready`` are low, and ``rsp_valid``,
 ``sync_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. After the release
-the banks and the ring writer clear their SRAMs, which takes 260 cycles or
-fewer, and then ``ing_ready`` rises. The sensor's reference domain has no
+the banks and the ring writer clear their SRAMs, and ``ing_ready`` rises
+261 cycles after the release. The sensor's reference domain has no
 reset.
 
 The AXI slave must be reset with the block. A write that was accepted before a
@@ -190,7 +190,7 @@ nothing.
    * - 0x01
      - table insert
      - key; [139:128] VM ID, [159:140] virtual stream ID, [179:160] virtual PASID, [187:180] queue
-     - If the key is present in its set or the stash, its entry is replaced. Otherwise it goes to way 0 if free, else way 1 if free, else the stash if it has room. A way whose parity fails counts as free. Status 0 with payload [1:0] = 0 way 0, 1 way 1, 2 stash; status 2 (full) when none has room, and the bank's insert-failure count rises.
+     - If the key is present in its set or the stash, its entry is replaced. Otherwise it goes to way 0 if free, else way 1 if free, else the stash (32 entries in each bank) if it has room. A way whose parity fails counts as free. Status 0 with payload [1:0] = 0 way 0, 1 way 1, 2 stash; status 2 (full) when none has room, and the bank's insert-failure count rises.
    * - 0x02
      - table delete
      - key
