@@ -337,6 +337,10 @@ module veq_top
   // RING WRITER
   logic                rrsp_valid;
   logic [RSP_BITS-1:0] rrsp_data;
+  logic                ring_awvalid;
+  logic                ring_wvalid;
+  logic                ring_bready;
+  logic                ring_sync_valid;
 
   veq_ring u_ring (
     .clk           (clk),
@@ -356,7 +360,7 @@ module veq_top
     .rrsp_valid    (rrsp_valid),
     .rrsp_data     (rrsp_data),
     .init_done     (init_done[BANKS]),
-    .axi_awvalid   (axi_awvalid),
+    .axi_awvalid   (ring_awvalid),
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
@@ -365,19 +369,26 @@ module veq_top
     .axi_awburst   (axi_awburst),
     .axi_awcache   (axi_awcache),
     .axi_awprot    (axi_awprot),
-    .axi_wvalid    (axi_wvalid),
+    .axi_wvalid    (ring_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
     .axi_wstrb     (axi_wstrb),
     .axi_wlast     (axi_wlast),
     .axi_bvalid    (axi_bvalid),
-    .axi_bready    (axi_bready),
+    .axi_bready    (ring_bready),
     .axi_bid       (axi_bid),
     .axi_bresp     (axi_bresp),
-    .sync_valid    (sync_valid),
+    .sync_valid    (ring_sync_valid),
     .sync_ready    (sync_ready),
     .sync_data     (sync_data)
   );
+
+  // The ring writer's reset arrives two edges after rst_n falls, and AXI wants valid low
+  // throughout reset, so these four follow the asynchronous reset at once.
+  assign axi_awvalid = ring_awvalid & reset_sync_n;
+  assign axi_wvalid = ring_wvalid & reset_sync_n;
+  assign axi_bready = ring_bready & reset_sync_n;
+  assign sync_valid = ring_sync_valid & reset_sync_n;
 
   // RESPONSES
   veq_top_response u_response (
