@@ -1,0 +1,358 @@
+Protocol models of the ring writer
+==================================
+
+The ring writer orders three kinds of traffic that meet on one AXI ID: event
+records, MSI writes and sync completions. We checked that ordering with two
+Murphi models before the ordering RTL was written. ``ordering.m`` holds the
+messages after R3: tags, the AW and W issue streams, the MSI and sync tables,
+the per-ID counts and an AXI slave that returns write responses out of order
+across IDs. ``ring_pipeline.m`` holds the ring writer pipeline cycle by cycle
+from R1 to R3, with the ring table, the queue state, the bypass, the scan
+token, the R3 capture and the update hold.
+
+``make model`` (``make -C model all``) generates each verifier with rumur
+(Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with
+four threads.
+Generated C, binaries and logs go to ``build/model/``. A run fails the make on
+an assertion, a violated invariant, a deadlock, or when it does not end within
+``TIME_LIMIT`` (600 s).
+
+Ordering model
+--------------
+
+Each packet reaches R3 as one atomic step, in acceptance order. A record that
+will be written takes a tag, advances ``issued`` of its ID and is pushed on the
+AW and W order FIFOs. A dropped record, a configuration packet and a scan token
+are done at R3. A sync captures ``issued`` of its ID into the sync table. An
+MSI raised by a record or a token captures ``issued`` (including the record)
+and then advances it by one for itself. Record AW and W issue independently,
+each in tag order. The MSI at the head of its table issues when it is ready and
+the two record streams are level, and both of its beats go before the next
+record beat. AW issue stops while ``WRITE_CAP`` writes await a response. The
+slave pairs the n-th AW with the n-th W, since AXI4 W beats carry no ID, and
+returns responses in order within an ID and in any order across IDs.
+
+Ghost bits record, for each write past R3, which sync and which MSI it must
+precede. The model checks:
+
+- a sync completes only when every record of its queue accepted before it has
+  its response,
+- an MSI issues only when every record of its ID that reached R3 before it
+  has its response,
+- no tag is allocated while its AW array or write buffer entry still waits to
+  issue,
+- the slave never pairs the AW of one write with the W of another,
+- every written record is covered by an MSI raised after it or by a count that
+  is not 0,
+- no more than ``WRITE_CAP`` writes await a response,
+- after packets stop, the block drains (no state without an enabled rule
+  before all tags, tables and writes are empty).
+
+.. list-table:: Ordering model sizes
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Model
+   * - queues
+     - 256
+     - 2
+   * - AXI IDs
+     - 16
+     - 2
+   * - tags
+     - 64
+     - 3
+   * - writes awaiting a response
+     - 64
+     - 2
+   * - MSI table
+     - 16
+     - 2
+   * - sync table
+     - 16
+     - 2
+   * - per-ID counts
+     - 9 bits
+     - 4 bits
+
+Count width
+~~~~~~~~~~~
+
+A sync or MSI is ready when ``responses - capture`` is zero or positive as a
+signed number of the count width. The comparison is exact while the writes of
+one ID past R3 without a response stay below half the count range. Those writes
+are at most the writes awaiting a response, plus the records that hold a tag
+and wait for their AW, plus the waiting MSIs.
+
+- Block: 64 + 64 + 16 = 144, below 2^8. Nine bits is the smallest width that
+  covers it, since eight bits give a half range of 128.
+- Model: 2 + 3 + 2 = 7, below 2^3. Four bits is again the smallest width, and
+  the ``narrow_counts`` run with three bits completes a sync early with five
+  writes outstanding.
+
+The model keeps every count of an ID relative to ``responses`` of that ID: a
+response subtracts one from ``issued`` and from every capture of the ID. That
+leaves every modular difference unchanged and keeps the absolute count value
+out of the state.
+
+What the ordering model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The stages before R3. Packets reach R3 in acceptance order whatever happens
+  before, and the pipeline model covers R1 to R3.
+- Addresses, data and the full-ring check. A dropped record is one more packet
+  that is done at R3.
+- Exact counts and timers. Each queue is at 0, pending, or due (the threshold
+  or limit was met while the MSI table was full), and a record or token may
+  meet its threshold or limit at any visit. A token may also raise a queue whose
+  count is due, which the block does only at the next record, so the model
+  allows more than the block does.
+- Queues that share an ID. A trial run with three queues on two IDs had
+  explored 89 million states after five minutes without ending, so the model
+  keeps two queues on two IDs. A sync or MSI waits for a count of every write of its ID, and
+  records of one ID issue in acceptance order whatever their queue, so a second
+  queue on the ID only adds writes to wait for.
+- Retirement and sync completion delays. Both happen at the first chance.
+  Later retirement only holds back packets, and a sync that completes at its
+  first ready cycle meets the strictest check.
+
+Pipeline model
+--------------
+
+One rule is one clock edge. A packet (or an empty slot) enters R1, and the
+head of the MSI table may leave in the same cycle. The queue state register
+file returns the old word when it is read and written on one edge, as its
+behavioural model does. We therefore carry the word for packet P like this:
+
+- at the R1 edge, the read word, and the R3 write word if the packet at R3
+  writes the same queue (packet P-2),
+- at the R2 edge, the R3 write word if the packet at R3 writes the same queue
+  (packet P-1), else the captured word, else the read word, and on it the full
+  check, index add, count and timer,
+- at R3, the MSI decision with the MSI table room, the write-back, the
+  ``issued`` count and the sync capture.
+
+Updates (ring setup, consumer index, overflow clear) write through the write
+mask without a read. Ring setup also writes the single-port ring table at R3,
+which records and tokens read at R1. After an update the next packet enters
+``UPDATE_HOLD`` slots later.
+
+At R3 the model checks the outcome of each record, token and queue read
+against the same packet applied to the table as every earlier packet left it:
+state word, written or dropped, producer index, ring base, MSI and MSI address.
+It also checks that the ring table is never read and written in one cycle and
+that a sync captures a count that includes every earlier write of its ID.
+
+.. list-table:: Pipeline model sizes
+   :header-rows: 1
+
+   * - Item
+     - Block
+     - Model
+   * - queues
+     - 256
+     - 2, queue 1 takes records and scan tokens only
+   * - producer and consumer index
+     - 16 bits
+     - 2 bits
+   * - ring size
+     - 2 to 2^15
+     - 2, so a full ring is half the index range as at the largest size
+   * - count and threshold
+     - 8 bits each
+     - 1 bit, threshold 1
+   * - timer and limit
+     - 6 bits each
+     - 1 bit, limit 1
+   * - ring table entry
+     - base, size, MSI address and data, two enables
+     - one enable, one version bit for base, MSI address and data
+   * - MSI table
+     - 16
+     - 1
+   * - ``issued``
+     - 9 bits per ID
+     - 1 bit, queue 0's ID only
+   * - update hold
+     - 12 slots
+     - 3 slots
+
+What the pipeline model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Coalescing setup. It is one more masked update behind the same hold, and
+  threshold and limit are constants in the model.
+- Killed records, writer status and sensor operations. None of them reads or
+  writes queue state, so each is an empty slot to the ring writer.
+- The write buffer, the AW array and the AXI side, which the ordering model
+  holds.
+- Consumer index values other than 0 and 2, and tokens in queue order. Any
+  packet, token included, may enter in any slot that the hold allows.
+- Queue 1 receives no updates, which kept the run near 100 s.
+
+Results
+-------
+
+The figures below come from one run of ``make -C model`` on the 15-core build
+machine while other jobs were running, with four verifier threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ordering
+     - 13,616,988
+     - 52,070,061
+     - 53 s
+     - no error
+   * - ring_pipeline
+     - 6,270,672
+     - 71,879,896
+     - 101 s
+     - no error
+
+``make -C model bad`` runs each model with one rule changed to a wrong one and
+is expected to fail. It prints the error that caught each variant and ends with
+exit status 1 when every variant was caught, or 2 when one was not.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Wrong rule
+     - Caught by
+   * - ``msi_not_counted``
+     - an MSI does not advance ``issued``
+     - sync completed before a record of its queue has its response
+   * - ``narrow_counts``
+     - per-ID counts one bit narrower
+     - sync completed before a record of its queue has its response
+   * - ``retire_before_aw``
+     - a record retires when its W is accepted
+     - AW array entry overwritten before its AW issued
+   * - ``msi_ignores_streams``
+     - an MSI issues without the record streams level
+     - AW and W of different writes paired
+   * - ``msi_due_dropped``
+     - a due MSI with a full table clears the count
+     - written record covered by neither MSI nor count
+   * - ``records_wait_for_msi``
+     - record beats wait behind a waiting MSI
+     - deadlock
+   * - ``msi_after_every_write``
+     - checks the stronger MSI sentence (see Findings)
+     - MSI issued before an earlier write of its ID has its response
+   * - ``forward_producer_only``
+     - the bypass forwards the producer index only
+     - queue state word differs from in-order execution
+   * - ``no_r3_to_r1``
+     - no capture of the R3 word at R1
+     - queue state word differs from in-order execution
+   * - ``capture_before_r3``
+     - a sync captures ``issued`` at R1
+     - sync captured a count that misses an earlier write
+   * - ``short_hold``
+     - two slots from an update to the next packet
+     - ring table read and written in one cycle
+
+Each failing run took under 4 s.
+
+Findings
+--------
+
+- The interface says an MSI is issued only after every earlier write of its
+  AXI ID has its response. The counting rule does not give that. A record
+  accepted after the MSI can be written and answered while an earlier MSI of
+  the ID still waits for its own response, and that response then stands in for
+  the earlier MSI's. The records before the MSI do have their responses in
+  every state, and earlier MSIs of the ID are issued ahead of it, so a guest
+  still never sees an interrupt ahead of its records. We propose the interface
+  sentence "It is issued only after every earlier record of that AXI ID has its
+  response, and MSIs of one AXI ID are issued in the order they are raised."
+  The model checks that wording.
+- Records must pass an MSI that waits for its responses. If record beats wait
+  behind it, the MSI waits for a record that cannot issue. The interface
+  already allows later records ahead of the MSI.
+- An MSI must enter the AW and W streams at a point where both are level,
+  because the slave pairs W beats with AWs in order.
+- The ring writer alone needs three slots between an update and the next
+  packet. The block's hold of 12 comes from the banks, so the ring writer can
+  rely on it with a margin of nine slots.
+- Because the register file returns the old word on a same-edge write, the
+  packet two slots behind a state write needs the R3 word captured at R1. The
+  R3-to-R2 bypass alone misses it.
+
+Decisions made in the models
+----------------------------
+
+- The bypass selects, in this order: the R3 write word of the same queue, the
+  word captured at R1, the read word. A stage forwards only when it writes
+  queue state, so syncs, killed records and empty slots never forward.
+- Updates are never forwarded, because the hold keeps every reader three or
+  more slots behind them.
+- MSI table room at R3 is the occupancy at the start of the cycle. An MSI that
+  leaves in the same cycle makes room from the next cycle.
+- Between a ready MSI and a record beat the order is free. The RTL may give the
+  MSI priority.
+- A sync captures the ``issued`` register at its own R3, which already holds
+  every earlier R3.
+
+Scenarios for the testbench
+---------------------------
+
+Each scenario below comes from a counterexample of a wrong rule. Queue 5 has
+AXI ID 5, a ring of 2^15 entries, MSI enabled and coalescing threshold 1 unless
+a scenario says otherwise. Cycle numbers count from the first acceptance.
+
+#. MSI counted like a record. Records A and B of queue 5 at cycles 0 and 1
+   (each raises an MSI), a sync for queue 5 at cycle 2. The slave answers A at
+   once, answers the MSI of A at once, and holds B's response for 100 cycles.
+   Expected: the MSI of B issues and the sync completes only after B's
+   response.
+#. Count width. Queue 5, threshold 1. The slave accepts every AW and W of ID 5
+   and holds all its responses. Send 127 records for queue 5, then a sync.
+   The block stops AW at 64 writes, the next 63 records wait in their tags and
+   16 MSIs wait. Release the responses one per cycle. Expected: the sync
+   completes only after the response of the 127th record, and no MSI issues
+   before the response of its record.
+#. Retire after AW and W. ``axi_awready`` low and ``axi_wready`` high for 300
+   cycles, then both high, with 70 records for queue 5. Expected: ``ing_ready``
+   falls once 64 tags are live, and every record is then written with its own
+   address and data.
+#. MSI at a level point. ``axi_awready`` high. Record A (raises an MSI) and
+   record B of queue 5, with ``axi_wready`` high only in the cycle of A's W.
+   The slave answers A as soon as it can. Expected: W beats in the order A, B,
+   MSI and AW beats in the order A, B, MSI, and the slave finds every W paired
+   with the AW of the same write.
+#. Full MSI table. Queues 0 to 16, each with threshold 1, one record each. The
+   slave holds every response for 200 cycles, so 16 MSIs wait. Expected: a
+   queue read of queue 16 shows a count of 1 before the release, and a second
+   record of queue 16 after the release raises its MSI.
+#. Records pass a waiting MSI. Record A of queue 5 raises an MSI. The slave
+   holds A's response for 50 cycles while 40 records of queues 5 and 6 follow.
+   Expected: those records are written before the MSI, the MSI issues after A's
+   response, and nothing stalls.
+#. An MSI overtaken by a later record's response. Records A, B and C of queue 5
+   at cycles 0 to 2 (each raises an MSI). The slave holds A's response until C
+   has been accepted, answers A, then holds the response of A's MSI for 50
+   cycles and answers B and C at once. Expected: the MSI of A issues before the
+   MSI of B, and the MSI of B may issue before the response of A's MSI. The
+   bench checks the proposed wording, not the present one.
+#. Whole-word bypass. Ring of queue 5 with 2 entries. Three records of queue 5
+   in consecutive cycles, then a queue read 12 cycles later. Expected: writes at
+   indices 0 and 1, the third dropped, an MSI after each written record, and the
+   read shows producer index 2, overflow 1 and count 0.
+#. R3 word captured at R1. Records of queue 5 at cycles 0 and 2 with nothing at
+   cycle 1, then records of queues 5, 6 and 5 in consecutive cycles. Expected:
+   the four records of queue 5 are written at consecutive producer indices.
+#. R3 capture. A record of queue 5 at cycle 0 and a sync for queue 5 at cycle
+   1, with the record's response held for 50 cycles. Expected: the sync
+   completes after that response.
+#. Update hold. A ring setup of queue 5 with a new base, then a record for
+   queue 5 at the first cycle the block accepts it. Expected: the record is
+   written at the new base at index 0.
