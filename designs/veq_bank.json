@@ -40,7 +40,6 @@
    "rtl/ring/veq_ring_wdata.sv",
    "rtl/top/veq_top.sv",
    "rtl/top/veq_top_dispatch.sv",
-   "rtl/top/veq_top_dispatch_station.sv",
    "rtl/top/veq_top_flow.sv",
    "rtl/top/veq_top_ingress.sv",
    "rtl/top/veq_top_reset.sv",

@@ -24,7 +24,6 @@
   "rtl/top/droop_sensor.sv",
   "rtl/top/veq_top.sv",
   "rtl/top/veq_top_dispatch.sv",
-  "rtl/top/veq_top_dispatch_station.sv",
   "rtl/top/veq_top_flow.sv",
   "rtl/top/veq_top_ingress.sv",
   "rtl/top/veq_top_reset.sv",

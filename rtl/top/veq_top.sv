@@ -157,13 +157,15 @@ module veq_top
     .code_toggle (code_toggle)
   );
 
-  // DISPATCH REGISTER AND SPINE STATION
-  logic [BANKS-1:0]     dispatch_valid;
-  logic [1:0]           dispatch_kind;
-  logic [TAG_BITS-1:0]  dispatch_tag;
-  logic [KEY_BITS-1:0]  dispatch_key;
-  logic [SET_BITS-1:0]  dispatch_set;
-  logic [DATA_BITS-1:0] dispatch_data;
+  // DISPATCH REGISTER
+  // The register in the west strip drives dsp_ of all four banks within their input budget, so the bus has no
+  // station in the spine.
+  logic [BANKS-1:0]     dsp_valid;
+  logic [1:0]           dsp_kind;
+  logic [TAG_BITS-1:0]  dsp_tag;
+  logic [KEY_BITS-1:0]  dsp_key;
+  logic [SET_BITS-1:0]  dsp_set;
+  logic [DATA_BITS-1:0] dsp_data;
 
   veq_top_dispatch u_dispatch (
     .clk                 (clk),
@@ -180,38 +182,15 @@ module veq_top
     .head_sensor_read    (head_sensor_read),
     .sensor_code         (captured_code),
     .capture_count       (capture_count),
-    .dispatch_valid      (dispatch_valid),
-    .dispatch_kind       (dispatch_kind),
-    .dispatch_tag        (dispatch_tag),
-    .dispatch_key        (dispatch_key),
-    .dispatch_set        (dispatch_set),
-    .dispatch_data       (dispatch_data)
+    .dispatch_valid      (dsp_valid),
+    .dispatch_kind       (dsp_kind),
+    .dispatch_tag        (dsp_tag),
+    .dispatch_key        (dsp_key),
+    .dispatch_set        (dsp_set),
+    .dispatch_data       (dsp_data)
   );
 
-  logic [BANKS-1:0]     dsp_valid;
-  logic [1:0]           dsp_kind;
-  logic [TAG_BITS-1:0]  dsp_tag;
-  logic [KEY_BITS-1:0]  dsp_key;
-  logic [SET_BITS-1:0]  dsp_set;
-  logic [DATA_BITS-1:0] dsp_data;
-
-  veq_top_dispatch_station u_dispatch_station (
-    .clk            (clk),
-    .rst_n          (top_rst_n),
-    .scan_en        (scan_en),
-    .dispatch_valid (dispatch_valid),
-    .dispatch_kind  (dispatch_kind),
-    .dispatch_tag   (dispatch_tag),
-    .dispatch_key   (dispatch_key),
-    .dispatch_set   (dispatch_set),
-    .dispatch_data  (dispatch_data),
-    .dsp_valid      (dsp_valid),
-    .dsp_kind       (dsp_kind),
-    .dsp_tag        (dsp_tag),
-    .dsp_key        (dsp_key),
-    .dsp_set        (dsp_set),
-    .dsp_data       (dsp_data)
-  );
+  one_bank_per_packet: assert property (@(posedge clk) disable iff (!top_rst_n) ((dsp_valid & (dsp_valid - 1'b1)) == '0));
 
   // LOOKUP BANKS
   logic [BANKS-1:0]                 bank_ret_valid;
