@@ -13,6 +13,7 @@ module veq_tb;
   localparam int     LATENCY_LIMIT = 16;
   localparam real    THROUGHPUT_GOAL = 0.99;
   localparam longint CYCLE_LIMIT = 60000;  // below one round of token visits, which the model assumes
+  localparam int     FULL_SET = 2 + STASH_ENTRIES + 1;  // keys of one set: both ways, the stash and one more
 
   typedef struct {
     logic [1:0]   kind;
@@ -395,6 +396,32 @@ module veq_tb;
     previous_sync_valid = sync_valid;
     previous_sync_ready = sync_ready;
     previous_sync_data = sync_data;
+  end
+
+  // RESET VALUES
+  // Every register takes its reset value at the second edge after rst_n falls. The ports are
+  // sampled on the falling edge after it, so that no update at that rising edge is missed.
+  // The count starts at the first release, since the power-on reset has no falling edge.
+  int reset_edges;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b1) begin
+      reset_edges <= 0;
+    end else if (reset_edges >= 0) begin
+      reset_edges <= reset_edges + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (trace && rst_n !== 1'b1) begin
+      $display("TRACE %0d reset edge %0d ing_ready %b axi_bready %b", cycle, reset_edges, ing_ready, axi_bready);
+    end
+    if (rst_n !== 1'b1 && reset_edges >= RESET_GRACE) begin
+      if (ing_ready !== 1'b0 || axi_bready !== 1'b0) begin
+        fail($sformatf("ing_ready %b axi_bready %b %0d edges into reset", ing_ready, axi_bready, reset_edges));
+      end
+      check_valids_low("reset");
+    end
   end
 
   // PORT RULES
@@ -910,6 +937,11 @@ module veq_tb;
     send_config(OP_TABLE_INSERT, 8'($urandom()), key, parameters, gap);
   endtask
 
+  // fields are {queue, virtual PASID, virtual stream ID, VM ID}
+  task automatic insert_fields(input logic [39:0] key, input logic [59:0] fields, input int gap = 0);
+    send_config(OP_TABLE_INSERT, 8'($urandom()), key, {68'd0, fields}, gap);
+  endtask
+
   task automatic ring_setup(input int queue, input int log2_size, input bit msi_enable = 1'b1,
                             input bit ring_enable = 1'b1, input int gap = 0);
     logic [127:0] parameters;
@@ -1154,6 +1186,24 @@ module veq_tb;
       end
     join
     drain(1000);
+
+    // A reset with test_mode high goes around the synchronizer. test_mode falls only once
+    // the synchronizer has released too, or its output would reset the block again.
+    test_mode = 1'b1;
+    fork
+      assert_reset(10);
+      begin
+        @(negedge rst_n);
+        #0.01;
+        send_record(old_key);
+        queue_read(2);
+      end
+    join
+    drain(1000);
+    test_mode = 1'b0;
+    send_record(old_key);
+    bank_counters(int'(key_hash(old_key) & 10'd3));
+    drain(500);
   endtask
 
   task automatic test_backpressure();
@@ -1234,6 +1284,7 @@ module veq_tb;
   task automatic test_overflow();
     logic [39:0] key5;
     logic [39:0] key6;
+    logic [39:0] key12;
     ports_open();
     standard_queue(5, 2, 0, key5);
     key6 = make_key(1, 200, 30'($urandom()));
@@ -1289,12 +1340,22 @@ module veq_tb;
     queue_read(5);
     simple_op(OP_WRITER_STATUS);
     drain(1000);
+
+    // the count stops at 255 with count interrupts off
+    standard_queue(12, 9, 0, key12);
+    for (int i = 0; i < 260; i++) begin
+      send_record(key12);
+    end
+    queue_read(12);
+    drain(2000);
   endtask
 
   task automatic test_table();
     logic [39:0] same_set [19];
     logic [39:0] key;
     logic [39:0] other;
+    logic [39:0] full_keys [FULL_SET];
+    logic [59:0] full_fields [FULL_SET];
     ports_open();
     ring_setup(9, 8);
     ring_setup(10, 8);
@@ -1302,7 +1363,7 @@ module veq_tb;
       same_set[i] = make_key(1, 77, 30'(32'h1000 + i * 977));
     end
 
-    // two ways, then the stash, then no room
+    // two ways, then the stash
     for (int i = 0; i < 18; i++) begin
       insert(same_set[i], 9);
     end
@@ -1359,6 +1420,39 @@ module veq_tb;
       bank_counters(b);
     end
     drain(2000);
+
+    // Both ways and the whole stash of one set in every bank, then one insert too many.
+    // The second round takes the complement of every key, which hashes to the same set,
+    // and of every field, so that each stored bit is seen at 0 and at 1.
+    for (int b = 0; b < 4; b++) begin
+      for (int i = 0; i < FULL_SET; i++) begin
+        full_keys[i] = make_key(b, 60 + b, 30'($urandom()));
+        full_fields[i] = {8'(9 + i % 2), $urandom(), 20'($urandom())};
+      end
+      for (int round = 0; round < 2; round++) begin
+        for (int i = 0; i < FULL_SET; i++) begin
+          insert_fields(full_keys[i], full_fields[i]);
+        end
+        bank_counters(b);
+        for (int i = 0; i < FULL_SET; i++) begin
+          key_op(OP_ENTRY_READ, full_keys[i]);
+        end
+        if (round == 0) begin
+          for (int i = 0; i < FULL_SET; i++) begin
+            send_record(full_keys[i]);
+          end
+        end
+        for (int i = 0; i < FULL_SET; i++) begin
+          key_op(OP_TABLE_DELETE, full_keys[i]);
+        end
+        bank_counters(b);
+        for (int i = 0; i < FULL_SET; i++) begin
+          full_keys[i] = ~full_keys[i];
+          full_fields[i] = ~full_fields[i];
+        end
+      end
+      drain(4000);
+    end
   endtask
 
   task automatic test_errors();
@@ -1390,6 +1484,8 @@ module veq_tb;
     key_op(OP_ENTRY_READ, raw_key);
     bank_counters(2);
     send_record(raw_key);
+    bank_counters(2);
+    send_record(make_key(2, 40, 30'($urandom())));
     bank_counters(2);
 
     // the bad way counts as free
@@ -1455,6 +1551,40 @@ module veq_tb;
       bank_counters(b);
     end
     simple_op(OP_WRITER_STATUS);
+    drain(2000);
+
+    // Raw entries of a key and of its complement, which hashes to the same set, so that
+    // each key bit of a lookup is seen at 0 and at 1.
+    for (int b = 0; b < 4; b++) begin
+      raw_key = make_key(b, 150 + b, 30'($urandom()));
+      entry = veq_model::make_entry(raw_key, 12'($urandom()), 20'($urandom()), 20'($urandom()), 8'd3);
+      send(KIND_CONFIG, raw_key, {entry, 111'd0, 1'b0, 8'd0, OP_ENTRY_WRITE});
+      entry = veq_model::make_entry(~raw_key, ~entry[ENTRY_VM_LSB +: VM_BITS], ~entry[ENTRY_VSID_LSB +: VSID_BITS],
+                                    ~entry[ENTRY_VPASID_LSB +: VPASID_BITS], 8'd3);
+      send(KIND_CONFIG, ~raw_key, {entry, 111'd0, 1'b1, 8'd0, OP_ENTRY_WRITE});
+      key_op(OP_ENTRY_READ, raw_key);
+      key_op(OP_ENTRY_READ, ~raw_key);
+      send_record(raw_key);
+      send_record(~raw_key);
+    end
+    drain(1000);
+
+    // the parity count of every bank up to saturation
+    for (int b = 0; b < 4; b++) begin
+      raw_key = make_key(b, 240 + b, 30'($urandom()));
+      entry = veq_model::make_entry(raw_key, 12'h0, 20'h0, 20'h0, 8'd3);
+      entry[ENTRY_PARITY] = ~entry[ENTRY_PARITY];
+      send(KIND_CONFIG, raw_key, {entry, 111'd0, 1'(b), 8'd0, OP_ENTRY_WRITE});
+      bank_counters(b);
+      for (int i = 0; i < 4100; i++) begin
+        send_record(make_key(b, 240 + b, 30'($urandom())));
+        if (i < 3 || i == 4094 || i == 4095) begin
+          bank_counters(b);
+        end
+      end
+      bank_counters(b);
+    end
+    wait_sent();
     drain(2000);
   endtask
 
@@ -1772,6 +1902,7 @@ module veq_tb;
 
   task automatic test_ordering();
     logic [39:0] keys [32];
+    logic [39:0] fence_keys [32];
     int          queues [4];
     int          pick;
     ports_open();
@@ -1833,12 +1964,35 @@ module veq_tb;
       queue_read(queues[i]);
     end
     drain(500);
+
+    // Two queues of each ID interrupt on every record while the ID's responses are held.
+    // Once they are released, the later MSIs become ready on the responses of records that
+    // passed them, before the earlier MSI of the ID has its own response.
+    for (int id = 0; id < 16; id++) begin
+      standard_queue(64 + id, 9, 1, fence_keys[id]);
+      standard_queue(80 + id, 9, 1, fence_keys[16 + id]);
+    end
+    drain(3000);
+    veq_tb_pkg::b_delay_min = 20;
+    veq_tb_pkg::b_delay_max = 30;
+    for (int id = 0; id < 16; id++) begin
+      veq_tb_pkg::b_hold_ids = 16'(1) << id;
+      for (int i = 0; i < 3; i++) begin
+        send_record(fence_keys[id]);
+        send_record(fence_keys[16 + id]);
+      end
+      wait_cycles(60);
+      veq_tb_pkg::b_hold_ids = '0;
+      drain(1000);
+    end
   endtask
 
   task automatic test_credits();
     logic [39:0] key10;
     logic [39:0] key11;
+    logic [39:0] key13;
     logic [39:0] late;
+    int          waited;
     ports_open();
     standard_queue(10, 8, 0, key10);
     standard_queue(11, 1, 0, key11);
@@ -1857,12 +2011,49 @@ module veq_tb;
     send_record(key10);
     send_record(key10);
     queue_read(10);
+    queue_read(11);
+    queue_read(10);
     wait_cycles(300);
     // A scan token may have taken one of the 64 tags, which holds back the last read as well.
     if (model.responses.size() > 2) begin
       fail($sformatf("%0d responses pending behind the stalled record, expected 1 or 2", model.responses.size()));
     end
+    // The ingress register and the skid hold three packets at most, so two of the last five stay out.
+    if (send_queue.size() + int'(current_valid) < 2) begin
+      fail($sformatf("%0d of the packets after the 64 live tags not yet accepted, expected 2 or more",
+                     send_queue.size() + int'(current_valid)));
+    end
     veq_tb_pkg::w_stall = 1'b0;
+    drain(1000);
+
+    // The stalled record at every tag. Each round holds one record's data while 63 misses
+    // complete behind it, so the last of the records after them must wait for a tag. A round
+    // takes 67 tags, and the scan tokens one more now and then, so the held record's tag moves
+    // round by round through all 64.
+    key13 = make_key(1, 251, 30'($urandom()));
+    ring_setup(13, 12);
+    insert(key13, 13);
+    drain(1000);
+    for (int round = 0; round < 80; round++) begin
+      veq_tb_pkg::w_stall = 1'b1;
+      send_record(key13);
+      for (int i = 0; i < 63; i++) begin
+        send_record(make_key(i % 4, 250, 30'($urandom())));
+      end
+      for (int i = 0; i < 3; i++) begin
+        send_record(key13);
+      end
+      wait_cycles(100);
+      if (send_queue.size() + int'(current_valid) == 0) begin
+        fail($sformatf("round %0d: every packet accepted behind the stalled record", round));
+      end
+      veq_tb_pkg::w_stall = 1'b0;
+      waited = 0;
+      while (busy() && waited < 400) begin
+        @(negedge clk);
+        waited++;
+      end
+    end
     drain(1000);
 
     // 200 misses, then the insert
@@ -2021,6 +2212,7 @@ module veq_tb;
     test_mode = 1'b0;
     scan_in = '0;
     cycle = 0;
+    reset_edges = -1;
     errors = 0;
     current_valid = 1'b0;
     current.kind = '0;
