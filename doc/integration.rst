@@ -6,9 +6,10 @@ instances, one for each root-complex group, and every instance is the same
 layout. The block takes records and configuration packets from the
 translation units on its west edge, returns configuration responses there,
 and writes to memory through the adjacent fabric stop on its east edge. Its
-outline is a 2:1 rectangle, about 442 x 221 um in the first cut of the
-specification (Kettledrum-VEQ specification, Floorplan). The floorplan note
-gives the frozen outline.
+outline is a 2:1 rectangle. The first cut of the specification was about
+442 x 221 um (Kettledrum-VEQ specification, Floorplan), and the placed
+partitions set it at 447.12 x 223.56 um (Kettledrum-VEQ floorplan, section
+Sizes). The outline is frozen at RTL freeze.
 
 The block uses every metal layer up to M9, with its power mesh on M8 and M9,
 so nothing of the chip is routed over it.
@@ -38,7 +39,10 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives.
+latency that the block's Liberty gives. The first clock tree of the top
+misses both limits (884.3 ps of insertion delay and 361.3 ps of skew in the
+run Top clock tree on the partitions' clock trees), so the latency that the
+Liberty will carry is not known yet.
 
 Reset
 -----
@@ -48,11 +52,14 @@ releases it synchronously inside, through its own synchronizer. It must stay
 low for at least 8 ``clk`` cycles with ``clk`` running (specification, Reset
 and initialization).
 
+* ``ing_ready``, ``axi_bready`` and every output valid fall as soon as
+  ``rst_n`` falls. The rest of the block is reset at the second ``clk`` edge
+  after it.
 * The fabric stop's AXI slave side must be reset by the same ``rst_n``. A
   write that the block had in flight at the reset is forgotten, and a
   response owed for it must never arrive after the reset.
-* After the release the block clears its tables, which takes at most 260
-  cycles, and only then raises ``ing_ready`` and ``axi_bready``. No port
+* After the release the block clears its tables. ``axi_bready`` rises 260
+  cycles after the release and ``ing_ready`` 261 cycles after it. No port
   accepts a transfer before that.
 * ``sns_ref_clk`` has no reset. The sensor keeps its state through a reset
   of ``clk``, and its enable is cleared, so it stops converting.
@@ -62,8 +69,9 @@ Ports
 
 Budgets are external delays in mode ``func``, counted from the mean clock
 arrival at the block's port registers. Every port is modelled with a
-BUFx2_ASAP7_75t_R driver and a 4 fF load. Every data and valid output comes
-straight from a register.
+BUFx2_ASAP7_75t_R driver and a 4 fF load. Every data output comes straight
+from a register. ``ing_ready``, ``axi_bready`` and the output valids come
+from a register through one AND gate with the block's synchronized reset.
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +96,8 @@ straight from a register.
      - 440 ps
      - 440 ps
      - ``axi_awready`` and ``axi_wready`` drive output skids without a
-       register, and ``axi_bready`` is high once the tables are cleared
+       register, and ``axi_bready`` is high from 260 cycles after the
+       release of ``rst_n``
    * - ``sync_``
      - east
      - 500 ps
@@ -108,7 +117,9 @@ straight from a register.
 Signals, widths and the transfer rules are in the interface note
 (Kettledrum-VEQ interface, Ports). The AXI port is a write-only AXI4 master
 with 16 IDs, single-beat bursts of 32 bytes for records and 4 bytes for
-MSIs, and at most 64 writes awaiting their response.
+MSIs, and at most 64 writes awaiting their response. Every write has
+``awburst`` 1 (INCR), ``awcache`` 2 and ``awprot`` 2. On every valid/ready
+output the block holds valid and payload until the handshake.
 
 Scan and test
 -------------
@@ -156,7 +167,8 @@ Hand-off views
 --------------
 
 The Makefile will build these views from a clean checkout, under ``build/``.
-None of them exists before the flow has routed the block.
+None of them exists before the flow has routed the block, and the top has
+been taken only through placement and a first clock tree.
 
 .. list-table::
    :header-rows: 1

@@ -114,20 +114,32 @@ registers, in mode ``func``.
      - 
      - scan chains: 0 to 3 top, 4 to 7 ring writer, 8 to 15 banks 0 to 3 (two each)
 
-Every data and valid output comes from a register. ``axi_awready``,
-``axi_wready``, ``rsp_ready`` and ``sync_ready`` drive the enables of small
-output skids without a register, so that a stream moves one beat every cycle.
+Every data and valid output comes from a register. ``ing_ready``,
+``axi_bready`` and the four output valids then pass one AND gate with the
+block's synchronized reset, so that they fall as soon as ``rst_n`` falls.
+``axi_awready``, ``axi_wready``, ``rsp_ready`` and ``sync_ready`` drive the
+enables of small output skids without a register, so that a stream moves one
+beat every cycle.
+
+On ``rsp_``, ``sync_``, AW and W the block holds valid and every payload bit
+unchanged from the cycle in which valid rises until the cycle in which ready
+is also high. Outside valid it drives the payload to 0, except during the
+first three ``clk`` edges of a reset. Receivers must not depend on that and
+sample the payload only with its valid.
 
 Reset and initialization
 ------------------------
 
 ``rst_n`` is asserted asynchronously and released synchronously to ``clk``.
-While it is low and until the tables have been cleared, no port accepts a
-transfer: ``ing_ready`` and ``axi_bready`` are low, and ``rsp_valid``,
-``sync_valid``, ``axi_awvalid`` and ``axi_wvalid`` are low. After the release
-the banks and the ring writer clear their SRAMs, and ``ing_ready`` rises
-261 cycles after the release. The sensor's reference domain has no
-reset.
+``ing_ready``, ``axi_bready``, ``rsp_valid``, ``sync_valid``, ``axi_awvalid``
+and ``axi_wvalid`` fall as soon as ``rst_n`` falls, and every other register
+is reset at the second ``clk`` edge after it. ``rst_n`` must stay low for at
+least 8 ``clk`` cycles with ``clk`` running. While it is low and until the
+tables have been cleared, no port accepts a transfer and no valid is high.
+After the release the banks and the ring writer clear their SRAMs.
+``axi_bready`` rises 260 cycles after the release and ``ing_ready`` 261
+cycles after it, counted in ``clk`` edges from the first edge at which
+``rst_n`` is high. The sensor's reference domain has no reset.
 
 The AXI slave must be reset with the block. A write that was accepted before a
 reset, on any channel, is forgotten by the block.
@@ -275,7 +287,9 @@ Sync marker (kind 2)
 by the guest. A sync completes on ``sync_`` with ``sync_data[7:0]`` the queue
 and ``sync_data[31:8]`` the sequence number, once every record for that queue
 accepted before the marker has been written and its write response received,
-or dropped. Completions leave in marker order.
+or dropped. Completions leave in marker order. The block waits for every
+earlier write of the marker's AXI ID (``queue[3:0]``), so earlier writes of
+other queues on that ID and earlier MSIs of the ID delay a completion too.
 
 Event ring writes
 -----------------
@@ -292,8 +306,9 @@ acceptance order.
 
 Address and data of a write may be accepted in either order; the block keeps
 ``axi_awvalid`` and ``axi_wvalid`` independent. At most 64 writes wait for
-their response. ``axi_bready`` is high whenever the block is out of reset.
-``bresp`` other than 0 is counted and otherwise ignored.
+their response. ``axi_bready`` is high from 260 cycles after the release of
+``rst_n`` until the next reset. ``bresp`` other than 0 is counted and
+otherwise ignored.
 
 Interrupts
 ----------
@@ -306,13 +321,23 @@ when the timer reaches the limit an MSI is raised. A queue is therefore visited
 every 65,536 cycles, and a timer MSI comes at most ``limit`` x 65,536 + 32
 cycles after the first record that it covers.
 
+The visits start from reset, queue 0 first. The visit to queue 0 enters the
+block as ``ing_ready`` rises, 261 cycles after the release of ``rst_n``,
+ahead of every packet. The visit to queue n of the first round (n from 1 to
+255) enters 260 + 256 n cycles after the release, and every later visit 256
+cycles after the one before it. A visit waits up to 11 cycles behind a table,
+ring or sensor update and while 64 packets are in flight, without moving the
+later ones.
+
 An MSI of queue ``q`` is a write of the MSI data, four bytes at the MSI
-address: ``awid = q[3:0]``, ``awsize = 2``, ``awlen = 0``, the data in its byte
-lanes of ``wdata`` and those four bits of ``wstrb`` set. It is issued only
-after every earlier write of that AXI ID has its response, so a guest never
-sees its interrupt ahead of its records. Up to 16 MSIs can wait. When 16 wait,
-a queue that reaches its threshold or limit keeps its count and timer, and the
-next record or visit of that queue raises the MSI.
+address: ``awid = q[3:0]``, ``awlen = 0``, ``awsize = 2``, ``awburst = 1``,
+``awcache = 2``, ``awprot = 2``, the data in its byte lanes of ``wdata`` (lane
+``address[4:2]``), those four bits of ``wstrb`` set and ``wlast = 1``. It is
+issued only after every earlier write of that AXI ID, record or MSI, has its
+response, so a guest never sees its interrupt ahead of its records. MSIs
+leave in the order in which they are raised. Up to 16 MSIs can wait. When 16
+wait, a queue that reaches its threshold or limit keeps its count and timer,
+and the next record written to that queue or its next visit raises the MSI.
 
 Records accepted after the packet that raised an MSI may be written ahead of
 the MSI. The order of an MSI write against a sync completion is free.
@@ -352,6 +377,8 @@ Where requests meet
      - completes after their write responses
    * - MSI after records of its queue
      - issued after their write responses
+   * - two MSIs of one AXI ID
+     - issued in raise order, the later one after the earlier one's response
    * - syncs of different queues
      - complete in marker order
    * - sensor read and sensor control in consecutive packets

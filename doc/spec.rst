@@ -13,7 +13,8 @@ sensor. One instance serves one root-complex group. It is built in ASAP7 for
 The block is a top (``veq_top``) with four copies of one hardened lookup bank
 (``veq_bank``), one hardened ring writer (``veq_ring``) and the sensor macro
 (``droop_sensor``). What is seen at the ports is specified in the interface
-note (Kettledrum-VEQ interface). This note is the plan behind it.
+note (Kettledrum-VEQ interface). This note describes the design as built in
+``rtl/``.
 
 Units
 -----
@@ -31,15 +32,16 @@ Units
        limits, scan token every 256 cycles
    * - dispatch
      - top
-     - dispatch register, one dispatch station in the spine, a ``dsp_valid``
-       for each bank
+     - dispatch register at the east end of the west strip, which drives the
+       banks directly, a ``dsp_valid`` for each bank
    * - return merge
      - top
      - valid-gated OR along the spine and one return station near the ring
        writer
    * - response
      - top
-     - eight-entry response FIFO behind ``rrsp_``, ``rsp_`` output skid
+     - arrival register and eight-entry response FIFO behind ``rrsp_``,
+       ``rsp_`` output register opened by ``rsp_ready``
    * - sensor interface
      - top
      - enable and trim registers, read strobe, synchronizer on the code
@@ -51,16 +53,18 @@ Units
    * - lookup bank (x4)
      - ``veq_bank``
      - two ways of 256 sets in two 256x128 SRAMs, stash of ``STASH_DEPTH``
-       flop entries, payload buffer of four 64x64 register files indexed by
-       tag, lookup and rewrite, insert, delete, entry read and write, parity
-       check, miss, parity and insert-failure counts, init sweep
+       (32) flop entries, payload buffer of four 64x64 register files
+       indexed by tag, lookup and rewrite, insert, delete, entry read and
+       write, parity check, miss, parity and insert-failure counts, init
+       sweep
    * - ring writer
      - ``veq_ring``
      - ring table (256x128), queue state (two 128x64), R1 to R3 pipeline with
        same-queue forwarding, full check and overflow, coalescing by count and
-       timer, sync and MSI tables, per-ID write counts, write buffer (four
-       64x64), AW field array, in-order retirement and credit return, AXI4
-       write master, configuration responses, init sweep
+       timer, sync and MSI tables, per-ID write counts and MSI fence, write
+       buffer (four 64x64), record order queue and AW field array, in-order
+       retirement and credit return, AXI4 write master, configuration
+       responses, init sweep
 
 The sensor is a black box from the power team. Its views in ``views/`` were
 written from the statement of work.
@@ -75,8 +79,8 @@ whatever its kind and whichever bank it visits.
    register when no hold applies, or waits in the skid. On the way it is
    classified, its key is hashed to a bank and a set, and it takes the next
    tag.
-#. The dispatch bus carries it east along the spine through one station.
-   Only the selected bank's ``dsp_valid`` is set.
+#. The dispatch register drives the dispatch bus east along the spine to the
+   four banks. Only the selected bank's ``dsp_valid`` is set.
 #. The bank reads both ways of the set and compares the stash, parks the
    256-bit body in its payload register files at the tag, and on a hit
    rewrites the record. Packets that are not records pass through unchanged,
@@ -96,12 +100,10 @@ Pipeline and latency
 --------------------
 
 Cycle 0 is the cycle in which ``ing_valid`` and ``ing_ready`` are both high.
-The table gives the stage whose logic works on the packet in each cycle, with
-the skid empty and no hold. Each stage ends in registers or SRAM inputs at the
-end of its cycle. Rows 0 to 12 are read from the top, bank and ring writer
-pipeline RTL as first written. The ring writer's AXI side is not written yet,
-so row 13 is the plan. Each stage added later is entered here with the path
-that required it.
+The table gives, for each cycle, the registers that the packet is loaded into
+at the end of it and the logic that works on it on the way, with the skid
+empty and no hold. Every row is read from the RTL. A stage added later is
+entered here with the path that required it.
 
 .. list-table::
    :header-rows: 1
@@ -117,81 +119,99 @@ that required it.
    * - 1
      - dispatch register
      - top, west strip
-     - acceptance, kind decode, hold and limit checks, key hash, tag, bank
-       valids, sensor operations
+     - acceptance, skid bypass, kind decode, hold and limit checks, key hash,
+       tag, bank valids, sensor operations
    * - 2
-     - dispatch station
-     - top, spine
-     - none
-   * - 3
      - bank input register
      - bank
-     - none
-   * - 4
+     - none, the ``dsp_`` wires along the spine
+   * - 3
      - bank stage 1
      - bank
-     - set address to both way SRAMs, body into the payload register files,
-       stash compare
-   * - 5
+     - operation decode, set address to both way SRAMs, body into the payload
+       register files, stash compare
+   * - 4
      - bank stage 2
      - bank
      - way SRAM read (240 ps), key compare, parity check, hit select
-   * - 6
+   * - 5
      - bank stage 3
      - bank
      - record outcome, insert placement, counts, response word, payload read
        address
-   * - 7
+   * - 6
      - bank output register
      - bank
      - payload read, record rewrite, response word into ``ret_data``, way and
        stash writes of an update
-   * - 8
+   * - 7
      - return station
      - top, spine
      - valid-gated OR of the four return buses
-   * - 9
+   * - 8
      - ring writer input register
      - ring writer
      - none
-   * - 10
+   * - 9
      - R1
      - ring writer
-     - ring table and queue state read addresses, record body into the write
-       buffer, ring table write of a ring setup
-   * - 11
+     - decode, ring table and queue state read addresses, forward select,
+       record body into the write buffer, ring table write of a ring setup
+   * - 10
      - R2
      - ring writer
-     - SRAM read, forwarding of the whole state word, full check, address
-       add, count and timer update, MSI decision
-   * - 12
+     - SRAM read, forwarding of the whole state word, full check, ring
+       offset, count and timer update, MSI decision, response word
+   * - 11
      - R3
      - ring writer
-     - state write-back, MSI raise if the table has room, per-ID counts and
-       captures, AW array and order FIFO writes, retirement of packets that
-       are not written, response register
-   * - 13
-     - AXI output registers
+     - address add, state write-back, MSI raise if the table has room, per-ID
+       counts, sync and MSI table entries, AW array and order queue writes,
+       retirement of packets that write nothing, response register
+   * - 12
+     - AW output register, W fetch register
      - ring writer
-     - AW and W issue from the order FIFOs
+     - AW beat from the AW array, write buffer read for the W beat
+   * - 13
+     - W output register
+     - ring writer
+     - ``axi_awvalid`` is high, write buffer data into the W beat
    * - 14
      - 
      - port
-     - ``axi_awvalid`` is high
+     - ``axi_wvalid`` is high
 
-The latency from acceptance to ``axi_awvalid`` is therefore 14 cycles against
-the limit of 16, one more than the 13 aimed at, because the bank takes five
-cycles from its ``dsp_`` inputs to its ``ret_`` outputs. The workload run
-measures it as ``latency_cycles``.
+The latency from acceptance to ``axi_awvalid`` is therefore 13 cycles against
+the limit of 16: two cycles in the top before the banks, five in the bank
+from ``dsp_valid`` to ``ret_valid``, one in the return station and five in the
+ring writer from ``ret_valid`` to ``axi_awvalid``. The record's W beat follows
+one cycle after its AW, because the W path reads the write buffer first.
+
+The dispatch bus has no station in the spine. The dispatch register in the
+west strip drives ``dsp_`` of all four banks directly, and the top's flow
+repairs those paths to the banks' budget of 650 ps. The latest arrival, at
+bank 2, was 575 ps on the global route of the run Top placement on the placed
+partitions, and 665 ps in the later placement of the floorplan note
+(Kettledrum-VEQ floorplan, section Spine), 15 ps over. Taking the station out
+in commit 1341d31 saved one cycle.
+
+The workload test of ``signoff run signoff/veq_top.toml --only bench`` gave
+``latency_cycles`` 14 at commit 1341d31 and again at 2260834, against 15 with
+the station. That figure is the largest of the test's 2,173 latency samples.
+In the run at 2260834, 2,155 records took 13 cycles and 18 took 14. The 18
+waited one cycle in the skid while a scan token took the dispatch slot. A run
+of the same test with ``+trace`` shows the matching ingress gap every 256
+cycles.
 
 Partition ports
 ---------------
 
 The top, the four banks and the ring writer talk over registered buses. Each
-bus is driven from a register and captured into a register at its far end, or
-into a spine station on the way. Every partition also has ``clk``, ``rst_n``
-(synchronous, already synchronized and registered by the top), ``scan_en``,
-``test_mode``, ``scan_in`` and ``scan_out``.
+bus is driven from a register and captured into a register at its far end.
+The return buses are merged on the way and captured by the return station.
+Every partition also has ``clk``, ``rst_n`` (synchronous, already synchronized
+and registered by the top), ``scan_en``, ``test_mode``, ``scan_in`` and
+``scan_out``.
 
 Dispatch bus, top to each bank (``dsp_valid`` per bank, the rest shared):
 
@@ -209,7 +229,7 @@ Dispatch bus, top to each bank (``dsp_valid`` per bank, the rest shared):
      - 0 record, 1 configuration, 2 sync, 3 scan token
    * - ``dsp_tag``
      - 6
-     - sequence tag, which indexes the payload SRAMs, the write buffer and the AW array
+     - sequence tag, which indexes the payload register files, the write buffer and the ring writer's retirement state
    * - ``dsp_key``
      - 40
      - key
@@ -219,6 +239,9 @@ Dispatch bus, top to each bank (``dsp_valid`` per bank, the rest shared):
    * - ``dsp_data``
      - 256
      - packet body; for a sensor operation the top has already put the response word in [127:64]
+
+Between packets the dispatch register keeps the fields of the last packet, and
+only ``dsp_valid`` tells a bank to take them.
 
 Return bus, each bank to the ring writer through the return merge:
 
@@ -247,10 +270,10 @@ Return bus, each bank to the ring writer through the return merge:
      - 256
      - rewritten record, or the packet body; after a bank operation (0x01 to 0x05) the response word is in [127:64]
 
-Every bank has the same fixed latency from ``dsp_valid`` to ``ret_valid``, and
-at most one packet enters the banks in a cycle, so at most one bank drives the
-return bus in a cycle. Outside ``ret_valid`` a bank drives 0 on every ``ret_``
-signal, so that the return merge is a plain OR.
+Every bank has the same fixed latency of five cycles from ``dsp_valid`` to
+``ret_valid``, and at most one packet enters the banks in a cycle, so at most
+one bank drives the return bus in a cycle. Outside ``ret_valid`` a bank
+drives 0 on every ``ret_`` signal, so that the return merge is a plain OR.
 
 Ring writer to top:
 
@@ -271,13 +294,15 @@ Ring writer to top:
      - a configuration response
    * - ``rrsp_data``
      - 64
-     - the response word
+     - the response word, 0 outside ``rrsp_valid``
    * - ``init_done``
      - 1
      - the ring writer's tables are cleared (the banks have their own)
 
-The ring writer's ``axi_`` and ``sync_`` ports are the top's ports, with only
-buffers between.
+The ring writer's ``axi_`` and ``sync_`` ports are the top's ports. The top
+gates ``axi_awvalid``, ``axi_wvalid``, ``axi_bready`` and ``sync_valid`` with
+the output of its reset synchronizer, so that they fall as soon as ``rst_n``
+falls. The other signals pass with only buffers between.
 
 Packets
 -------
@@ -405,8 +430,10 @@ Tags come from a 6-bit counter in the top, in order. A packet leaves the skid
 only while fewer than 64 tags are live. The ring writer retires tags strictly
 in tag order and pulses ``crd_valid`` once for each, at most one a cycle, and
 the top then frees one tag. A tag is therefore never reissued while its last
-packet still holds the entry at that tag in a payload buffer, the write
-buffer or the AW array.
+packet still holds the entry at that tag in a payload buffer or the write
+buffer, or its slot in the ring writer's order queue and AW array. Written
+records take those slots in order at R3, so the AW stream reads its fields
+with one select.
 
 A packet is done at its R3, except a record that is written, which is done
 once both its AW and its W have been accepted. A dropped record, a sync and a
@@ -437,12 +464,16 @@ can never overflow and ``rsp_ready`` low never stalls the pipeline.
 ``ing_ready`` is registered. It is computed from the skid occupancy as if a
 packet arrived in every cycle, so the skid always has room for the packets
 accepted before a fall of ``ing_ready`` reaches the pin. It is low in reset
-and until all five ``init_done`` inputs are high. Every hold acts where
-packets leave the skid, never at the pin.
+and until all five ``init_done`` inputs are high, which the top registers on
+arrival. Every hold acts where packets leave the skid, never at the pin.
 
-A tag comes back about 17 cycles after it is issued, counting the register
-that ``crd_`` meets on arrival in the top, so the 64 tags cover an AXI slave
-that holds a beat for up to about 45 cycles without a loss of rate.
+The top registers ``crd_valid``, ``crd_sync_done`` and its own response
+handshake before it counts them, so a credit frees its tag one cycle late.
+With a slave that takes every beat at once, a record that leaves the skid
+in cycle 1 has its AW accepted in cycle 13 and its W in cycle 14, retires in
+cycle 15, pulses ``crd_valid`` in cycle 16 and is counted by the top in cycle
+17, so its tag can leave the skid again in cycle 18. The 64 tags therefore
+keep full rate with a slave that holds each beat for up to about 47 cycles.
 
 Update hold
 -----------
@@ -456,10 +487,11 @@ The pipeline runs in lockstep, so a packet that leaves the skid 12 cycles
 after an update reaches each stage 12 cycles after it. Every unit therefore
 keeps a local rule. An update's last state write must land no later than 11
 cycles after the cycle in which that unit read the state for it.
-The bank reads its ways for an update in cycle 4 and writes them at the end
-of cycle 7. The ring writer reads its state at R1 and writes it at R3, and a
-ring setup writes the ring table at R1 in place of the read. The hold
-therefore leaves at least eight cycles of margin for stages added later.
+The bank addresses its ways for an update in cycle 3 and writes them at the
+end of cycle 6. The ring writer reads its state at R1 (cycle 9) and writes it
+at R3 (cycle 11), and a ring setup writes the ring table at R1 in place of
+the read. The hold therefore leaves at least eight cycles of margin for
+stages added later.
 
 Because of the hold the bank can read, modify and write its single-port way
 SRAMs for an update without arbitration, and the ring writer can write its
@@ -477,36 +509,73 @@ Syncs and MSIs
 --------------
 
 AXI ``awid`` is ``queue[3:0]``, so writes of one ID complete in order but the
-ID cannot tell which queue a response belongs to. The ring writer keeps two
-9-bit counts for each of the 16 IDs (``WRITE_COUNT_BITS``).
+ID cannot tell which queue a response belongs to. The ring writer therefore
+orders syncs and MSIs by counts kept for each of the 16 IDs. Write responses
+are counted from a register on the B channel, one cycle after the handshake,
+whatever ``bresp`` says.
 
-* ``issued[id]`` advances at the R3 of each record that will be written, and
-  for each MSI at the R3 that raises it.
-* ``responses[id]`` advances on each B handshake with ``bid`` = id, whatever
-  ``bresp`` says.
+.. list-table::
+   :header-rows: 1
 
-A sync takes ``capture = issued[id]`` at its own R3, which includes every
-earlier record of the ID, because the count of the record just ahead of it is
-forwarded. An MSI raised at R3, by a record or by a token, takes
-``capture = issued[id]`` including that record, and in the same R3 advances
-``issued[id]`` by one for itself. MSI responses are thus counted like records,
-and a later sync waits for the MSI's response too. Without that, an MSI that
-overtakes a record's AW could supply the response that the sync was waiting
-for.
+   * - Count
+     - Bits
+     - Up
+     - Down
+   * - ``pending[id]``
+     - 9 (``WRITE_COUNT_BITS``)
+     - at the R3 of a record that is written, and once more for an MSI
+       raised at that R3
+     - each write response of the ID
+   * - ``awaiting[id]``
+     - 7
+     - each AW beat of the ID, record or MSI, counted one cycle late
+     - each write response of the ID
+   * - ``fence[id]``
+     - 7
+     - set to ``awaiting[id] + 1`` when an MSI of the ID issues
+     - each write response of the ID, down to 0
+   * - ``outstanding``
+     - 7
+     - each AW beat
+     - each write response
 
-Each sync and MSI entry sets its ready bit in the first cycle in which
-``responses[id] - capture``, taken modulo 512 as a signed 9-bit number, is 0
-or positive. Once set it stays set. Nine bits are needed because up to 144
-writes of one ID can be past R3 without a response:
+``pending[id]`` counts the writes of the ID that have passed R3 and have no
+response yet. A sync copies it at its own R3 into its table entry as a
+deficit, and each later response of the ID takes one off. The R3 of the
+record just ahead of the sync has already been counted, so the deficit covers
+every earlier record of the ID. An MSI raised at R3, by a record or by a
+token, takes ``pending[id]`` plus the record that raises it, and in the same
+R3 ``pending[id]`` advances by the record and by one more for the MSI itself.
+MSI responses are thus counted like records, and a later sync waits for the
+MSI's response too. Without that, an MSI that overtakes a record's AW could
+supply the response that the sync was waiting for. A response counted in the
+cycle of the copy is taken off at once.
+
+An entry latches its ready bit in the cycle after its deficit reaches 0. The
+deficit is the architecture's ``capture - responses[id]`` taken modulo 512.
+Responses advance by at most one a cycle, so the deficit reaches 0 exactly
+when ``responses[id] - capture`` as a signed 9-bit number first becomes 0 or
+positive, and the latch keeps the entry ready however far the responses run
+on while it waits behind the head of its table. Nine bits are needed because
+up to 144 writes of one ID can be past R3 without a response:
 
 * 64 that have been issued and await their response (AW issue stops at 64),
 * 64 records that hold tags and wait for AW issue,
 * 16 MSIs waiting in the MSI table.
 
-At the capture the difference therefore lies between -144 and 0, which an
-8-bit signed number cannot hold. Responses advance by at most one a cycle, so
-the entry sees the difference reach 0, and the latch keeps it ready however
-far the responses run on while it waits at the head of its table.
+An 8-bit signed difference cannot hold -144. Assertions in the ring writer
+check that no count or waiting deficit exceeds 144.
+
+Records of an ID must be able to pass a waiting MSI (Protocol models of the
+ring writer, section Findings), so their responses can bring a later MSI's
+deficit to 0 while an earlier MSI of the ID still waits for its own response.
+The fence closes that gap. When an MSI issues, the fence of its ID is set to
+the writes of the ID still awaiting a response plus the MSI itself, and each
+response of the ID counts it down. The head of the MSI table waits while the
+fence of its ID is not 0. Responses of one ID return in AW order, so a fence
+of 0 means that the earlier MSI has its response. The deficit and the fence
+together give the interface's rule that an MSI is issued only after every
+earlier write of its AXI ID, record or MSI, has its response.
 
 .. list-table::
    :header-rows: 1
@@ -517,25 +586,36 @@ far the responses run on while it waits at the head of its table.
      - Leaves
    * - sync
      - 16, FIFO
-     - queue, sequence, ID, capture, ready
-     - in marker order, through a ``sync_`` output skid whose enable is
-       ``sync_ready``, pulsing ``crd_sync_done`` as each is accepted
+     - queue, sequence, deficit, ready
+     - in marker order, through the ``sync_`` output register and its skid
+       entry, whose enables take ``sync_ready`` directly. ``crd_sync_done``
+       pulses one cycle after each completion is accepted
    * - MSI
      - 16, FIFO
-     - MSI address[47:2], MSI data, ID, capture, ready
-     - in raise order, when ready and at the head
+     - MSI address[47:2], MSI data, ID, deficit, ready
+     - in raise order, when the head is ready and the fence of its ID is 0
 
-An MSI issues its AW and W only when its entry is ready, it is at the head of
-the MSI table, and the record AW and W streams stand at the same point (as
-many record AWs accepted as record Ws). Both of its beats then go before the
-next record beat. AW issue, for records and MSIs alike, is held while 64
-writes await their response. An MSI can be issued ahead of records accepted
-after the packet that raised it, and the order of MSIs against sync
-completions is free.
+The MSI at the head starts its AW and W beats in the same cycle. It goes only
+when it is ready, the fence of its ID is 0, the record AW and W streams stand
+at the same record (as many record AW beats issued as record W beats), both
+output registers have room and fewer than 64 writes await their response. A
+ready MSI goes ahead of the next record beat. Record AW issue is also held
+while 64 writes await their response, and record W beats are not. Records
+accepted after the packet that raised an MSI can be issued ahead of it, and
+the order of MSIs against sync completions is free.
+
+The ordering model (Protocol models of the ring writer) checks a weaker rule
+than the RTL provides: every earlier record of the ID has its response when
+an MSI issues, and MSIs of one ID issue in raise order. It has no fence, so
+the wait for the earlier MSI's response is not model-checked. The testbench
+of commit 2260834 checks the full rule on every MSI that it sees, and its
+ordering run makes the case with two queues of every ID interrupting on each
+record while that ID's responses are held.
 
 The MSI table has room for 16. If it is full at R3, the queue keeps its count
-and timer unchanged and no MSI is raised, so the next record or token visit of
-that queue raises it. No MSI is lost and R3 never stalls.
+and timer unchanged and no MSI is raised. The next record written to that
+queue, or its next token visit, raises it. No MSI is lost and R3 never
+stalls.
 
 Coalescing
 ----------
@@ -546,8 +626,16 @@ has reached the threshold and the MSI table has room, an MSI is raised and
 the count and timer return to 0.
 
 The top sends a scan token every 256 cycles (``TOKEN_INTERVAL``) in place of a
-packet from the skid. Tokens carry queue indices 0 to 255 in turn. At the
-token's R3, if the queue's count is not 0, the timer becomes
+packet from the skid. Tokens carry queue indices 0 to 255 in turn, and the
+visits start from reset with queue 0. The interval counter starts when the
+top's own reset is released, and the first token waits for the five
+``init_done``. It is loaded into the dispatch register at the edge at which
+``ing_ready`` rises, 261 cycles after the release of ``rst_n``, so it goes
+ahead of every packet. The token for queue n of the first round (n from 1 to
+255) is loaded 260 + 256 n cycles after the release, unless the update hold
+or the tag limit delays it.
+
+At the token's R3, if the queue's count is not 0, the timer becomes
 ``min(timer + 1, 63)``. If MSI is enabled, the limit is not 0, the timer has
 reached the limit and the MSI table has room, an MSI is raised with the
 address and data of the token's own ring table read, and the count and timer
@@ -558,7 +646,9 @@ A count MSI that was deferred because the MSI table was full must not wait
 for another record, which may never come. A token visit therefore also raises
 the MSI when MSI is enabled, the threshold is not 0, the count has reached it
 and the table has room. Either condition raises one MSI, and both the count
-and the timer return to 0.
+and the timer return to 0. A deferred MSI is thus raised by the next record
+written to the queue or by its next token visit, whichever reaches R3 first.
+A dropped record raises nothing.
 
 Under full load each queue is visited every 256 x 256 = 65,536 cycles
 (72.8 us). The first visit after a record's R3 comes at most 65,536 cycles
@@ -567,10 +657,11 @@ that R3 and at least (L - 1) x 65,536 cycles after it.
 
 The token interval counter runs freely. A due token goes ahead of the skid
 head and waits only for the update hold and the tag limit, so an update delays
-a visit by at most 11 cycles without moving the later ones. Adding 12 cycles
-from acceptance to R3, 11 for an update hold and two from R3 to the AXI port,
-a timer MSI reaches ``axi_awvalid`` at most L x 65,536 + 25 cycles after the
-first record that it covers was accepted. At L = 63 that is 4,128,793 cycles
+a visit by at most 11 cycles without moving the later ones. Adding 11 cycles
+from acceptance to R3, 11 for an update hold and three from R3 to the AXI port
+(the MSI table entry, its ready bit and the AW output register), a timer MSI
+reaches ``axi_awvalid`` at most L x 65,536 + 25 cycles after the first record
+that it covers was accepted. At L = 63 that is 4,128,793 cycles
 (4.59 ms). The interface note allows L x 65,536 + 32. The bound assumes that
 the MSI table has room, that the slave answers the covered records and
 accepts the MSI, and that the tag limit holds no token past the next one. A
@@ -629,22 +720,51 @@ to it. Every register is therefore reset at the second ``clk`` edge after
 ``clk`` running. No other flop has an asynchronous reset, because no ASAP7
 scan flop has one.
 
+The synchronous reset is too late for the ports, since AXI wants every valid
+low throughout reset. The top therefore ANDs ``ing_ready``, ``rsp_valid``,
+``sync_valid``, ``axi_awvalid``, ``axi_wvalid`` and ``axi_bready`` with the
+synchronizer output, whose flops are cleared asynchronously, so these six
+fall as soon as ``rst_n`` falls. The data outputs keep their last values
+until the synchronous reset reaches their registers.
+
 A reset of ``clk`` alone has these effects.
 
 * All control state of the top, the banks and the ring writer returns to its
   reset value: tags, credits, counts, skid, response FIFO, sync and MSI
-  tables, done mask, order FIFOs and every valid. Packets in flight are lost.
+  tables, per-ID counts and fences, done bits, order queue pointers and every
+  valid. Packets in flight are lost.
 * The sensor's enable and trim return to 0, so no new conversion starts.
 * The banks sweep 256 sets of both ways to 0, and the ring writer sweeps 256
   ring table words and 2 x 128 queue state words to 0. ``init_done`` rises in
   each when its sweep ends, 256 cycles after the partition's reset is
-  released, within the 260 cycles that the interface note allows.
-* ``ing_ready`` stays low until all five ``init_done`` are high.
-  ``rsp_valid``, ``sync_valid``, ``axi_awvalid``, ``axi_wvalid`` and
-  ``axi_bready`` stay low until then.
+  released.
+* ``ing_ready`` stays low until all five ``init_done`` are high, and
+  ``rsp_valid``, ``sync_valid``, ``axi_awvalid`` and ``axi_wvalid`` stay low
+  until packets arrive. ``axi_bready`` is registered from the ring writer's
+  ``init_done`` and rises one cycle before ``ing_ready``.
 * The AXI slave must be reset by the same ``rst_n``. A write accepted on any
   channel before the reset is forgotten, and a response owed for it must
   never arrive.
+
+After the release of ``rst_n`` the block comes up on these ``clk`` edges,
+read from the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - 2
+     - synchronizer output high
+   * - 3
+     - reset registers of the top and the partitions high, sweeps start
+   * - 259
+     - ``init_done`` of the four banks and the ring writer high
+   * - 260
+     - ``init_done`` registered in the top, ``axi_bready`` high
+   * - 261
+     - ``ing_ready`` high, first scan token (queue 0) in the dispatch
+       register
 
 The sensor's reference domain has no reset and the sensor keeps running. The
 code toggle synchronizer has no reset either. In the first cycle after reset
@@ -850,7 +970,7 @@ measured sizes, which replace them, and the outline is frozen at RTL freeze.
        |     |  bank 0  |  |  bank 1  |  |    bank 2     |
        | W   |  R0      |  |  R0      |  |    R0         |
        |     +----------+--+----------+--+---------------+
-       |strip|  spine: dispatch east, return merge, stations |
+       |strip|  spine: dispatch east, merge, return station  |
        |     +----------+------------+----+------+-------+
        |     |  bank 3  | top logic  |[S] | ring | east  |
        |     |  MX      |            |    |writer| strip |
@@ -886,6 +1006,18 @@ synthesized netlist with its flops.
 The macro areas come from the LEFs: 256x128 is 16.72 x 84.0 um, 64x64 is
 8.36 x 28.0 um and 128x64 is 8.36 x 33.6 um.
 
+The partitions as built differ from these estimates in both directions.
+
+* The bank placed at 12,051 cells without taps in 115.34 x 98.01 um (run
+  veq_bank placement on the final RTL). It stays well under the estimate
+  because the 256-bit body of every tag sits in the four payload register
+  files and not in flops. Its stash has 32 entries (``STASH_DEPTH`` = 32),
+  the largest legal depth and so the one nearest the estimate.
+* The ring writer placed at 32,989 cells without taps in 153.36 x 98.01 um
+  (run veq_ring placement on the final RTL), half as much again as its
+  estimate. Its 64-entry AW array, the order queue, the sync and MSI tables
+  and the per-ID counts are all flops.
+
 * A partition row is 98 um tall. The 84 um SRAM sits flush with one edge, and
   the row strip beside it must be at least 14 um to get taps, so
   84 + 14 = 98. This margin is zero, so the floorplan check and the tap rule
@@ -894,7 +1026,8 @@ The macro areas come from the LEFs: 256x128 is 16.72 x 84.0 um, 64x64 is
   The widest cross-section carries the dispatch bus (316 wires), one merged
   return bus (274), ``rrsp_`` (65), ``crd_`` (2) and the five ``init_done``
   and reset lines, about 675 wires, which is 74% of those 910 tracks. The
-  top's global-route map confirms the margin.
+  top's global route on the placed partitions had no overflow, with 712 nets
+  at the cut east of bank 0 (run Top placement on the placed partitions).
 * The die is 98 + 25 + 98 = 221 um tall and therefore 442 um wide.
 * North row: the west strip, then banks 0 to 2 (R0, pins south) with two
   plain channels of 6 um, bank 2 reaching the east edge. That leaves the west
@@ -926,8 +1059,8 @@ Test plan
 ---------
 
 A reference model and a self-checking testbench of ``veq_top``, written from
-this note and the interface note by someone other than the RTL's authors,
-check every output. The bench has the runs below (``+test=NAME``).
+this note and the interface note, check every output. The bench has the runs
+below (``+test=NAME``).
 
 .. list-table::
    :header-rows: 1
@@ -935,55 +1068,71 @@ check every output. The bench has the runs below (``+test=NAME``).
    * - Run
      - Cases
    * - workload
-     - at least 4,096 records over every bank distribution (uniform, one bank,
-       two banks alternating), slave always ready, at most one MSI for 256
-       records. It prints ``FIGURE records_per_cycle`` (at least 0.99) and
-       ``FIGURE latency_cycles`` (at most 16) and gives the activity for power
+     - 4,096 measured records over every bank distribution (uniform, one
+       bank, two banks alternating), slave ready for every beat, one MSI for
+       256 records. It prints ``FIGURE records_per_cycle`` (at least 0.99)
+       and ``FIGURE latency_cycles`` (at most 16) and gives the activity for
+       power
    * - reset
      - reset in mid-traffic with AW, W and B outstanding and the slave reset
-       with the block, a packet in the first cycle after ``ing_ready`` rises,
-       a reset during a sensor conversion
+       with the block, a packet waiting on the pins from the reset on, a
+       reset during a sensor conversion, a reset with ``test_mode`` high
    * - backpressure
-     - long ``axi_awready`` stalls, alternating AW and W stalls,
-       ``axi_wready`` low while misses and reads retire, ``rsp_ready`` and
-       ``sync_ready`` low, every record's data checked
+     - random stalls on every ready, long ``axi_awready`` stalls with the
+       data channel open, long ``axi_wready`` stalls, alternating AW and W
+       stalls, every record's data checked
    * - overflow
-     - a full ring under continued records, then overflow clear, and a disabled
-       ring
+     - a full ring under continued records, consumer index and overflow
+       clear, a disabled ring, ``bresp`` errors, the count saturating at 255
    * - table
      - insert then a record for the key in the next cycle, delete then record,
-       two inserts of one key, 200 misses then an insert, a set with both ways
-       and the stash full then one more insert (status 2 and the count)
+       two inserts of one key, both ways and all 32 stash entries of one set
+       in every bank and then one more insert (status 2 and the count)
    * - errors
      - entry write with bad parity in either way, then records, entry read and
-       insert into that set, and ``bresp`` errors
+       insert into that set, the parity count saturating
    * - sync
-     - record then sync in the next cycle with a late response, 17 syncs back
-       to back, responses withheld with 64 writes issued and 63 more records
-       past R3 and a sync on the last, then released one at a time
+     - responses late and out of order across IDs, record then sync in the
+       next cycle with the response held, 17 syncs back to back with
+       ``sync_ready`` low, responses held past the cap of 64 writes, an MSI
+       answered while the next record's AW is held and then a sync of its
+       queue, 64 writes unanswered with 63 more records and a sync
    * - msi
-     - MSI by count and by timer under full load, every queue interrupting on
-       each record with responses withheld (MSI table full and retried), a
-       deferred count MSI raised by a token visit with the timer off, an MSI
-       overtaking a record's AW before a sync of its ID
+     - timer MSI while other queues run at full rate, 48 queues interrupting
+       on each record with responses held (MSI table full), then the
+       deferred MSIs raised by the token visits of their queues
    * - config
-     - every opcode, unknown opcodes, reads with ``rsp_ready`` low, consumer
-       index and ring setup then a record, sensor control then sensor read,
-       capture count
+     - every read and an unknown opcode, sensor control then sensor read and
+       the capture count, more reads than the response FIFO holds with
+       ``rsp_ready`` low, consumer index and ring setup then a record in the
+       next cycle, records for queues 0, 8 and 1 in consecutive cycles
    * - ordering
-     - records for queues 0, 8 and 1 in consecutive cycles, records of one ID
-       over several queues, responses out of order between IDs
+     - records and syncs of queues that share IDs with responses held by ID
+       and released in several orders, two queues of every ID interrupting on
+       each record with that ID's responses held
    * - credits
-     - all 64 tags live with the slave stalled, tag reuse, the 64-write cap
+     - a record whose data is held while 63 later packets finish, repeated
+       until it has held every tag, 200 misses then an insert, a full ring
+       then overflow clear
    * - random
      - random mix of all kinds with random stalls and delays
 
+``signoff run signoff/veq_top.toml --only bench`` passed 16 of 16 items at
+commit 2260834, with ``records_per_cycle`` 0.9961 and ``latency_cycles`` 14.
+The mutant and coverage figures of each level are in the run record CI test
+command: first timed runs.
+
 Assertions in the RTL cover the one-hot dispatch and return merge, the
-update hold at the skid, no way read against an update's write, no write to a
-live write-buffer or payload entry, and the forwarded state word taken exactly
-when a write to the same queue is in flight.
+update hold at the skid, the skid and response FIFO bounds, no way read
+against an update's write and no packet into a bank during an update, the
+ring table's single access, the forwarded state word taken exactly when a
+write to the same queue is in flight, a full MSI table leaving the count due,
+no write into a live write-buffer entry, tags arriving at R3 in order, the
+write cap, and the 144-write window of every count and deficit.
 
 The ordering of syncs, MSIs and write responses and the ring writer pipeline
-are model-checked with Murphi before their RTL is written. The model note
-gives the models, what they leave out and what they found. Each of their
-counterexamples becomes a directed case in the runs above.
+were model-checked with Murphi before the ordering RTL was written. The model
+note (Protocol models of the ring writer) gives the models, what they leave
+out, what they found and scenarios for the testbench drawn from their
+counterexamples. It describes the models as they were run, without the MSI
+fence of section `Syncs and MSIs`_.
