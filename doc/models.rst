@@ -271,10 +271,12 @@ Findings
   the ID still waits for its own response, and that response then stands in for
   the earlier MSI's. The records before the MSI do have their responses in
   every state, and earlier MSIs of the ID are issued ahead of it, so a guest
-  still never sees an interrupt ahead of its records. We propose the interface
-  sentence "It is issued only after every earlier record of that AXI ID has its
-  response, and MSIs of one AXI ID are issued in the order they are raised."
-  The model checks that wording.
+  still never sees an interrupt ahead of its records. The model checks that
+  weaker rule: every earlier record of the AXI ID has its response, and MSIs
+  of one AXI ID issue in the order they are raised. The ring writer adds a
+  per-ID fence (an MSI also waits for the response of the previous MSI of its
+  ID), so the interface's wording holds in the RTL, and the testbench checks
+  that wording. The model does not hold the fence.
 - Records must pass an MSI that waits for its responses. If record beats wait
   behind it, the MSI waits for a record that cannot issue. The interface
   already allows later records ahead of the MSI.
@@ -341,8 +343,9 @@ a scenario says otherwise. Cycle numbers count from the first acceptance.
    at cycles 0 to 2 (each raises an MSI). The slave holds A's response until C
    has been accepted, answers A, then holds the response of A's MSI for 50
    cycles and answers B and C at once. Expected: the MSI of A issues before the
-   MSI of B, and the MSI of B may issue before the response of A's MSI. The
-   bench checks the proposed wording, not the present one.
+   MSI of B, and the MSI of B issues after the response of A's MSI (the interface's wording,
+   which the ring writer's fence gives; the counting rule alone would let it
+   go at C's response).
 #. Whole-word bypass. Ring of queue 5 with 2 entries. Three records of queue 5
    in consecutive cycles, then a queue read 12 cycles later. Expected: writes at
    indices 0 and 1, the third dropped, an MSI after each written record, and the
@@ -356,3 +359,55 @@ a scenario says otherwise. Cycle numbers count from the first acceptance.
 #. Update hold. A ring setup of queue 5 with a new base, then a record for
    queue 5 at the first cycle the block accepts it. Expected: the record is
    written at the new base at index 0.
+
+Each scenario is a case of the ``ordering`` run of the top-level testbench, in
+the task named below. The case checks the expected outcome on a log of the
+port transfers, and the scoreboard checks every write, sync and MSI as in the
+other runs. Responses come at once unless the scenario holds them.
+
+Scenario 1 is run twice. With B one cycle behind A, as given above, B's
+address goes out ahead of the MSI of A, so the in-order responses of ID 5
+hold the MSI's response behind B's. The second case sends B once the MSI of A
+has its response, which gives the response order of the counterexample. The
+testbench checks MSIs against the interface's wording, so the MSI of B in
+scenario 7 must wait for the response of A's MSI.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Scenario
+     - Run
+     - Case
+   * - 1, MSI counted like a record
+     - ordering
+     - ``scenario_msi_counted``
+   * - 2, count width
+     - ordering
+     - ``scenario_count_width``
+   * - 3, retire after AW and W
+     - ordering
+     - ``scenario_retire``
+   * - 4, MSI at a level point
+     - ordering
+     - ``scenario_level_point``
+   * - 5, full MSI table
+     - ordering
+     - ``scenario_full_msi_table``
+   * - 6, records pass a waiting MSI
+     - ordering
+     - ``scenario_records_pass``
+   * - 7, an MSI overtaken by a later record's response
+     - ordering
+     - ``scenario_msi_overtaken``
+   * - 8, whole-word bypass
+     - ordering
+     - ``scenario_whole_word``
+   * - 9, R3 word captured at R1
+     - ordering
+     - ``scenario_capture_at_r1``
+   * - 10, R3 capture
+     - ordering
+     - ``scenario_r3_capture``
+   * - 11, update hold
+     - ordering
+     - ``scenario_update_hold``

@@ -24,6 +24,7 @@ module veq_axi_slave (
   longint w_count;                   // data beats accepted since reset
   longint id_writes [16][$];         // write numbers of each ID without a response, oldest first
   logic [3:0] write_id [longint];
+  logic [47:0] write_address [longint];
   longint due [longint];             // cycle from which a complete write may be answered
   logic   next_bvalid;
   logic [3:0] next_bid;
@@ -54,6 +55,15 @@ module veq_axi_slave (
     offer = ($urandom_range(99) < percent);
   endfunction
 
+  function automatic bit address_held(input logic [47:0] address);
+    address_held = 1'b0;
+    foreach (veq_tb_pkg::b_hold_addresses[i]) begin
+      if (veq_tb_pkg::b_hold_addresses[i] == address) begin
+        address_held = 1'b1;
+      end
+    end
+  endfunction
+
   // HANDSHAKES AND RESPONSE CHOICE
   always @(posedge clk) begin
     logic [3:0] candidates [$];
@@ -66,11 +76,13 @@ module veq_axi_slave (
         id_writes[id].delete();
       end
       write_id.delete();
+      write_address.delete();
       due.delete();
       next_bvalid = 1'b0;
     end else begin
       if (awvalid && awready) begin
         write_id[aw_count] = awid;
+        write_address[aw_count] = awaddr;
         id_writes[awid].push_back(aw_count);
         if (aw_count < w_count) begin
           due[aw_count] = cycle + longint'($urandom_range(veq_tb_pkg::b_delay_max, veq_tb_pkg::b_delay_min));
@@ -78,19 +90,23 @@ module veq_axi_slave (
         aw_count = aw_count + 1;
       end
       if (wvalid && wready) begin
+        if (veq_tb_pkg::w_beat_limit && veq_tb_pkg::w_beats_left > 0) begin
+          veq_tb_pkg::w_beats_left--;
+        end
         if (w_count < aw_count) begin
           due[w_count] = cycle + longint'($urandom_range(veq_tb_pkg::b_delay_max, veq_tb_pkg::b_delay_min));
         end
         w_count = w_count + 1;
       end
       if (bvalid && bready) begin
+        write_address.delete(id_writes[bid][0]);
         void'(id_writes[bid].pop_front());
         next_bvalid = 1'b0;
         quiet_until = cycle + longint'(veq_tb_pkg::b_spacing);
       end
       if (!next_bvalid && !veq_tb_pkg::b_hold_all && cycle >= quiet_until) begin
         for (int id = 0; id < 16; id++) begin
-          if (id_writes[id].size() > 0 && !veq_tb_pkg::b_hold_ids[id]) begin
+          if (id_writes[id].size() > 0 && !veq_tb_pkg::b_hold_ids[id] && !address_held(write_address[id_writes[id][0]])) begin
             if (due.exists(id_writes[id][0]) && due[id_writes[id][0]] <= cycle) begin
               candidates.push_back(4'(id));
             end
@@ -116,7 +132,8 @@ module veq_axi_slave (
       w_offer <= !alternate_phase;
     end else begin
       aw_offer <= !veq_tb_pkg::aw_stall && offer(veq_tb_pkg::aw_ready_percent);
-      w_offer <= !veq_tb_pkg::w_stall && offer(veq_tb_pkg::w_ready_percent);
+      w_offer <= !veq_tb_pkg::w_stall && offer(veq_tb_pkg::w_ready_percent) &&
+                 !(veq_tb_pkg::w_beat_limit && veq_tb_pkg::w_beats_left == 0);
     end
     bvalid <= next_bvalid;
     bid <= next_bid;

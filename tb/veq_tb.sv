@@ -38,6 +38,16 @@ module veq_tb;
     int               msi_issued_at_w [16];
   } axi_write_t;
 
+  typedef struct {
+    longint       cycle;
+    byte          channel;             // I ingress, A address, W data, B response, S sync completion
+    logic [3:0]   id;
+    logic [47:0]  address;             // a response carries the address of its write
+    logic [2:0]   size;
+    logic [31:0]  strobe;
+    logic [255:0] data;
+  } port_event_t;
+
   // CLOCKS AND RESET
   real    period_ns;
   logic   clk;
@@ -187,6 +197,15 @@ module veq_tb;
   longint     last_msi_cycle;
   longint     last_cap_cycle;
   longint     aw_idle_cycle;           // last cycle without an address offered
+  logic [47:0] write_address [longint];
+  int         msi_overtakes;           // MSIs issued while an earlier MSI of the ID awaited its response
+  logic [63:0] last_queue_read [QUEUES];
+
+  // PORT LOG OF A DIRECTED CASE
+  bit               log_ports;
+  port_event_t      port_log [$];
+  expected_record_t case_records [$];  // records that the model expects written, in acceptance order
+  int               scenario;
 
   // FIGURES
   bit         measure;
@@ -251,6 +270,7 @@ module veq_tb;
   always @(posedge clk) begin
     bit active;
     bit accepted;
+    int serial;
     cycle = cycle + 1;
     if (cycle > CYCLE_LIMIT) begin
       fail($sformatf("watchdog: run passed %0d cycles", CYCLE_LIMIT));
@@ -321,12 +341,14 @@ module veq_tb;
         if (trace) begin
           $display("TRACE %0d AW %0d id %0d address %h size %0d", cycle, aw_index, axi_awid, axi_awaddr, axi_awsize);
         end
+        log_event("A", axi_awid, axi_awaddr, axi_awsize, '0, '0);
         aw_handshake();
       end
       if (axi_wvalid && axi_wready) begin
         if (trace) begin
           $display("TRACE %0d W %0d strobe %h data %h", cycle, w_index, axi_wstrb, axi_wdata[63:0]);
         end
+        log_event("W", 4'd0, '0, 3'd0, axi_wstrb, axi_wdata);
         w_handshake();
       end
       if (axi_bvalid && axi_bready) begin
@@ -345,6 +367,7 @@ module veq_tb;
         $display("TRACE %0d SYNC %h", cycle, sync_data);
       end
       if (sync_valid && sync_ready) begin
+        log_event("S", 4'd0, '0, 3'd0, '0, 256'(sync_data));
         if (model.syncs.size() > 0) begin
           void'(model.syncs.pop_front());
         end
@@ -361,7 +384,12 @@ module veq_tb;
         if (trace) begin
           $display("TRACE %0d IN kind %0d key %h data %h", cycle, current.kind, current.key, current.data[31:0]);
         end
+        log_event("I", 4'd0, '0, 3'd0, '0, current.data);
+        serial = model.record_serial;
         model.process(current.kind, current.key, current.data, cycle);
+        if (log_ports && model.record_serial != serial) begin
+          case_records.push_back(model.records[model.records.size() - 1]);
+        end
         accepted_total++;
         if (measure && current.kind == KIND_RECORD) begin
           if (measured_records == 0) begin
@@ -486,9 +514,132 @@ module veq_tb;
       fail($sformatf("MSI of queue %0d issued with %0d of %0d earlier record writes of ID %0d answered",
                      msi.queue, record_done, msi.records_before, msi.id));
     end
+    // Every earlier write of the ID, earlier MSIs included, must have its response.
     if (msi_done != msi_sent) begin
+      msi_overtakes++;
       fail($sformatf("MSI of queue %0d issued before the response of an earlier MSI of ID %0d", msi.queue, msi.id));
     end
+  endfunction
+
+  // PORT LOG
+  function automatic void log_event(input byte channel, input logic [3:0] id,
+                                    input logic [47:0] address, input logic [2:0] size, input logic [31:0] strobe,
+                                    input logic [255:0] data);
+    port_event_t entry;
+    if (!log_ports) begin
+      return;
+    end
+    entry.cycle = cycle;
+    entry.channel = channel;
+    entry.id = id;
+    entry.address = address;
+    entry.size = size;
+    entry.strobe = strobe;
+    entry.data = data;
+    port_log.push_back(entry);
+  endfunction
+
+  // Cycle of the n-th address or response at an address, or -1
+  function automatic longint event_at(input byte channel, input logic [47:0] address, input int occurrence = 0);
+    int seen;
+    seen = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == channel && port_log[i].address == address) begin
+        if (seen == occurrence) begin
+          return port_log[i].cycle;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int event_count(input byte channel, input logic [47:0] address);
+    event_count = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == channel && port_log[i].address == address) begin
+        event_count++;
+      end
+    end
+  endfunction
+
+  function automatic int channel_count(input byte channel);
+    channel_count = 0;
+    foreach (port_log[i]) begin
+      channel_count += int'(port_log[i].channel == channel);
+    end
+  endfunction
+
+  // Cycle of the data beat of a case record, or -1
+  function automatic longint beat_at(input int record);
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == "W" && port_log[i].strobe == '1 && port_log[i].data == case_records[record].data) begin
+        return port_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Cycle in which both halves of a case record had been accepted, or -1
+  function automatic longint written_at(input int record);
+    longint address_cycle;
+    longint data_cycle;
+    address_cycle = event_at("A", case_records[record].address);
+    data_cycle = beat_at(record);
+    if (address_cycle < 0 || data_cycle < 0) begin
+      return -1;
+    end
+    return (address_cycle > data_cycle) ? address_cycle : data_cycle;
+  endfunction
+
+  function automatic longint sync_at(input int queue, input logic [23:0] sequence_number);
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == "S" && port_log[i].data[31:0] == {sequence_number, 8'(queue)}) begin
+        return port_log[i].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint accepted_at(input int packet);
+    int seen;
+    seen = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == "I") begin
+        if (seen == packet) begin
+          return port_log[i].cycle;
+        end
+        seen++;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Letters name the case's records in acceptance order (A, B, ...), M an MSI and ? anything else.
+  function automatic string write_order(input byte channel);
+    string order;
+    string name;
+    order = "";
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == channel) begin
+        name = "?";
+        if ((channel == "A" && port_log[i].size == 3'd2) || (channel == "W" && port_log[i].strobe != '1)) begin
+          name = "M";
+        end
+        foreach (case_records[k]) begin
+          if (k < 26 && ((channel == "A" && port_log[i].size == 3'd5 && port_log[i].address == case_records[k].address) ||
+                         (channel == "W" && port_log[i].strobe == '1 && port_log[i].data == case_records[k].data))) begin
+            name = $sformatf("%c", 65 + k);
+          end
+        end
+        order = {order, name};
+      end
+    end
+    return order;
+  endfunction
+
+  function automatic logic [47:0] msi_byte_address(input int queue);
+    msi_byte_address = {msi_address_of(queue), 2'b00};
   endfunction
 
   function automatic axi_write_t empty_write();
@@ -583,6 +734,7 @@ module veq_tb;
       end
     end
     id_pending[axi_awid].push_back(number);
+    write_address[number] = axi_awaddr;
     outstanding++;
     if (outstanding > most_outstanding) begin
       most_outstanding = outstanding;
@@ -667,6 +819,8 @@ module veq_tb;
     end
     number = id_pending[axi_bid].pop_front();
     write = writes[number];
+    log_event("B", axi_bid, write_address[number], 3'd0, '0, '0);
+    write_address.delete(number);
     if (!write.aw_done || !write.w_done) begin
       fail($sformatf("bench: response for write %0d before its data", number));
     end
@@ -709,6 +863,7 @@ module veq_tb;
         end
       end
       CHECK_QUEUE: begin
+        last_queue_read[expected.queue] = rsp_data;
         count = int'(rsp_data[40:33]);
         timer = int'(rsp_data[46:41]);
         if (rsp_data[63:47] !== expected.word[63:47] || rsp_data[32:0] !== expected.word[32:0]) begin
@@ -784,6 +939,7 @@ module veq_tb;
     send_queue.delete();
     current_valid = 1'b0;
     writes.delete();
+    write_address.delete();
     for (int id = 0; id < 16; id++) begin
       id_pending[id].delete();
       record_responses[id] = 0;
@@ -870,6 +1026,9 @@ module veq_tb;
     veq_tb_pkg::b_hold_ids = '0;
     veq_tb_pkg::b_error_percent = 0;
     veq_tb_pkg::b_spacing = 0;
+    veq_tb_pkg::b_hold_addresses.delete();
+    veq_tb_pkg::w_beat_limit = 1'b0;
+    veq_tb_pkg::w_beats_left = 0;
     rsp_ready_percent = 100;
     sync_ready_percent = 100;
     rsp_hold = 1'b0;
@@ -944,12 +1103,19 @@ module veq_tb;
 
   task automatic ring_setup(input int queue, input int log2_size, input bit msi_enable = 1'b1,
                             input bit ring_enable = 1'b1, input int gap = 0);
+    ring_setup_at(queue, log2_size, base_of(queue), msi_address_of(queue), msi_data_of(queue), msi_enable,
+                  ring_enable, gap);
+  endtask
+
+  task automatic ring_setup_at(input int queue, input int log2_size, input logic [42:0] base,
+                               input logic [45:0] msi_address, input logic [31:0] msi_data,
+                               input bit msi_enable = 1'b1, input bit ring_enable = 1'b1, input int gap = 0);
     logic [127:0] parameters;
     parameters = '0;
-    parameters[42:0] = base_of(queue);
+    parameters[42:0] = base;
     parameters[46:43] = 4'(log2_size);
-    parameters[92:47] = msi_address_of(queue);
-    parameters[124:93] = msi_data_of(queue);
+    parameters[92:47] = msi_address;
+    parameters[124:93] = msi_data;
     parameters[125] = msi_enable;
     parameters[126] = ring_enable;
     send_config(OP_RING_SETUP, 8'(queue), 40'($urandom()), parameters, gap);
@@ -1985,6 +2151,418 @@ module veq_tb;
       veq_tb_pkg::b_hold_ids = '0;
       drain(1000);
     end
+
+    model_scenarios();
+  endtask
+
+  // MODEL SCENARIOS
+  // Each case drives one scenario of the ring writer's protocol models (Protocol models of the ring
+  // writer, section Scenarios for the testbench) and checks its outcome on the port log.
+
+  function automatic void scenario_check(input bit good, input string message);
+    if (!good) begin
+      fail($sformatf("scenario %0d: %s", scenario, message));
+    end
+  endfunction
+
+  // Queue 5 on AXI ID 5 and queue 6 on ID 6 start from a fresh ring. Responses come at once.
+  task automatic scenario_start(input int number, input int log2_size = 15);
+    ports_open();
+    ring_setup(5, log2_size);
+    coalesce(5, 1, 0);
+    ring_setup(6, 15);
+    coalesce(6, 0, 0);
+    drain(1000);
+    veq_tb_pkg::b_delay_min = 0;
+    veq_tb_pkg::b_delay_max = 0;
+    port_log.delete();
+    case_records.delete();
+    log_ports = 1'b1;
+    scenario = number;
+  endtask
+
+  task automatic scenario_end();
+    drain(4000);
+    log_ports = 1'b0;
+    ports_open();
+  endtask
+
+  // Tokens leave the skid in the first cycles of each interval of 256 counted from the release
+  // (timer MSIs of the msi run). A case whose packets must keep their spacing starts clear of them.
+  task automatic wait_token_window(input int length);
+    while ((cycle - release_cycle) % longint'(TOKEN_INTERVAL) < 48 ||
+           (cycle - release_cycle) % longint'(TOKEN_INTERVAL) > 200 - longint'(length)) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_written(input int records, input int limit);
+    int waited;
+    waited = 0;
+    while ((case_records.size() < records || written_at(records - 1) < 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    scenario_check(waited < limit, $sformatf("record %0d not written within %0d cycles", records, limit));
+  endtask
+
+  task automatic wait_event(input byte channel, input logic [47:0] address, input int occurrence, input int limit);
+    int waited;
+    waited = 0;
+    while (event_at(channel, address, occurrence) < 0 && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+    scenario_check(waited < limit, $sformatf("no %c event %0d at %h within %0d cycles", channel, occurrence, address,
+                                             limit));
+  endtask
+
+  task automatic model_scenarios();
+    logic [39:0] key5;
+    logic [39:0] key6;
+    key5 = make_key(1, 205, 30'($urandom()));
+    key6 = make_key(2, 206, 30'($urandom()));
+    insert(key5, 5);
+    insert(key6, 6);
+    scenario_msi_counted(key5);
+    scenario_count_width(key5);
+    scenario_retire(key5);
+    scenario_level_point(key5);
+    scenario_full_msi_table();
+    scenario_records_pass(key5, key6);
+    scenario_msi_overtaken(key5);
+    scenario_whole_word(key5);
+    scenario_capture_at_r1(key5, key6);
+    scenario_r3_capture(key5);
+    scenario_update_hold(key5);
+  endtask
+
+  task automatic scenario_msi_counted(input logic [39:0] key5);
+    logic [47:0] address_b;
+    longint      answer_b;
+    longint      written_b;
+    // MSI counted like a record, as the scenario gives it. B's address goes out ahead of the MSI
+    // of A, so the held response of B holds the response of that MSI as well.
+    scenario_start(1);
+    address_b = next_address(5) + 48'd32;
+    veq_tb_pkg::b_hold_addresses.push_back(address_b);
+    wait_token_window(8);
+    send_record(key5);
+    send_record(key5);
+    send_sync(5, 24'h00_51A);
+    wait_written(2, 200);
+    wait_cycles(100);
+    veq_tb_pkg::b_hold_addresses.delete();
+    scenario_end();
+    answer_b = event_at("B", address_b);
+    written_b = written_at(1);
+    scenario_check(answer_b - written_b >= 100, $sformatf("bench: response of B at %0d, written at %0d", answer_b,
+                                                           written_b));
+    scenario_check(event_count("A", msi_byte_address(5)) == 2,
+                   $sformatf("%0d MSIs of queue 5, expected 2", event_count("A", msi_byte_address(5))));
+    scenario_check(event_at("A", msi_byte_address(5), 1) > answer_b,
+                   $sformatf("MSI of B at %0d, response of B at %0d", event_at("A", msi_byte_address(5), 1), answer_b));
+    scenario_check(sync_at(5, 24'h00_51A) > answer_b,
+                   $sformatf("sync completed at %0d, response of B at %0d", sync_at(5, 24'h00_51A), answer_b));
+
+    // MSI counted like a record, in the model's response order: A and the MSI of A are answered
+    // before B is sent, so that only the MSI's response could stand in for B's.
+    scenario_start(1);
+    send_record(key5);
+    wait_event("B", msi_byte_address(5), 0, 200);
+    address_b = next_address(5);
+    veq_tb_pkg::b_hold_addresses.push_back(address_b);
+    send_record(key5);
+    send_sync(5, 24'h00_51B);
+    wait_written(2, 200);
+    wait_cycles(100);
+    veq_tb_pkg::b_hold_addresses.delete();
+    scenario_end();
+    answer_b = event_at("B", address_b);
+    written_b = written_at(1);
+    scenario_check(answer_b - written_b >= 100, $sformatf("bench: response of B at %0d, written at %0d", answer_b,
+                                                           written_b));
+    scenario_check(event_at("A", msi_byte_address(5), 1) > answer_b,
+                   $sformatf("MSI of B at %0d, response of B at %0d", event_at("A", msi_byte_address(5), 1), answer_b));
+    scenario_check(sync_at(5, 24'h00_51B) > answer_b,
+                   $sformatf("sync completed at %0d, response of B at %0d", sync_at(5, 24'h00_51B), answer_b));
+  endtask
+
+  task automatic scenario_count_width(input logic [39:0] key5);
+    longint answer_last;
+    // Count width
+    scenario_start(2);
+    veq_tb_pkg::b_hold_ids = 16'h0020;
+    for (int i = 0; i < 127; i++) begin
+      send_record(key5);
+    end
+    send_sync(5, 24'h00_52A);
+    wait_sent();
+    wait_cycles(200);
+    scenario_check(outstanding == WRITE_CAP && channel_count("A") == WRITE_CAP,
+                   $sformatf("%0d writes unanswered and %0d addresses with responses held, expected %0d", outstanding,
+                             channel_count("A"), WRITE_CAP));
+    scenario_check(event_count("A", msi_byte_address(5)) == 0, "MSI issued with every response of ID 5 held");
+    veq_tb_pkg::b_hold_ids = '0;
+    scenario_end();
+    scenario_check(case_records.size() == 127, $sformatf("bench: %0d records expected", case_records.size()));
+    answer_last = event_at("B", case_records[126].address);
+    scenario_check(answer_last > 0 && sync_at(5, 24'h00_52A) > answer_last,
+                   $sformatf("sync completed at %0d, response of the 127th record at %0d", sync_at(5, 24'h00_52A),
+                             answer_last));
+  endtask
+
+  task automatic scenario_retire(input logic [39:0] key5);
+    longint start;
+    int     taken;
+    int     taken_at_fall;
+    int     written_before;
+    // Retire after AW and W
+    scenario_start(3);
+    veq_tb_pkg::aw_stall = 1'b1;
+    start = accepted_total;
+    written_before = records_written;
+    taken_at_fall = -1;
+    wait_token_window(100);
+    for (int i = 0; i < 70; i++) begin
+      send_record(key5);
+    end
+    repeat (300) begin
+      @(negedge clk);
+      if (taken_at_fall < 0 && current_valid && ing_ready !== 1'b1) begin
+        taken_at_fall = int'(accepted_total - start);
+      end
+    end
+    taken = int'(accepted_total - start);
+    $display("NOTE scenario 3: ing_ready fell after %0d records, %0d accepted with the address channel stalled",
+             taken_at_fall, taken);
+    scenario_check(ing_ready === 1'b0 && taken >= 64 && taken <= 67,
+                   $sformatf("%0d records accepted with 64 tags live, ing_ready %b", taken, ing_ready));
+    scenario_check(taken_at_fall >= 63, $sformatf("ing_ready fell after %0d records", taken_at_fall));
+    scenario_check(channel_count("A") == 0, "address accepted while awready was low");
+    veq_tb_pkg::aw_stall = 1'b0;
+    scenario_end();
+    scenario_check(records_written - written_before == 70,
+                   $sformatf("%0d of 70 records written", records_written - written_before));
+  endtask
+
+  task automatic scenario_level_point(input logic [39:0] key5);
+    logic [47:0] address_a;
+    // MSI at a level point
+    scenario_start(4);
+    address_a = next_address(5);
+    veq_tb_pkg::w_beat_limit = 1'b1;
+    veq_tb_pkg::w_beats_left = 1;
+    wait_token_window(4);
+    send_record(key5);
+    send_record(key5);
+    wait_event("B", address_a, 0, 200);
+    wait_cycles(20);
+    veq_tb_pkg::w_beat_limit = 1'b0;
+    scenario_end();
+    $display("NOTE scenario 4: response of A at cycle %0d, address of the MSI of A at %0d, data of B at %0d",
+             event_at("B", address_a), event_at("A", msi_byte_address(5)), beat_at(1));
+    scenario_check(write_order("A") == "ABMM", $sformatf("address order %s, expected ABMM", write_order("A")));
+    scenario_check(write_order("W") == "ABMM", $sformatf("data order %s, expected ABMM", write_order("W")));
+  endtask
+
+  task automatic scenario_full_msi_table();
+    logic [39:0] keys [17];
+    longint      second;
+    // Full MSI table
+    scenario_start(5);
+    for (int q = 0; q <= 16; q++) begin
+      standard_queue(q, 10, 1, keys[q]);
+    end
+    drain(2000);
+    veq_tb_pkg::b_hold_all = 1'b1;
+    last_queue_read[16] = '1;
+    wait_token_window(20);
+    for (int q = 0; q <= 16; q++) begin
+      send_record(keys[q]);
+    end
+    queue_read(16);
+    wait_cycles(200);
+    scenario_check(last_queue_read[16][63:60] == STATUS_OK && last_queue_read[16][40:33] == 8'd1,
+                   $sformatf("queue read of queue 16 before the release %h, expected count 1", last_queue_read[16]));
+    scenario_check(channel_count("A") == 17, $sformatf("%0d addresses accepted, expected the 17 records",
+                                                        channel_count("A")));
+    veq_tb_pkg::b_hold_all = 1'b0;
+    drain(2000);
+    second = cycle;
+    send_record(keys[16]);
+    queue_read(16, 11);
+    scenario_end();
+    for (int q = 0; q < 16; q++) begin
+      scenario_check(event_count("A", msi_byte_address(q)) == 1,
+                     $sformatf("%0d MSIs of queue %0d, expected 1", event_count("A", msi_byte_address(q)), q));
+    end
+    scenario_check(event_count("A", msi_byte_address(16)) == 1 && event_at("A", msi_byte_address(16)) > second,
+                   $sformatf("%0d MSIs of queue 16, first at %0d, second record sent at %0d",
+                             event_count("A", msi_byte_address(16)), event_at("A", msi_byte_address(16)), second));
+    scenario_check(last_queue_read[16][40:33] == 8'd0,
+                   $sformatf("queue read of queue 16 after the MSI %h, expected count 0", last_queue_read[16]));
+  endtask
+
+  task automatic scenario_records_pass(input logic [39:0] key5, input logic [39:0] key6);
+    logic [47:0] address_a;
+    longint      msi_a;
+    // Records pass a waiting MSI
+    scenario_start(6);
+    address_a = next_address(5);
+    veq_tb_pkg::b_hold_addresses.push_back(address_a);
+    wait_token_window(48);
+    send_record(key5);
+    for (int i = 0; i < 40; i++) begin
+      send_record((i % 2 == 0) ? key6 : key5);
+    end
+    wait_written(1, 200);
+    wait_cycles(50);
+    veq_tb_pkg::b_hold_addresses.delete();
+    scenario_end();
+    msi_a = event_at("A", msi_byte_address(5));
+    scenario_check(msi_a > event_at("B", address_a),
+                   $sformatf("MSI of A at %0d, response of A at %0d", msi_a, event_at("B", address_a)));
+    scenario_check(case_records.size() == 41, $sformatf("bench: %0d records expected", case_records.size()));
+    for (int k = 1; k < case_records.size(); k++) begin
+      scenario_check(written_at(k) >= 0 && written_at(k) < msi_a,
+                     $sformatf("record %0d written at %0d, MSI of A at %0d", k, written_at(k), msi_a));
+    end
+    scenario_check(accepted_at(40) - accepted_at(0) == 40,
+                   $sformatf("41 records accepted over %0d cycles", accepted_at(40) - accepted_at(0) + 1));
+    scenario_check(event_at("A", case_records[40].address) - event_at("A", case_records[0].address) == 40,
+                   $sformatf("41 record addresses over %0d cycles",
+                             event_at("A", case_records[40].address) - event_at("A", case_records[0].address) + 1));
+  endtask
+
+  task automatic scenario_msi_overtaken(input logic [39:0] key5);
+    logic [47:0] address_a;
+    logic [47:0] address_b;
+    longint      msi_b;
+    longint      answer_msi_a;
+    // An MSI overtaken by a later record's response
+    scenario_start(7);
+    address_a = next_address(5);
+    address_b = address_a + 48'd32;
+    veq_tb_pkg::b_hold_addresses.push_back(address_a);
+    veq_tb_pkg::b_hold_addresses.push_back(msi_byte_address(5));
+    wait_token_window(4);
+    send_record(key5);
+    send_record(key5);
+    send_record(key5);
+    wait_written(3, 200);
+    void'(veq_tb_pkg::b_hold_addresses.pop_front());
+    wait_event("A", msi_byte_address(5), 0, 200);
+    wait_cycles(50);
+    veq_tb_pkg::b_hold_addresses.delete();
+    scenario_end();
+    msi_b = event_at("A", msi_byte_address(5), 1);
+    answer_msi_a = event_at("B", msi_byte_address(5), 0);
+    scenario_check(event_count("A", msi_byte_address(5)) == 3,
+                   $sformatf("%0d MSIs of queue 5, expected 3", event_count("A", msi_byte_address(5))));
+    scenario_check(event_at("A", msi_byte_address(5), 0) > event_at("B", address_a),
+                   $sformatf("MSI of A at %0d, response of A at %0d", event_at("A", msi_byte_address(5), 0),
+                             event_at("B", address_a)));
+    scenario_check(msi_b > event_at("B", address_b),
+                   $sformatf("MSI of B at %0d, response of B at %0d", msi_b, event_at("B", address_b)));
+    $display("NOTE scenario 7: MSI of B at cycle %0d, response of the MSI of A at cycle %0d", msi_b, answer_msi_a);
+  endtask
+
+  task automatic scenario_whole_word(input logic [39:0] key5);
+    logic [47:0] base;
+    // Whole-word bypass
+    scenario_start(8, 1);
+    base = next_address(5);
+    wait_token_window(16);
+    send_record(key5);
+    send_record(key5);
+    send_record(key5);
+    queue_read(5, 11);
+    simple_op(OP_WRITER_STATUS);
+    scenario_end();
+    scenario_check(write_order("A") == "AMBM" || write_order("A") == "ABMM",
+                   $sformatf("address order %s, expected the two records each followed by an MSI", write_order("A")));
+    scenario_check(event_count("A", base) == 1 && event_count("A", base + 48'd32) == 1,
+                   $sformatf("%0d writes at index 0 and %0d at index 1, expected 1 each", event_count("A", base),
+                             event_count("A", base + 48'd32)));
+    scenario_check(event_at("A", msi_byte_address(5), 0) > event_at("A", base) &&
+                   event_at("A", msi_byte_address(5), 1) > event_at("A", base + 48'd32),
+                   "MSI ahead of its record");
+    scenario_check(last_queue_read[5][15:0] == 16'd2 && last_queue_read[5][32] && last_queue_read[5][40:33] == 8'd0,
+                   $sformatf("queue read %h, expected producer index 2, overflow 1 and count 0", last_queue_read[5]));
+  endtask
+
+  task automatic scenario_capture_at_r1(input logic [39:0] key5, input logic [39:0] key6);
+    logic [47:0] base;
+    int          written;
+    // R3 word captured at R1
+    scenario_start(9);
+    base = next_address(5);
+    wait_token_window(16);
+    send_record(key5);
+    send_record(key5, 1);
+    send_record(key5);
+    send_record(key6);
+    send_record(key5);
+    queue_read(5, 11);
+    scenario_end();
+    scenario_check(accepted_at(1) - accepted_at(0) == 2 && accepted_at(4) - accepted_at(1) == 3,
+                   $sformatf("bench: records accepted at %0d, %0d and %0d", accepted_at(0), accepted_at(1),
+                             accepted_at(4)));
+    written = 0;
+    foreach (port_log[i]) begin
+      if (port_log[i].channel == "A" && port_log[i].id == 4'd5 && port_log[i].size == 3'd5) begin
+        scenario_check(port_log[i].address == base + 48'(written * 32),
+                       $sformatf("record %0d of queue 5 written at %h, expected %h", written, port_log[i].address,
+                                 base + 48'(written * 32)));
+        written++;
+      end
+    end
+    scenario_check(written == 4, $sformatf("%0d records of queue 5 written, expected 4", written));
+    scenario_check(last_queue_read[5][15:0] == 16'd4,
+                   $sformatf("producer index %0d after four records", last_queue_read[5][15:0]));
+  endtask
+
+  task automatic scenario_r3_capture(input logic [39:0] key5);
+    logic [47:0] address_a;
+    longint      answer_a;
+    // R3 capture
+    scenario_start(10);
+    address_a = next_address(5);
+    veq_tb_pkg::b_hold_addresses.push_back(address_a);
+    wait_token_window(4);
+    send_record(key5);
+    send_sync(5, 24'h00_5A0);
+    wait_written(1, 200);
+    wait_cycles(50);
+    veq_tb_pkg::b_hold_addresses.delete();
+    scenario_end();
+    answer_a = event_at("B", address_a);
+    scenario_check(answer_a - written_at(0) >= 50, $sformatf("bench: response of A at %0d, written at %0d", answer_a,
+                                                              written_at(0)));
+    scenario_check(sync_at(5, 24'h00_5A0) > answer_a,
+                   $sformatf("sync completed at %0d, response of the record at %0d", sync_at(5, 24'h00_5A0), answer_a));
+  endtask
+
+  task automatic scenario_update_hold(input logic [39:0] key5);
+    logic [42:0] new_base;
+    logic [45:0] new_msi;
+    // Update hold
+    scenario_start(11);
+    for (int i = 0; i < 3; i++) begin
+      send_record(key5);
+    end
+    drain(1000);
+    new_base = base_of(5) + 43'h8_0000;
+    new_msi = msi_address_of(5) + 46'h40;
+    ring_setup_at(5, 15, new_base, new_msi, 32'h4D51_0005);
+    send_record(key5);
+    scenario_end();
+    $display("NOTE scenario 11: ring setup accepted at cycle %0d, record at %0d", accepted_at(3), accepted_at(4));
+    scenario_check(event_count("A", {new_base, 5'd0}) == 1 && event_count("A", {base_of(5), 5'd0} + 48'd96) == 0,
+                   $sformatf("%0d writes at the new base, expected 1", event_count("A", {new_base, 5'd0})));
+    scenario_check(event_count("A", {new_msi, 2'd0}) == 1,
+                   $sformatf("%0d MSIs at the new MSI address", event_count("A", {new_msi, 2'd0})));
   endtask
 
   task automatic test_credits();
@@ -2191,6 +2769,7 @@ module veq_tb;
     $display("NOTE test %s: %0d cycles, %0d packets, %0d records and %0d MSIs written, %0d syncs, %0d responses, at most %0d writes unanswered",
              test_name, cycle, accepted_total, records_written, msis_written, syncs_completed, responses_checked,
              most_outstanding);
+    $display("NOTE %0d MSIs issued while an earlier MSI of their ID awaited its response", msi_overtakes);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -2229,6 +2808,12 @@ module veq_tb;
     latency_worst_accept = 0;
     queued_latency_max = 0;
     aw_idle_cycle = 0;
+    msi_overtakes = 0;
+    log_ports = 1'b0;
+    scenario = 0;
+    for (int q = 0; q < QUEUES; q++) begin
+      last_queue_read[q] = '0;
+    end
     for (int i = 0; i < 64; i++) begin
       latency_histogram[i] = 0;
     end

@@ -16,6 +16,9 @@ package veq_tb_pkg;
   logic [15:0] b_hold_ids;             // responses of these IDs withheld
   int unsigned b_error_percent;        // chance of SLVERR on a response
   int unsigned b_spacing;              // idle cycles after each response
+  logic [47:0] b_hold_addresses [$];   // responses of writes to these addresses withheld
+  bit          w_beat_limit;           // wready only while w_beats_left is not 0
+  int unsigned w_beats_left;
 
   // SENSOR MODEL
   logic [11:0] sensor_codes [16];      // codes given by successive conversions
