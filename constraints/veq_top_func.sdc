@@ -27,7 +27,7 @@ if {[llength $typical_only]} {
 
 # PORT ELECTRICALS
 set clock_ports [get_ports {clk sns_ref_clk}]
-set inputs [get_ports {rst_n ing_* rsp_ready axi_awready axi_wready axi_b* sync_ready scan_in*}]
+set inputs [get_ports {rst_n ing_valid ing_kind* ing_key* ing_data* rsp_ready axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* sync_ready scan_in*}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $clock_ports
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
 set_load 4 [all_outputs]
@@ -62,10 +62,11 @@ set_output_delay {*}$outside -max 500 [get_ports {sync_valid sync_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {sync_valid sync_data*}]
 
 # SCAN PORTS
-# The chains carry no data in this mode, so half a cycle is given on both sides.
-set_input_delay {*}$outside -max 555 [get_ports scan_in*]
+# The chains carry no data in this mode. The ports sit on the west edge and the chains of bank 2 and the ring
+# writer end about 450 um away, so the outside keeps 300 ps and the die the rest.
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 555 [get_ports scan_out*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # RESET

@@ -2,105 +2,212 @@ Kettledrum-VEQ floorplan
 ========================
 
 The top is a 2:1 rectangle with data entering on the west edge and leaving on
-the east edge. Three banks form the north row and the fourth bank, the sensor
-and the ring writer the south row. A spine of top-level logic runs between the
-rows and carries the dispatch bus east to the banks and the merged return bus
-east to the ring writer. The floorplan script derives every position from the
-outline and the sizes of the partitions' abstracts, so the same script serves
-once the partitions are placed.
+the east edge. Three banks form the north row, and the fourth bank, the sensor
+and the ring writer form the south row. A spine of top-level logic runs between
+the rows. The dispatch bus runs east along it from the dispatch register at the
+east end of the west strip, and the return merge runs east along it into the
+return station over the ring writer. The floorplan script derives every
+position from the outline rules below and the sizes and pins of the
+partitions' abstracts, so the same script serves each new partition placement.
 
 Sizes
 -----
 
-We take the row height as the taller partition and never less than 98 um,
-which is the 84 um way SRAM plus a 14 um row strip for taps. The die width is
-the largest of three needs:
+The row height is the taller partition and never less than 98 um, which is
+the 84 um way SRAM plus a 14 um row strip for taps. The die width is the
+largest of three needs:
 
 - twice the height of two rows and a 25 um spine,
 - a 50 um west strip, three banks and two channels,
-- the ring writer, a 45 um east strip and half the keep-out, east of the
-  sensor centre at 0.6 W, that is (15 + ring width + 45) / 0.4.
+- the south row east of the sensor centre at 0.6 W: half the keep-out (15 um),
+  the ring writer and a 10 um east strip, that is (15 + ring width + 10) / 0.4.
 
-The height is then rounded up to whole pairs of rows (0.54 um) and the width
-set to twice the height. Banks are placed flush with the north and south die
-edges, so the spine takes what is left between the rows.
+The height is then rounded up to a multiple of 1.08 um and the width set to
+twice the height, so that the width lies on both the 0.054 um site grid and
+the 0.048 um grid on which macros are placed. The north row is laid from the
+east edge, so that bank 2 ends flush with it, and the west strip takes what is
+left. Banks are flush with the north and south die edges, so the spine takes
+what is left between the rows.
+
+With the placed partitions (bank 115.34 x 98.01 um, ring writer
+153.36 x 98.01 um) the south row sets the width:
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Rule
-     - Trial value (um)
+     - Value (um)
    * - die
      - 2:1, largest of the three needs above
-     - 442.80 x 221.40
+     - 447.12 x 223.56
    * - row height
      - taller partition, at least 98
      - 98.01
    * - spine
      - die height less two rows, target 25
-     - 25.38
+     - 27.54
    * - west strip
      - die width less three banks and two channels
-     - 56.03
+     - 81.12
    * - channels
      - between the north-row banks, at most 12
      - 9.98
    * - sensor
      - 20 x 20, centre at 0.6 W and 0.25 H
-     - centre 265.70, 55.36
+     - centre 268.29, 55.90
    * - keep-out
      - 5 um ring, placement blockage, M1 to M4 obstructions, sensor halo
-     - 250.70 to 280.70
+     - 253.29 to 283.29
    * - ring writer
      - west edge on the keep-out's east edge, flush south
-     - 280.70 to 387.84
+     - 283.30 to 436.66
    * - east strip
      - ring writer to the east edge
-     - 54.96
+     - 10.46
 
-Banks 0 to 2 are placed R0 and bank 3 MX, so that the dispatch and return
-pins of all four face the spine. The ring writer is R0 with its return pins
-facing the spine and its AXI and sync pins facing east.
+The east strip was 45 um in the first cut, for the AXI and sync port buffers.
+Those ports need only a buffer each, and their die pins are placed level with
+the ring writer's own AXI and sync pins, so the wires cross the strip straight
+on M4. We therefore took 10 um. With 45 um the ring writer of 153 um would
+have set a die of 533 x 267 um and a spine of 71 um.
+
+Banks 0 to 2 are placed R0 and bank 3 MX, so that the dispatch and return pins
+of all four face the spine. The ring writer is R0 with its return pins facing
+the spine and its AXI and sync pins facing east.
 
 Port pins
 ---------
 
 The ``ing_`` and ``rsp_`` pins are on the west edge on M4, three tracks apart
 and centred on the spine. Clocks, reset, scan and ``test_mode`` sit just below
-them. The ``axi_`` and ``sync_`` pins are on the east edge centred on the
-ring writer's height, so that they meet the ring writer's east pins across the
-east strip.
+them. The ``axi_`` and ``sync_`` pins are on the east edge over the same span
+as the ring writer's AXI and sync pins.
 
 Spine
 -----
 
-The dispatch station is held in a region of the spine half a bank wide,
-centred on the mean of the four bank centres. The return station is held in a
-region of the same width over the ring writer. The gates of the return merge
-get no region, because a spine taken whole by regions left the repair buffers
-nowhere to legalize. The placer puts them between the bank pins and the
-return station.
+The dispatch bus has no station. The dispatch register sits at the east end of
+the west strip, level with the spine, and drives ``dsp_`` of all four banks
+directly, so the bus runs east once. The banks take ``dsp_`` at most 650 ps
+after the clock (Partition budgets, section Bank). Their views see only their
+own setup behind the pins, so the flow holds the top's share itself during
+repair, at placement and twice on the global route. It repairs to 600 ps,
+because legalizing the repair buffers and routing them again added up to 80 ps
+on the longest wires. It also holds every pin to a slew of 200 ps, since the
+views give the partition pins no limit and one spine wire reached bank 2 with a
+slew of 1.1 ns. The latest arrivals on the global route of the final placement
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Latest ``dsp_`` arrival (ps)
+   * - 0
+     - 210
+   * - 1
+     - 542
+   * - 2
+     - 638
+   * - 3
+     - 384
+
+Bank 2 has the least margin, and a run of the same flow before the last one
+left it at 665 ps. A station would not help it: placed mid-spine as in the first
+cut it adds a cycle and takes the bus across the cut east of bank 0 twice, and
+placed at the west end of the spine it is no nearer to bank 2 than the dispatch
+register is. The bank's own view leaves about 300 ps of setup slack behind
+those pins.
+
+The return merge follows the spine eastwards. The bank 3 and bank 0 join sits
+under bank 0's return pins, the bank 1 join under bank 1's, and the bank 2
+join with the return station over the ring writer's return pins. Synthesis
+keeps the two partial ORs of the RTL (``join_west`` and ``join_middle``) as
+nets, so that each join is a gate of its own. Each gate and station register
+is put at the x of its own bit's pin in the middle third of the spine and held
+there during global placement, and detailed placement then legalizes it. We
+did not use placement regions: the global placer counts every tap of the die as
+fixed area inside each region (GPL-0301 on a region of 1,000 um2), and regions
+across the whole spine had left repair buffers nowhere to legalize.
+
+The global route of the final placement has no overflow. The nets that cross
+the spine at three cuts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut
+     - Nets
+   * - east of bank 0 (x = 196.5 um)
+     - 711
+   * - east of bank 1 (x = 321.8 um)
+     - 612
+   * - over the ring writer (x = 360.0 um)
+     - 541
+
+East of bank 0 the spine carries the dispatch bus, the merged return, the ring
+writer's responses and credits going west, and the scan, reset and status nets
+of the partitions further east. The 711 nets there are 5% over the 675 that
+the architecture estimated, and the route has no overflow. The first
+placement, on the raw abstracts with the station mid-spine, had 1,265 nets
+there and 159,050 overflows.
+
+Scan
+----
+
+The top's 2,238 registers become SDFHx1 after the floorplan and are stitched by
+location after global placement into chains 0 to 3 (559 or 560 registers
+each), starting from their ``scan_in`` pins on the west edge. The two flops of
+the reset synchronizer keep their asynchronous reset and stay out of the
+chains. No chain ends on the first stage of the code toggle synchronizer. The
+partitions' chains pass through their own pins to ``scan_in`` and
+``scan_out`` 4 to 15.
 
 Power
 -----
 
 M1 and M2 rails climb to M5 straps every 10.8 um, and these to an M8 and M9
-mesh at a 20 um pitch that the bumps will feed. M7 straps over each partition
-join its M6 supply pins to the M8 mesh. ``VDD_SNS`` is a net of its own that
-reaches only the sensor, through M6 straps over the macro. The bump sites and
-``power.sources`` are not placed yet.
+mesh at a 20 um pitch (VDD straps on M9 at x = 4 + 20k um, VSS at
+x = 7.2 + 20k um). M7 straps over each partition join its M6 supply pins to
+the M8 mesh. ``VDD_SNS`` is a net of its own that reaches only the sensor,
+through M6 straps over the macro.
+
+The bumps stand on a grid of 50 um in x from x = 25 um and 56 um in y from
+y = 27.5 um, 36 sites, each with a VDD and a VSS pad of 16 um. The analysis
+feeds each net at three points 6 um apart on the M9 strap of that net nearest
+the site, which are the points under the pad. ``VDD_SNS`` has its own bump
+above the sensor. Its stack from M9 down to the sensor's M6 straps is not drawn
+yet, so the analysis feeds it on those straps.
+
+Clock
+-----
+
+The top's tree is built by the tool's tree builder on abstracts that carry the
+partitions' own insertion delay (bank 207 to 311 ps, ring writer 214 to
+294 ps at SS). ``scripts/clock_latency.tcl`` measures insertion delay and skew
+at every flop and SRAM clock pin of the flat design in sta, from the top's
+netlist and each partition's, each bank copy by its instance path, and fails
+above the limits (``make top-clock-latency``). The first tree misses both: the
+tree builder delays the partition pins to 435 ps and the top's registers to
+914 ps, and the flat design reads 875 ps of insertion delay and 352 ps of skew
+against 560 ps and 100 ps (runs, Top clock tree on the partitions' clock
+trees). A trunk of our own along the spine is the next step.
 
 Trial results
 -------------
 
-The figures below come from the trial run in ``build/flowt`` (``make -f
-flow/veq_top.mk top-place top-image check-floorplan TOP_BUILD=build/flowt``,
-1 min 42 s on four threads).
-The partition abstracts of that run were written from the architecture's
-first-cut sizes (bank 122.26 x 98.01 um, ring writer 107.14 x 98.01 um) with
-estimated port timing, because no placed partition existed yet. All timing
-figures are therefore estimates.
+The figures below come from ``make top-route`` in ``build/flow/veq_top``
+(placement 7 min 40 s and clock tree 17 s on four threads), on abstracts of
+the partitions' databases after their own clock trees (``4_cts.odb`` of 01:13
+for the bank and 01:17 for the ring writer, with ``PARTITION_TREE=1``). The
+partition flow's I/O placement step had spread the partition pins over both
+long edges, so the abstracts were written with the pins put back by the
+partitions' own pin scripts (``TOP_RESTORE_PINS``), and their obstructions on
+M4 and M5 stop 0.1 um inside the partition edge so that the router reaches the
+pins. The SRAM views are
+typical-only and the partitions are timed by their Liberty models, so every
+timing figure is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -108,45 +215,37 @@ figures are therefore estimates.
    * - Figure
      - Value
    * - top cells after synthesis
-     - 6,455 (2,552 flops)
-   * - cells after placement and repair
-     - 8,053 placed, with 2,551 tap cells
-   * - setup WNS at placement, SS
-     - -24.8 ps (TNS -32.3 ps), at ``scan_out[13]``
+     - 6,086 (2,240 flops)
+   * - cells after placement and repair, taps aside
+     - 9,838 (1,616 um2), with 7,011 tap cells
+   * - setup WNS at placement, ideal clocks, placement parasitics
+     - +9.3 ps (TNS 0)
+   * - setup WNS at placement, ideal clocks, global-route parasitics
+     - +9.0 ps (TNS 0)
    * - global-route overflow
-     - 0 on every layer (M2 15.1%, M4 16.6%, M6 10.8% used)
-   * - nets across the spine, east of bank 0
-     - 1,232
-   * - nets across the spine, east of bank 1
-     - 1,094
-   * - nets across the spine, over the ring writer
-     - 728
+     - 0 on every layer
+   * - global-route use of the horizontal layers
+     - M2 14%, M4 13%, M6 2%
+   * - setup and hold after the tree, placement parasitics
+     - -61.5 ps (TNS -61.5 ps, ``axi_wready``) and +8.1 ps, with 2,023 hold
+       buffers
 
-The three failing endpoints are ``scan_out`` ports of bank 2 and the ring
-writer, which cross the die to the west pins against the 555 ps that the
-functional SDC gives scan ports. Their launch rests on the estimated abstract.
-Once the chains are stitched inside the partitions this path is real, so
-either the scan ports move nearer to their partitions or the functional budget
-of the scan ports is set from the shift mode's needs. Every functional path
-met timing in this run.
-
-The route has no overflow, but the spine carries about twice the 675 wires
-that the architecture planned east of bank 0. The dispatch bus crosses that
-cut twice (to the station and back to banks 0 and 3), and both the bank 0 and
-bank 3 return buses cross it before they are merged. This must be settled
-with the placed partitions' real pin positions, and the merge may need
-placement guidance of its own.
+The run records (runs, Top placement on the placed partitions, and Top clock
+tree on the partitions' clock trees) give the steps from the first placement on
+the raw abstracts, and the project's floorplan check passes on this database.
 
 Open items
 ----------
 
-- The floorplan check fails on scan: the top's flops are not yet replaced by
-  scan flops or stitched into its four chains.
-- The floorplan check fails on the keep-out: global-route guides of the
-  sensor's enable and trim nets and of three repair-buffer nets use M1 to M4
-  inside the ring. The obstructions are present, so detailed routing may
-  still keep out, but that is not shown.
+- The partition databases of this trial predate the partition flow's fix of
+  its pins, so the top's abstracts restored them. The partitions' placements
+  of 01:41 and 01:42 pass the floorplan check's pin sides, and the top has
+  not been placed on them yet.
+- The clock targets are missed (see Clock), and bank 2's ``dsp_`` arrival has
+  12 ps of margin.
+- The top routes with no router violation (runs, Top detailed route on the
+  partitions' abstracts), on abstracts whose M4 and M5 obstructions stop
+  0.1 um inside the partition edge so that the pins are reached. GDS and
+  sign-off of the top wait for the partitions' routed views.
 - The bottom-edge rails lose their vias (PDN-0195) because the core equals
   the die.
-- Utilization of the partitions, their row strips and their chains are checked
-  by the same script on each partition's database, which did not exist yet.

@@ -1,4 +1,4 @@
-# TOP LEVEL: synthesis, floorplan and placement of veq_top on the partitions' abstracts
+# TOP LEVEL: synthesis, floorplan, placement, clock tree and routing of veq_top on the partitions' abstracts
 
 TOP_BUILD ?= build/flow/veq_top
 TOP_ABSTRACTS ?= $(TOP_BUILD)/abstracts
@@ -10,22 +10,27 @@ RING_SDC ?= constraints/veq_ring_func.sdc
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_ABSTRACTS=$(TOP_ABSTRACTS) taskset -c 0-$$(($(TOP_THREADS) - 1)) openroad -no_splash -threads $(TOP_THREADS) -exit
 TOP_RTL = $(wildcard rtl/veq_pkg.sv rtl/common/*.sv rtl/top/*.sv)
 TOP_CORNERS = ss tt ff
+# 1 while the partition flow's I/O placement moves the partition pins off their designed edges
+TOP_RESTORE_PINS ?= 1
+# 1 when the partition databases above have their clock trees (4_cts.odb and later)
+PARTITION_TREE ?= 0
 
-.PHONY: top-abstracts top-synth top-floorplan top-place top-image check-floorplan check-floorplan-fails
+.PHONY: top-abstracts top-synth top-floorplan top-place top-image top-congestion top-cts top-route top-clock-latency \
+  top-clock-latency-fails check-floorplan check-floorplan-fails
 
 # PARTITION ABSTRACTS
 # One session for each corner, from an SDC without set_driving_cell.
 $(TOP_ABSTRACTS)/veq_bank.lef: $(BANK_PLACED_DB) $(BANK_SDC) flow/veq_top/abstract.tcl
 	mkdir -p $(TOP_ABSTRACTS)
 	for corner in $(TOP_CORNERS); do \
-	  PARTITION=veq_bank PARTITION_DB=$(BANK_PLACED_DB) PARTITION_SDC=$(BANK_SDC) TOP_CORNER=$$corner \
+	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_bank PARTITION_DB=$(BANK_PLACED_DB) PARTITION_SDC=$(BANK_SDC) TOP_CORNER=$$corner \
 	    $(TOP_OPENROAD) flow/veq_top/abstract.tcl > $(TOP_ABSTRACTS)/veq_bank_$$corner.log 2>&1 || exit 1; \
 	done
 
 $(TOP_ABSTRACTS)/veq_ring.lef: $(RING_PLACED_DB) $(RING_SDC) flow/veq_top/abstract.tcl
 	mkdir -p $(TOP_ABSTRACTS)
 	for corner in $(TOP_CORNERS); do \
-	  PARTITION=veq_ring PARTITION_DB=$(RING_PLACED_DB) PARTITION_SDC=$(RING_SDC) TOP_CORNER=$$corner \
+	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_ring PARTITION_DB=$(RING_PLACED_DB) PARTITION_SDC=$(RING_SDC) TOP_CORNER=$$corner \
 	    $(TOP_OPENROAD) flow/veq_top/abstract.tcl > $(TOP_ABSTRACTS)/veq_ring_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -39,16 +44,62 @@ $(TOP_BUILD)/synth.v: $(TOP_RTL) flow/veq_top/synth.tcl $(TOP_ABSTRACTS)/veq_ban
 top-synth: $(TOP_BUILD)/synth.v
 
 # FLOORPLAN
-$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/veq_top/setup.tcl flow/veq_top/settings.tcl flow/veq_top/floorplan.tcl flow/veq_top/pdn.tcl constraints/veq_top_func.sdc views/droop_sensor.lef
+$(TOP_BUILD)/floorplan.odb: $(TOP_BUILD)/synth.v flow/veq_top/setup.tcl flow/veq_top/settings.tcl flow/veq_top/floorplan.tcl flow/veq_top/pdn.tcl \
+  flow/veq_top/scan_swap.tcl constraints/veq_top_func.sdc views/droop_sensor.lef
 	$(TOP_OPENROAD) flow/veq_top/floorplan.tcl > $(TOP_BUILD)/floorplan.log 2>&1
 
 top-floorplan: $(TOP_BUILD)/floorplan.odb
 
 # PLACEMENT AND GLOBAL ROUTE
-$(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/floorplan.odb flow/veq_top/place.tcl
+$(TOP_BUILD)/routed_global.odb: $(TOP_BUILD)/floorplan.odb flow/veq_top/place.tcl flow/veq_top/guides.tcl \
+  flow/common/scan_stitch.tcl
 	$(TOP_OPENROAD) flow/veq_top/place.tcl > $(TOP_BUILD)/place.log 2>&1
 
 top-place: $(TOP_BUILD)/routed_global.odb
+
+# CONGESTION MAP
+top-congestion: $(TOP_BUILD)/routed_global.odb
+	CONGESTION_CSV=$(TOP_BUILD)/congestion.csv TOP_BUILD=$(TOP_BUILD) openroad -no_splash -exit flow/veq_top/congestion.tcl \
+	  > $(TOP_BUILD)/congestion.log 2>&1
+	python3 flow/veq_top/congestion_image.py $(TOP_BUILD)/congestion.csv $(TOP_BUILD)/veq_top_congestion.png
+
+# CLOCK TREE
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/routed_global.odb flow/veq_top/cts.tcl constraints/veq_top_func.sdc
+	$(TOP_OPENROAD) flow/veq_top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
+
+top-cts: $(TOP_BUILD)/cts.odb
+
+# ROUTING
+$(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/veq_top/route.tcl
+	$(TOP_OPENROAD) flow/veq_top/route.tcl > $(TOP_BUILD)/route.log 2>&1
+
+top-route: $(TOP_BUILD)/route.odb
+
+# FLAT CLOCK LATENCY
+# Netlists and placement parasitics of the top after its tree and of each partition's latest database, timed
+# flat in sta at SS. The second target shows that the script fails on a limit that the design misses.
+BANK_CLOCK_DB ?= $(BANK_PLACED_DB)
+RING_CLOCK_DB ?= $(RING_PLACED_DB)
+LATENCY_DIR = $(TOP_BUILD)/flat
+LATENCY_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(foreach vt,R L,asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
+  fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_128x64.lib) views/droop_sensor_ss.lib
+LATENCY_RUN = LATENCY_DIR=$(LATENCY_DIR) LATENCY_LIBS='$(LATENCY_LIBS)' sta -no_splash -exit scripts/clock_latency.tcl
+
+$(LATENCY_DIR)/veq_top.v: $(TOP_BUILD)/cts.odb $(BANK_CLOCK_DB) $(RING_CLOCK_DB) flow/veq_top/flat_views.tcl
+	mkdir -p $(LATENCY_DIR)
+	VIEW_DB=$(BANK_CLOCK_DB) VIEW_OUT=$(LATENCY_DIR)/veq_bank openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_bank.log 2>&1
+	VIEW_DB=$(RING_CLOCK_DB) VIEW_OUT=$(LATENCY_DIR)/veq_ring openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_ring.log 2>&1
+	VIEW_DB=$(TOP_BUILD)/cts.odb VIEW_OUT=$(LATENCY_DIR)/veq_top openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_top.log 2>&1
+
+top-clock-latency: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
+	LATENCY_MAX_PS=560 SKEW_MAX_PS=100 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency.log 2>&1; status=$$?; \
+	  grep -E "^(LEVEL|LATENCY|SKEW|PASS|FAIL)" $(TOP_BUILD)/clock_latency.log; exit $$status
+
+top-clock-latency-fails: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
+	! LATENCY_MAX_PS=100 SKEW_MAX_PS=10 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency_fails.log 2>&1
+	grep -q "^FAIL insertion delay above 100 ps" $(TOP_BUILD)/clock_latency_fails.log
 
 # The OpenROAD GUI here writes no image files, so KLayout draws the placed DEF.
 top-image: $(TOP_BUILD)/routed_global.odb

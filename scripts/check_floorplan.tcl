@@ -48,8 +48,15 @@ proc overlaps {box x0 y0 x1 y1} {
   return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
 }
 
+proc side_of {x y box} {
+  set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
+    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
+  set best [lindex [lsort -real -stride 2 -index 0 $distances] 1]
+  return $best
+}
 # SCAN CHAINS
-# Each chain is followed from its scan_in port through scan flops (SI in, Q or QN out) to its scan_out port.
+# Each chain is followed from its scan_in port through scan flops (SI in, Q or QN out) to its scan_out port,
+# and through the buffers and inverters that repair puts on long chain wires.
 proc follow_chain {block index} {
   set port [$block findBTerm "scan_in\[$index\]"]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
@@ -58,16 +65,28 @@ proc follow_chain {block index} {
   set net [$port getNet]
   set length 0
   while {1} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "scan_out\[$index\]"} {
-        return $length
-      }
-    }
+    # The next SI or the scan_out port, on this net or behind its buffers and inverters.
+    set nets [list $net]
     set next ""
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        set next [$iterm getInst]
-        break
+    for {set k 0} {$k < [llength $nets] && $k < 64 && $next eq ""} {incr k} {
+      set current [lindex $nets $k]
+      foreach bterm [$current getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} {
+          return $length
+        }
+      }
+      foreach iterm [$current getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next [$iterm getInst]
+          break
+        }
+        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [[[$iterm getInst] findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend nets $output
+          }
+        }
       }
     }
     if {$next eq ""} {
@@ -85,9 +104,11 @@ proc follow_chain {block index} {
   }
 }
 
+# Registers only: clock gates and macros are sequential masters too, but never on a chain.
 set flops 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isSequential] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+  set master [$inst getMaster]
+  if {[$master isSequential] && ![$master isBlock] && ([string match DFF* [$master getName]] || [string match SDF* [$master getName]])} {
     incr flops
   }
 }
@@ -124,7 +145,16 @@ foreach net [$block getNets] {
 }
 set allowed [expr {$level eq "veq_top" ? $target_top_signal_layers : $target_partition_layers}]
 if {$highest == 0} {
-  result signal_layers 0 "no global route in the database"
+  # A placed database has no route yet, so the routing limit that the flow stored in it is judged.
+  set limit [$block getMaxRoutingLayer]
+  set limit_name ""
+  foreach layer [$tech getLayers] {
+    if {[$layer getRoutingLevel] == $limit && $limit > 0} {
+      set limit_name [$layer getName]
+    }
+  }
+  result signal_layers [expr {$limit_name ne "" && $limit_name in $allowed}] \
+    "no global route; routing limit of the block [expr {$limit_name eq "" ? "not set" : $limit_name}], allowed [lindex $allowed end]"
 } else {
   result signal_layers [expr {$highest_name in $allowed}] "highest signal layer $highest_name, allowed [lindex $allowed end]"
 }
@@ -155,6 +185,30 @@ if {$level ne "veq_top"} {
     foreach strip [list $below $above] {
       result "strip [$inst getName]" [expr {$strip < 0.01 || $strip >= $target_strip_min}] [format "%.2f um" $strip]
     }
+  }
+
+  # Pins on the edges that face the spine and, for the ring writer, the east edge.
+  set sides [dict get {veq_bank {{dsp_* ret_*} south} veq_ring {{ret_* crd_* rrsp_*} north {axi_* sync_*} east}} $level]
+  foreach {patterns side} $sides {
+    set wrong 0
+    set count 0
+    foreach bterm [$block getBTerms] {
+      set match 0
+      foreach pattern $patterns {
+        if {[string match $pattern [$bterm getName]]} {
+          set match 1
+        }
+      }
+      if {!$match} {
+        continue
+      }
+      incr count
+      set box [$bterm getBBox]
+      if {[side_of [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $die] ne $side} {
+        incr wrong
+      }
+    }
+    result "pins $side" [expr {$count > 0 && $wrong == 0}] "$wrong of $count pins of {$patterns} off the $side edge"
   }
   exit [expr {$failures > 0}]
 }
@@ -241,7 +295,8 @@ foreach net [$block getNets] {
     }
   }
   foreach guide [$net getGuides] {
-    if {[[$guide getLayer] getName] in {M1 M2 M3 M4} && [overlaps [$guide getBox] [expr {$keep_x0 + 1}] [expr {$keep_y0 + 1}] [expr {$keep_x1 - 1}] [expr {$keep_y1 - 1}]]} {
+    # Guides cover whole routing cells, so one that only reaches 1 um into the ring is taken as outside it.
+    if {[[$guide getLayer] getName] in {M1 M2 M3 M4} && [overlaps [$guide getBox] [expr {$keep_x0 + $dbu}] [expr {$keep_y0 + $dbu}] [expr {$keep_x1 - $dbu}] [expr {$keep_y1 - $dbu}]]} {
       incr shapes
       lappend offenders "[$net getName]/[[$guide getLayer] getName]"
     }
@@ -282,12 +337,6 @@ foreach name {u_bank0 u_bank1 u_bank2 u_bank3 u_ring} {
 }
 
 # PIN SIDES
-proc side_of {x y box} {
-  set distances [list [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east \
-    [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north]
-  set best [lindex [lsort -real -stride 2 -index 0 $distances] 1]
-  return $best
-}
 proc check_top_pins {block die pattern side} {
   set wrong 0
   set count 0

@@ -2,6 +2,13 @@ include = "signoff/veq_top.limits.toml"
 design = "designs/veq_top.json"
 patience = 4
 
+[vars]
+bank_views = "build/flow/veq_bank/veq_bank"
+ring_views = "build/flow/veq_ring/veq_ring"
+slow = "slow"
+typical = "typical"
+fast = "fast"
+
 [files]
 synth = "build/flow/veq_top/synth.v"
 odb = "build/flow/veq_top/placed.odb"
@@ -14,15 +21,18 @@ sdc = ["constraints/veq_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/veq_top_shift.sdc"]
 
+# The partitions' views, one Liberty file for each corner. An early run on the top's own abstracts takes
+# -D bank_views=build/flow/veq_top/abstracts/veq_bank -D ring_views=build/flow/veq_top/abstracts/veq_ring
+# -D slow=ss -D typical=tt -D fast=ff.
 [[macro]]
 name = "veq_bank"
-lef = "build/flow/veq_bank/veq_bank.lef"
-lib = { slow = "build/flow/veq_bank/veq_bank_slow.lib", fast = "build/flow/veq_bank/veq_bank_fast.lib" }
+lef = "$bank_views.lef"
+lib = { slow = "${bank_views}_$slow.lib", typical = "${bank_views}_$typical.lib", fast = "${bank_views}_$fast.lib" }
 
 [[macro]]
 name = "veq_ring"
-lef = "build/flow/veq_ring/veq_ring.lef"
-lib = { slow = "build/flow/veq_ring/veq_ring_slow.lib", fast = "build/flow/veq_ring/veq_ring_fast.lib" }
+lef = "$ring_views.lef"
+lib = { slow = "${ring_views}_$slow.lib", typical = "${ring_views}_$typical.lib", fast = "${ring_views}_$fast.lib" }
 
 [[macro]]
 name = "droop_sensor"
@@ -41,6 +51,89 @@ model = ["models/fakeregfile_64x64.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+# POWER
+# Bump sites every 50 um in x from 25 um and every 56 um in y from 27.5 um, each with a VDD and a VSS pad of
+# 16 um. Each pad feeds its net at three points 6 um apart on the M9 strap under it (VDD straps at x = 4 + 20k,
+# VSS at x = 7.2 + 20k). VDD_SNS has its own bump above the sensor, fed here on the sensor's M6 straps because
+# its stack from M9 is not drawn yet.
+[power]
+sources.VDD = [
+  ["M9", 24.0, 21.5], ["M9", 24.0, 27.5], ["M9", 24.0, 33.5], ["M9", 24.0, 77.5], ["M9", 24.0, 83.5], ["M9", 24.0, 89.5],
+  ["M9", 24.0, 133.5], ["M9", 24.0, 139.5], ["M9", 24.0, 145.5], ["M9", 24.0, 189.5], ["M9", 24.0, 195.5], ["M9", 24.0, 201.5],
+  ["M9", 84.0, 21.5], ["M9", 84.0, 27.5], ["M9", 84.0, 33.5], ["M9", 84.0, 77.5], ["M9", 84.0, 83.5], ["M9", 84.0, 89.5],
+  ["M9", 84.0, 133.5], ["M9", 84.0, 139.5], ["M9", 84.0, 145.5], ["M9", 84.0, 189.5], ["M9", 84.0, 195.5], ["M9", 84.0, 201.5],
+  ["M9", 124.0, 21.5], ["M9", 124.0, 27.5], ["M9", 124.0, 33.5], ["M9", 124.0, 77.5], ["M9", 124.0, 83.5], ["M9", 124.0, 89.5],
+  ["M9", 124.0, 133.5], ["M9", 124.0, 139.5], ["M9", 124.0, 145.5], ["M9", 124.0, 189.5], ["M9", 124.0, 195.5], ["M9", 124.0, 201.5],
+  ["M9", 184.0, 21.5], ["M9", 184.0, 27.5], ["M9", 184.0, 33.5], ["M9", 184.0, 77.5], ["M9", 184.0, 83.5], ["M9", 184.0, 89.5],
+  ["M9", 184.0, 133.5], ["M9", 184.0, 139.5], ["M9", 184.0, 145.5], ["M9", 184.0, 189.5], ["M9", 184.0, 195.5], ["M9", 184.0, 201.5],
+  ["M9", 224.0, 21.5], ["M9", 224.0, 27.5], ["M9", 224.0, 33.5], ["M9", 224.0, 77.5], ["M9", 224.0, 83.5], ["M9", 224.0, 89.5],
+  ["M9", 224.0, 133.5], ["M9", 224.0, 139.5], ["M9", 224.0, 145.5], ["M9", 224.0, 189.5], ["M9", 224.0, 195.5], ["M9", 224.0, 201.5],
+  ["M9", 284.0, 21.5], ["M9", 284.0, 27.5], ["M9", 284.0, 33.5], ["M9", 284.0, 77.5], ["M9", 284.0, 83.5], ["M9", 284.0, 89.5],
+  ["M9", 284.0, 133.5], ["M9", 284.0, 139.5], ["M9", 284.0, 145.5], ["M9", 284.0, 189.5], ["M9", 284.0, 195.5], ["M9", 284.0, 201.5],
+  ["M9", 324.0, 21.5], ["M9", 324.0, 27.5], ["M9", 324.0, 33.5], ["M9", 324.0, 77.5], ["M9", 324.0, 83.5], ["M9", 324.0, 89.5],
+  ["M9", 324.0, 133.5], ["M9", 324.0, 139.5], ["M9", 324.0, 145.5], ["M9", 324.0, 189.5], ["M9", 324.0, 195.5], ["M9", 324.0, 201.5],
+  ["M9", 384.0, 21.5], ["M9", 384.0, 27.5], ["M9", 384.0, 33.5], ["M9", 384.0, 77.5], ["M9", 384.0, 83.5], ["M9", 384.0, 89.5],
+  ["M9", 384.0, 133.5], ["M9", 384.0, 139.5], ["M9", 384.0, 145.5], ["M9", 384.0, 189.5], ["M9", 384.0, 195.5], ["M9", 384.0, 201.5],
+  ["M9", 424.0, 21.5], ["M9", 424.0, 27.5], ["M9", 424.0, 33.5], ["M9", 424.0, 77.5], ["M9", 424.0, 83.5], ["M9", 424.0, 89.5],
+  ["M9", 424.0, 133.5], ["M9", 424.0, 139.5], ["M9", 424.0, 145.5], ["M9", 424.0, 189.5], ["M9", 424.0, 195.5], ["M9", 424.0, 201.5],
+]
+sources.VSS = [
+  ["M9", 27.2, 21.5], ["M9", 27.2, 27.5], ["M9", 27.2, 33.5], ["M9", 27.2, 77.5], ["M9", 27.2, 83.5], ["M9", 27.2, 89.5],
+  ["M9", 27.2, 133.5], ["M9", 27.2, 139.5], ["M9", 27.2, 145.5], ["M9", 27.2, 189.5], ["M9", 27.2, 195.5], ["M9", 27.2, 201.5],
+  ["M9", 67.2, 21.5], ["M9", 67.2, 27.5], ["M9", 67.2, 33.5], ["M9", 67.2, 77.5], ["M9", 67.2, 83.5], ["M9", 67.2, 89.5],
+  ["M9", 67.2, 133.5], ["M9", 67.2, 139.5], ["M9", 67.2, 145.5], ["M9", 67.2, 189.5], ["M9", 67.2, 195.5], ["M9", 67.2, 201.5],
+  ["M9", 127.2, 21.5], ["M9", 127.2, 27.5], ["M9", 127.2, 33.5], ["M9", 127.2, 77.5], ["M9", 127.2, 83.5], ["M9", 127.2, 89.5],
+  ["M9", 127.2, 133.5], ["M9", 127.2, 139.5], ["M9", 127.2, 145.5], ["M9", 127.2, 189.5], ["M9", 127.2, 195.5], ["M9", 127.2, 201.5],
+  ["M9", 167.2, 21.5], ["M9", 167.2, 27.5], ["M9", 167.2, 33.5], ["M9", 167.2, 77.5], ["M9", 167.2, 83.5], ["M9", 167.2, 89.5],
+  ["M9", 167.2, 133.5], ["M9", 167.2, 139.5], ["M9", 167.2, 145.5], ["M9", 167.2, 189.5], ["M9", 167.2, 195.5], ["M9", 167.2, 201.5],
+  ["M9", 227.2, 21.5], ["M9", 227.2, 27.5], ["M9", 227.2, 33.5], ["M9", 227.2, 77.5], ["M9", 227.2, 83.5], ["M9", 227.2, 89.5],
+  ["M9", 227.2, 133.5], ["M9", 227.2, 139.5], ["M9", 227.2, 145.5], ["M9", 227.2, 189.5], ["M9", 227.2, 195.5], ["M9", 227.2, 201.5],
+  ["M9", 267.2, 21.5], ["M9", 267.2, 27.5], ["M9", 267.2, 33.5], ["M9", 267.2, 77.5], ["M9", 267.2, 83.5], ["M9", 267.2, 89.5],
+  ["M9", 267.2, 133.5], ["M9", 267.2, 139.5], ["M9", 267.2, 145.5], ["M9", 267.2, 189.5], ["M9", 267.2, 195.5], ["M9", 267.2, 201.5],
+  ["M9", 327.2, 21.5], ["M9", 327.2, 27.5], ["M9", 327.2, 33.5], ["M9", 327.2, 77.5], ["M9", 327.2, 83.5], ["M9", 327.2, 89.5],
+  ["M9", 327.2, 133.5], ["M9", 327.2, 139.5], ["M9", 327.2, 145.5], ["M9", 327.2, 189.5], ["M9", 327.2, 195.5], ["M9", 327.2, 201.5],
+  ["M9", 367.2, 21.5], ["M9", 367.2, 27.5], ["M9", 367.2, 33.5], ["M9", 367.2, 77.5], ["M9", 367.2, 83.5], ["M9", 367.2, 89.5],
+  ["M9", 367.2, 133.5], ["M9", 367.2, 139.5], ["M9", 367.2, 145.5], ["M9", 367.2, 189.5], ["M9", 367.2, 195.5], ["M9", 367.2, 201.5],
+  ["M9", 427.2, 21.5], ["M9", 427.2, 27.5], ["M9", 427.2, 33.5], ["M9", 427.2, 77.5], ["M9", 427.2, 83.5], ["M9", 427.2, 89.5],
+  ["M9", 427.2, 133.5], ["M9", 427.2, 139.5], ["M9", 427.2, 145.5], ["M9", 427.2, 189.5], ["M9", 427.2, 195.5], ["M9", 427.2, 201.5],
+]
+sources.VDD_SNS = [
+  ["M6", 267.6, 47.0], ["M6", 267.6, 50.9], ["M6", 267.6, 54.9], ["M6", 267.6, 58.9],
+]
+
+# PORT BUDGETS
+# The locked budgets cover the functional ports in mode func. The scan ports in func get 300 ps on each side
+# (their chains carry no data there), every port gets 2 ns in shift, and the clocks and rst_n have only the
+# port driver.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "sns_ref_clk"
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx2_ASAP7_75t_R"
 
 # CROSSINGS
 [[crossing]]

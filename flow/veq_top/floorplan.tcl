@@ -33,12 +33,14 @@ set width_by_north [expr {$min_west_strip + 3.0 * $bank_width + 2.0 * $channel_w
 set width_by_south [expr {($keepout_half + $ring_width + $min_east_strip) / (1.0 - $sensor_x_fraction)}]
 set die_width [expr {max($width_by_rows, $width_by_north, $width_by_south)}]
 
-# Height in whole pairs of rows (0.54 um), so the width is on the site grid as well.
-set die_height [expr {ceil($die_width / $outline_aspect / 0.54) * 0.54}]
+# The height is a whole number of 1.08 um, four rows, so that the width is a multiple of 2.16 um and lies on
+# both the 0.054 um site grid and the 0.048 um grid that macros snap to.
+set die_height [expr {ceil($die_width / $outline_aspect / 1.08) * 1.08}]
 set die_width [expr {$outline_aspect * $die_height}]
 set spine_bottom $row_height
 set spine_top [expr {$die_height - $row_height}]
-set west_strip [expr {$die_width - 3.0 * $bank_width - 2.0 * $channel_width}]
+set channel [expr {round($channel_width / 0.048) * 0.048}]
+set west_strip [expr {$die_width - 3.0 * $bank_width - 2.0 * $channel}]
 
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
@@ -70,12 +72,14 @@ odb::dbBox_create [$block findInst u_sensor] {*}[lrepeat 4 [expr {round($sensor_
 # PARTITIONS
 # Banks are one partition placed four times: R0 in the north row and MX in the south row,
 # so that the dispatch and return pins of all four face the spine.
-set bank_pitch [expr {$bank_width + $channel_width}]
+# The north row is laid from the east edge, so that bank 2 ends flush with it.
+set bank_pitch [expr {$bank_width + $channel}]
 set north_y [expr {$die_height - $bank_height}]
-place_macro -macro_name u_bank0 -location [list $west_strip $north_y] -orientation R0
-place_macro -macro_name u_bank1 -location [list [expr {$west_strip + $bank_pitch}] $north_y] -orientation R0
-place_macro -macro_name u_bank2 -location [list [expr {$west_strip + 2.0 * $bank_pitch}] $north_y] -orientation R0
-place_macro -macro_name u_bank3 -location [list $west_strip 0] -orientation MX
+set bank2_x [expr {$die_width - $bank_width}]
+place_macro -macro_name u_bank2 -location [list $bank2_x $north_y] -orientation R0
+place_macro -macro_name u_bank1 -location [list [expr {$bank2_x - $bank_pitch}] $north_y] -orientation R0
+place_macro -macro_name u_bank0 -location [list [expr {$bank2_x - 2.0 * $bank_pitch}] $north_y] -orientation R0
+place_macro -macro_name u_bank3 -location [list [expr {$bank2_x - 2.0 * $bank_pitch}] 0] -orientation MX
 
 # The ring writer's west edge is on the keep-out's east edge, its SRAMs next to the sensor.
 place_macro -macro_name u_ring -location [list $keepout_east 0] -orientation R0
@@ -116,58 +120,24 @@ set control_top [expr {$spine_centre - $west_span / 2.0 - 2.0}]
 set_io_pin_constraint -pin_names $control_pins \
   -region [format "left:%.3f-%.3f" [expr {$control_top - [llength $control_pins] * $pin_pitch}] $control_top]
 
+# The east pins take the same span as the ring writer's own AXI and sync pins, so that the wires across the
+# east strip run straight.
 set east_pins [pin_names {axi_* sync_*}]
-set east_span [expr {[llength $east_pins] * $pin_pitch}]
-set ring_centre [expr {$ring_height / 2.0}]
-set_io_pin_constraint -pin_names $east_pins \
-  -region [format "right:%.3f-%.3f" [expr {$ring_centre - $east_span / 2.0}] [expr {$ring_centre + $east_span / 2.0}]]
+set ring_east_low $die_height
+set ring_east_high 0
+foreach iterm [[$block findInst u_ring] getITerms] {
+  if {[string match {axi_*} [[$iterm getMTerm] getName]] || [string match {sync_*} [[$iterm getMTerm] getName]]} {
+    set box [$iterm getBBox]
+    set ring_east_low [expr {min($ring_east_low, [um [$box yMin]])}]
+    set ring_east_high [expr {max($ring_east_high, [um [$box yMax]])}]
+  }
+}
+set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" $ring_east_low $ring_east_high]
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch -corner_avoidance 5
 
-# PLACEMENT GUIDANCE
-# The dispatch station sits in the spine at the mean of the four banks' centres, and the return
-# station in the spine above the ring writer's return pins. Each region is half a partition wide,
-# so that other cells and repair buffers keep the rest of the spine.
-proc guide {name cells boxes} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set region [odb::dbRegion_create $block $name]
-  foreach box $boxes {
-    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
-    puts [format "REGION %-16s %5d cells in %.3f %.3f %.3f %.3f" $name [llength $cells] {*}$box]
-  }
-  set group [odb::dbGroup_create $region $name]
-  foreach cell $cells {
-    $group addInst [sta::sta_to_db_inst $cell]
-  }
-}
-
-set bank_centres {}
-foreach name {u_bank0 u_bank1 u_bank2 u_bank3} {
-  set box [[$block findInst $name] getBBox]
-  lappend bank_centres [um [expr {([$box xMin] + [$box xMax]) / 2}]]
-}
-set dispatch_centre [expr {[tcl::mathop::+ {*}$bank_centres] / 4.0}]
-set dispatch_west [expr {$dispatch_centre - $bank_width / 4.0}]
-set dispatch_east [expr {$dispatch_centre + $bank_width / 4.0}]
-guide dispatch_station [get_cells u_dispatch_station.*] [list [list $dispatch_west $spine_bottom $dispatch_east $spine_top]]
-
-set return_west [expr {$keepout_east + $ring_width / 4.0}]
-set return_east [expr {$keepout_east + 3.0 * $ring_width / 4.0}]
-set station_cells [get_cells u_return_merge.*]
-guide return_station $station_cells [list [list $return_west $spine_bottom $return_east $spine_top]]
-
-# The merge gates get no region: repair buffers join no group, and a spine taken whole by regions
-# left them nowhere to legalize. The placer pulls each gate between its bank's pins and the station.
-set station_inputs [get_pins -of_objects $station_cells -filter "direction == input"]
-set merge_cells 0
-foreach cell [get_fanin -to $station_inputs -only_cells -flat] {
-  set master [[sta::sta_to_db_inst $cell] getMaster]
-  if {![$master isBlock] && ![$master isSequential]} {
-    incr merge_cells
-  }
-}
-puts "MERGE $merge_cells gates between the banks and the return station"
+# SCAN FLOPS
+source flow/veq_top/scan_swap.tcl
 
 # POWER GRID
 source flow/veq_top/pdn.tcl

@@ -4,7 +4,7 @@ set min_row_height 98.0               ;# 84 um SRAM plus a 14 um row strip
 set spine_height 25.0                 ;# about 600 horizontal bus wires on M2, M4 and M6
 set channel_width 10.0                ;# plain channel between banks, 12 um at most
 set min_west_strip 50.0               ;# ingress, skid, dispatch and response registers
-set min_east_strip 45.0               ;# AXI and sync port buffers
+set min_east_strip 10.0               ;# port buffers, pins level with the ring writer's
 
 # SENSOR
 set sensor_x_fraction 0.6             ;# centre from the west edge

@@ -31,6 +31,13 @@ foreach file [lsort [glob rtl/top/veq_top*.sv]] {
 read_slang {*}$sources --top veq_top
 hierarchy -check -top veq_top
 
+# The return merge keeps its two partial ORs as nets, so that the bank 3 and bank 0 join, the bank 1 join
+# and the bank 2 join stay separate gates that the floorplan can place along the spine.
+# read_slang elaborates the top into one module, so the nets are found by their hierarchical names.
+set partial_ors {veq_top/w:u_return_merge.join_west veq_top/w:u_return_merge.join_middle}
+select -assert-count 2 {*}$partial_ors
+setattr -set keep 1 {*}$partial_ors
+
 # GENERIC SYNTHESIS
 synth -top veq_top -flatten
 chformal -remove
@@ -58,7 +65,8 @@ opt_clean -purge
 # NETLIST CLEANUP
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
 setundef -zero
-splitnets -ports
+# Internal buses only: the ports stay buses, so that the layout knows them as scan_in[0] and not as escaped names.
+splitnets
 opt_clean -purge
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 check -assert

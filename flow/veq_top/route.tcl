@@ -1,0 +1,34 @@
+source flow/veq_top/setup.tcl
+source flow/veq_top/settings.tcl
+
+read_db $top_build/cts.odb
+read_sdc constraints/veq_top_func.sdc
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# FILL
+# Both threshold flavours are placed, so both sets of fill are offered.
+set fill {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
+
+# GLOBAL ROUTE
+# As at placement, the keep-out ring around the sensor gets no capacity on M2 to M4.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sensor [[$block findInst u_sensor] getBBox]
+set keepout [list [expr {double([$sensor xMin]) / $dbu - 5.0}] [expr {double([$sensor yMin]) / $dbu - 5.0}] \
+  [expr {double([$sensor xMax]) / $dbu + 5.0}] [expr {double([$sensor yMax]) / $dbu + 5.0}]]
+foreach layer {M2 M3 M4} {
+  set_global_routing_region_adjustment $keepout -layer $layer -adjustment 1.0
+}
+global_route -congestion_iterations 30 -congestion_report_file $top_build/route_congestion.rpt -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $top_build/route_drc.rpt -droute_end_iter 40 -verbose 1
+write_db $top_build/route.odb
