@@ -133,3 +133,41 @@ In mode ``func`` the scan ports get 700 ps on both sides and ``scan_en`` and
 ``test_mode`` 400 ps. In mode ``shift`` (10 ns) the top gives its scan ports
 2 ns and runs them straight to the partitions, so the partitions take 3 ns on
 every port.
+
+Clock insertion
+---------------
+
+The architecture gives each partition about 250 ps of insertion delay from
+its ``clk`` pin, so that the top's 280 ps keeps the total within 560 ps. The
+partition trees are built from BUFx12f_ASAP7_75t_L, and their wires are
+estimated as M5. Each SRAM and register file is clocked by a buffer of its
+own, two levels above the nearest leaf of the register tree, so that it is
+clocked with the registers around it and not on a macro tree of its own.
+
+After the tree, with placement parasitics at SS, the partitions measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Registers, min to max (ps)
+     - Macros, min to max (ps)
+   * - ``veq_bank``
+     - 255 to 313
+     - 294 to 303
+   * - ``veq_ring``
+     - 305 to 372
+     - 329 to 343
+
+These figures include 50 to 75 ps in the BUFx2 that the SDC puts on the
+``clk`` port. Both partitions are over the planned share, and with the top's
+280 ps the total reaches about 650 ps (limit 560 ps). The top's budget and the partition
+trees must be settled together before flat timing.
+
+Hold margin
+-----------
+
+Timing repair in the partitions uses a hold margin of 8 ps. Flat timing
+across the levels reads hold inside a partition 4 to 6 ps worse than the
+partition alone, so the margin covers that and the 8 ps hold uncertainty is
+counted on top.

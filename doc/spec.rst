@@ -191,9 +191,10 @@ The dispatch bus has no station in the spine. The dispatch register in the
 west strip drives ``dsp_`` of all four banks directly, and the top's flow
 repairs those paths to the banks' budget of 650 ps. The latest arrival, at
 bank 2, was 575 ps on the global route of the run Top placement on the placed
-partitions, and 665 ps in the later placement of the floorplan note
-(Kettledrum-VEQ floorplan, section Spine), 15 ps over. Taking the station out
-in commit 1341d31 saved one cycle.
+partitions, 665 ps in a later placement with one round of repair on the
+global route, and 638 ps, within the budget, in the placement of the floorplan
+note, which repairs in two rounds (Kettledrum-VEQ floorplan, section Spine).
+Taking the station out in commit 1341d31 saved one cycle.
 
 The workload test of ``signoff run signoff/veq_top.toml --only bench`` gave
 ``latency_cycles`` 14 at commit 1341d31 and again at 2260834, against 15 with

@@ -3,7 +3,8 @@ design = "designs/veq_bank.json"
 
 [files]
 synth = "build/flow/results/asap7/veq_bank/base/1_2_yosys.v"
-odb = "build/flow/veq_bank/placed.odb"
+odb = "build/flow/results/asap7/veq_bank/base/6_final.odb"
+gds = "build/flow/results/asap7/veq_bank/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -74,6 +75,12 @@ load_ff = 4.0
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the top's test ports; test_mode acts only on the top's reset synchronizer"
 
 # SCAN
 [[inserted]]

@@ -3,7 +3,8 @@ design = "designs/veq_ring.json"
 
 [files]
 synth = "build/flow/results/asap7/veq_ring/base/1_2_yosys.v"
-odb = "build/flow/veq_ring/placed.odb"
+odb = "build/flow/results/asap7/veq_ring/base/6_final.odb"
+gds = "build/flow/results/asap7/veq_ring/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -98,6 +99,17 @@ load_ff = 4.0
 [[timing.port]]
 name = "clk"
 driver = "BUFx2_ASAP7_75t_R"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition has the top's test ports; test_mode acts only on the top's reset synchronizer"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awburst[1]", "axi_awcache[0]", "axi_awcache[2]", "axi_awcache[3]", "axi_awlen", "axi_awprot[0]", "axi_awprot[2]"]
+reason = "bits that the interface fixes for every write (awlen 0, awburst 1, awcache 2, awprot 2, addresses of 4-byte multiples)"
 
 # SCAN
 [[inserted]]

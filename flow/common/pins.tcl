@@ -21,7 +21,8 @@ proc veq_ports {args} {
 }
 
 # Spread the ports evenly along one die edge between two offsets in um, on the tracks of the given layer.
-# The side is south, north, west or east. Ports on north and south sit on a vertical layer.
+# The side is south, north, west or east. Ports on north and south sit on a vertical layer. The pins are
+# fixed, because the flow's pin placer runs again after global placement and moves every pin that is not.
 proc veq_place_edge_pins {side layer_name from to names} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -54,7 +55,7 @@ proc veq_place_edge_pins {side layer_name from to names} {
       west  { set location [list [expr {[$die xMin] / double($dbu)}] $along]; set size [list $depth $width] }
       east  { set location [list [expr {[$die xMax] / double($dbu)}] $along]; set size [list $depth $width] }
     }
-    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary -placed_status
+    place_pin -pin_name $name -layer $layer_name -location $location -pin_size $size -force_to_die_boundary
     incr position $step
   }
 }

@@ -46,5 +46,24 @@ export PLACE_DENSITY         = 0.62
 export VEQ_SCAN_CHAINS       = 2
 export POST_GLOBAL_PLACE_TCL = $(VEQ_ROOT)/flow/common/scan_stitch.tcl
 
+# CLOCK
+# The tree is built from strong LVT buffers to hold the insertion delay near 250 ps, and timing is repaired
+# in the tree step's own hook, once the port budgets count from the tree.
+export CTS_BUF_LIST           = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL            = $(VEQ_ROOT)/flow/common/clock_prepare.tcl
+export POST_CTS_TCL           = $(VEQ_ROOT)/flow/common/clock.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export VEQ_SDC_FILE           = $(VEQ_ROOT)/constraints/veq_bank_func.sdc
+export SETUP_SLACK_MARGIN     = 10
+# The top reads hold inside a partition 4 to 6 ps worse than the partition alone does.
+export HOLD_SLACK_MARGIN      = 8
+
+# ROUTE
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# FINISH
+# The register files have no layout of their own.
+export GDS_ALLOW_EMPTY = fake.*
+
 # REPORTS
 export SKIP_REPORT_METRICS = 1

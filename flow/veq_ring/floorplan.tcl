@@ -15,7 +15,8 @@ veq_place_macro [lindex $table 0] 0 0 MY
 # QUEUE STATE AND WRITE BUFFER
 # The register files stand on the south edge east of the ring table as back-to-back pairs, each pair showing
 # its pins to both sides: the queue state pair first, then the write buffer as two pairs stacked, nearest the
-# AXI side. Channels of 14 um between the columns carry the pins that face each other.
+# AXI side. Channels of 14 um between the columns carry the pins that face each other. The upper write buffer
+# pair stands just clear of the lower one, where its M4 pins are centred on the M4 tracks.
 set channel 14.0
 lassign [veq_master_size fakeregfile_128x64] state_width state_height
 set state [veq_macros fakeregfile_128x64]
@@ -30,5 +31,9 @@ if {[llength $buffer] != 4} { error "expected 4 write buffer register files, fou
 set x [expr {round(($x + 2 * $state_width + $channel) / 0.054) * 0.054}]
 veq_place_macro [lindex $buffer 0] $x 0 R0
 veq_place_macro [lindex $buffer 1] [expr {$x + $file_width}] 0 MY
-veq_place_macro [lindex $buffer 2] $x $file_height R0
-veq_place_macro [lindex $buffer 3] [expr {$x + $file_width}] $file_height MY
+set m4 [[[ord::get_db] getTech] findLayer M4]
+set offset [expr {[lindex [[$block findTrackGrid $m4] getGridPatternY 0] 0] / double($dbu)}]
+set upper [veq_on_m4_tracks $file_height $file_height R0 $offset up]
+veq_place_macro [lindex $buffer 2] $x $upper R0
+veq_place_macro [lindex $buffer 3] [expr {$x + $file_width}] $upper MY
+veq_check_m4_pins

@@ -1,0 +1,95 @@
+# REGISTER TREE LEAVES
+# A leaf is a net of the tree that clocks registers and is reached from the clk port through buffers alone, so
+# the leaves behind a clock gate are left out.
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match CLKBUF* $master]} {
+      # Dummy loads of the tree are buffers with no output net.
+      set output [[$inst getFirstOutput] getNet]
+      if {$output ne "NULL"} { lappend pending $output }
+    } elseif {[string match SDF* $master] || [string match DFF* $master]} {
+      incr registers
+    }
+  }
+  if {$registers && $net ne $clock_net} {
+    set driver [[$net getFirstOutput] getInst]
+    set box [$driver getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+if {![llength $leaves]} { error "no leaf of the register tree found under [$clock_net getName]" }
+
+# MACRO CLOCK PINS
+# Each macro gets a buffer of its own beside its clock pins, driven from two levels above the nearest leaf
+# buffer. A macro clock pin loads 25 fF, which no leaf net can take on top of its registers, and the long
+# wire to the macro's buffer costs about one level, so the macro is clocked with the registers.
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set pins_of {}
+foreach iterm $::veq_macro_clock_pins {
+  dict lappend pins_of [[$iterm getInst] getName] $iterm
+}
+set number 0
+dict for {name iterms} $pins_of {
+  set box [[lindex $iterms 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set best {}
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {![llength $best] || $distance < [lindex $best 1]} { set best [list $net $distance] }
+  }
+  set leaf_buffer [[[lindex $best 0] getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set driver [$parent getFirstOutput]
+  if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    set parent [[[$driver getInst] findITerm A] getNet]
+  }
+
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$number]
+  set net [odb::dbNet_create $block clknet_macro_$number]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "Macro $name clocked by [$buffer getName] from [$parent getName]"
+  incr number
+}
+global_connect
+detailed_placement
+
+# CONSTRAINTS WITH THE TREE
+# Port budgets now count from the registers' mean clock arrival.
+set ::clock_tree_built 1
+read_sdc $::env(VEQ_SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min
+
+# REPAIR
+# Hold repair needs about two buffers on every SRAM input and more on scan paths between distant leaves, which
+# is over the default cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 60
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_skew
+report_wns
+report_tns
+report_worst_slack -min

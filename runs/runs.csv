@@ -1,0 +1,23 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit_note
+veq_bank_place_moved,veq_bank,place,0.0,0.0,-6.2,,,6217,11924,ports moved by the flow pin placer; ideal clock; hold at FF before the tree
+veq_ring_place_moved,veq_ring,place,0.0,0.0,-4.8,,,8147,32831,ports moved by the flow pin placer; ideal clock; hold at FF before the tree
+veq_bank_cts_leaf,veq_bank,cts,-27.6,-430.5,-182.5,,,,,macro clocks on the nearest leaf net; hold repair stopped at RSZ-0060
+veq_bank_cts_moved,veq_bank,cts,0.0,0.0,4.8,,,6612,15723,own buffer per macro two levels above the leaf; 3080 hold buffers; hold margin 8 ps; ports moved
+veq_ring_cts_moved,veq_ring,cts,0.0,0.0,7.6,,,8642,36959,own buffer per macro two levels above the leaf; 2653 hold buffers; hold margin 8 ps; ports moved
+veq_bank_route_offtrack,veq_bank,route,,,,0,,,,macro M4 pins off track; detailed route stopped at DRT-0255
+veq_bank_grt_ontrack,veq_bank,grt,,,,47,,,,macro pins on tracks; ports moved to the north edge by the flow; overflow over the payload files; M4-M6 at 5% keep-back still 21
+veq_top_place_raw,veq_top,place,-2.0,-2.0,,159050,,1375,9216,raw abstracts of the placed partitions with their pins as placed; dispatch station mid-spine; 20 um east strip
+veq_top_place,veq_top,place,10.6,0.0,,0,,1382,7717,abstracts with restored pins; no dispatch station; merge placed by bit; 10 um east strip; +8.8 ps on global-route parasitics
+veq_top_cts_first,veq_top,cts,-76.8,-81.3,3.9,,,1613,10514,top tree on the partitions' clock-tree views; flat insertion 903.6 ps and skew 392.6 ps against 560 and 100
+veq_bank_place,veq_bank,place,0.0,0.0,-9.9,,,6229,12051,ports fixed; macro pins on M4 tracks; ideal clock
+veq_ring_place,veq_ring,place,0.0,0.0,-2.3,,,8162,32989,ports fixed; macro pins on M4 tracks; ideal clock
+veq_bank_cts,veq_bank,cts,0.0,0.0,7.0,,,6567,15234,ports fixed; 2437 hold buffers; registers 255-313 ps at SS
+veq_ring_cts,veq_ring,cts,0.0,0.0,7.8,,,8643,36874,ports fixed; 2446 hold buffers; registers 305-372 ps at SS
+veq_bank_grt,veq_bank,grt,0.0,0.0,0.0,0,,6601,15767,global-route parasitics; 531 more hold buffers
+veq_ring_grt,veq_ring,grt,0.0,0.0,0.0,0,,8718,37952,global-route parasitics; 1076 more hold buffers
+veq_top_place_treeviews,veq_top,place,9.3,0.0,,0,,1616,9838,abstracts of the partitions' clock-tree databases with restored pins and free pin access; 200 ps slew and 600 ps dsp_ bound in repair; +9.0 ps on global-route parasitics; bank 2 dsp_ at 638 ps
+veq_top_cts,veq_top,cts,-61.5,-61.5,8.1,,,1939,12692,same tree flow on the final placement; flat insertion 875.0 ps and skew 352.0 ps against 560 and 100
+veq_top_route_first,veq_top,route,,,,0,,,,detailed route stopped at DRT-0073: the abstracts' obstructions cover the partition pins
+veq_bank_route,veq_bank,route,,,,0,45,,,ports fixed; detailed route unfinished; violations after the sixth pass (7434 1010 764 66 45 45)
+veq_ring_route,veq_ring,route,,,,0,1978,,,ports fixed; detailed route unfinished; violations after the second pass (14186 1978)
+veq_top_route,veq_top,route,,,,0,0,1939,12692,abstracts with M4 and M5 obstructions 0.1 um inside the edge; 0 router violations after 5 iterations; not timed
