@@ -92,8 +92,9 @@ $(1)-report:
 endef
 
 # $(1) design, $(2) database in its results, $(3) parasitics: placement or a SPEF in its results
-views = mkdir -p $(BUILD)/$(1) && for corner in slow fast; do \
+views = mkdir -p $(BUILD)/$(1) && for corner in slow typical fast; do \
   SLOW_LIB_FILES="$(call orfs_var,$(1),SLOW_LIB_FILES)" FAST_LIB_FILES="$(call orfs_var,$(1),FAST_LIB_FILES)" \
+  TYPICAL_LIB_FILES="$(call orfs_var,$(1),TC_NLDM_LIB_FILES) $(call orfs_var,$(1),ADDITIONAL_LIBS)" \
   PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VEQ_CORNER=$$corner VEQ_DESIGN=$(1) VEQ_OUT=$(BUILD)/$(1) \
   VEQ_ODB=$(BUILD)/results/asap7/$(1)/base/$(2) VEQ_PARASITICS=$(3) VEQ_SDC=constraints/$(1)_func.sdc \
   openroad -no_init -threads $(NUM_CORES) -exit flow/common/abstract.tcl > $(BUILD)/$(1)/abstract_$$corner.log 2>&1 \

@@ -1,4 +1,5 @@
-# One corner a session: with several loaded, every view would take the slow corner's clock-to-output.
+# One corner a session (slow, typical, fast): with several loaded, every view would take the slow corner's
+# clock-to-output. The typical view serves power analysis at the top.
 set corner $::env(VEQ_CORNER)
 set design $::env(VEQ_DESIGN)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
