@@ -56,19 +56,61 @@ case. `.ci/run` calls it.
 
 ## Status
 
-Figures name the run that made them and the commit it ran on.
+Every level is placed at full size on the designed floorplan, and the
+testbench passes at every level. Nothing is routed to GDS yet, and the design
+is not signed off. Figures below name the run that made them; runs are
+recorded in `runs/` (`runs/runs.csv` and one `.rst` record for each run that
+decided something). Bench figures come from commit 9ebec8e and flow figures
+from commit 78fc0f9 (partitions) and b6bedd9 (top).
+
+![veq_top placed](runs/img/veq_top_placed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| records per cycle | >= 0.99 | 0.9961 | bench `test=workload`, commit 3db3ad2 |
-| latency, acceptance to `axi_awvalid` | <= 16 cycles | 15 | bench `test=workload`, commit 3db3ad2 |
+| records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
+| latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 (13 without a scan token in the way) | bench `test=workload` |
+| placed setup WNS at SS, `veq_bank` | about -55 ps | 0.0 ps | `veq_bank_place` |
+| placed setup WNS at SS, `veq_ring` | about -55 ps | 0.0 ps | `veq_ring_place` |
+| placed setup WNS at SS, `veq_top` | about -55 ps | +9.3 ps (+9.0 ps on global-route parasitics) | `veq_top_place_treeviews` |
+| top global-route overflow | 0 | 0, spine cut east of bank 0 at 711 nets | `veq_top_place_treeviews` |
+| partition utilization at floorplan | 54% | bank 55.1% of 115.34 x 98.01 um, ring writer 54.3% of 153.36 x 98.01 um | `veq_bank_place`, `veq_ring_place` |
+| die | 2:1 | 447.12 x 223.56 um | `veq_top_place_treeviews` |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 875.0 ps (missed) | `veq_top_cts`, `scripts/clock_latency.tcl` |
+| clock skew across both levels | <= 100 ps | 352.0 ps (missed) | `veq_top_cts` |
+| partition setup and hold after the tree and at global route | >= 0 | met at both corners | `veq_bank_grt`, `veq_ring_grt` |
+| mutants (all / control) | 26 of 30 / 14 of 20 | bank 28/20, ring 29/19, top 28/18 | `signoff run --only mutants` |
+| coverage (lines / branches) | 90% / 90% | 100 / 100, 100 / 99.3, 100 / 99.6 % | `signoff run --only coverage` |
+
+Cell counts against the estimates, from the flow's synthesis and placement:
+
+| Level | Estimate | Synthesized | Placed | Cause of the difference |
+|---|---|---|---|---|
+| `veq_bank` | 20,000 | 10,956 | 12,051 | the record payload sits in four register files, so a bank holds about 4,400 flops; `STASH_DEPTH` is at 32, the largest legal value |
+| `veq_ring` | 22,000 | 33,231 | 32,989 | the 64-entry AW array (3,008 flops), the per-ID counts and the sync and MSI tables |
+| `veq_top` | 11,000 | 6,455 | 7,717 (9,838 with repair buffers) | no dispatch station, and the return merge is one gate a bit at each join |
 
 Closed:
 
-- The testbench passes at every level (`signoff run --only lock,design,bench`,
-  commit 3db3ad2).
+- Specification, interface note, review table, integration notes
+  (`doc/`), and the Murphi models (`make model`, both pass, and
+  `make -C model bad` shows eleven wrong rules caught).
+- RTL of every unit at full size, with all 31 SRAMs behind wrappers.
+- Testbench of twelve self-checking runs with the reference model, covering
+  every review finding and the models' scenarios; it passes at every level.
+- Constraints by mode and level, the partition budget set
+  (`doc/budgets.rst`), and the flow through placement at every level, with
+  scan flops and clock gates in the placed netlists.
+- `make test` as described above.
 
-Open:
+Open (each miss stands in `signoff/pending`):
 
-- Placement, clock tree, routing and sign-off of every level.
-- Mutants and coverage.
+- Clock insertion delay and skew across both levels (875 ps and 352 ps
+  against 560 and 100 on the first top tree).
+- Detailed routing of both partitions (45 and 1,978 violations when last
+  read), so no GDS, no routed views, no full `signoff run`, no flat timing and
+  no IR-drop analysis at any level yet.
+- The ring writer drives 16 AXI outputs with constants, which have no arc in
+  its timing view, so they stand unconstrained at the top.
+- The scan shift simulation through every chain and the four-state
+  simulation after reset are not written yet.
+- RTL freeze is not declared.
