@@ -72,6 +72,43 @@ The lock check reports N/A in a clone, because the locked files are not beside
 it. That is how ``signoff`` treats a checkout on its own, and no part fails on
 it.
 
+Run on commit eb92df3
+-------------------
+
+After the partition views gained a typical-corner Liberty (the top's early
+check errored without it) and the flows' fixes were committed, we cloned the
+repository again into an empty folder, with ``build`` a plain folder and an
+empty ``HOME``, and ran ``.ci/run`` with its defaults. It passed in 623 s,
+while two partition routes of another run shared the machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Verdict
+     - Time (s)
+   * - function-veq_top, function-veq_bank, function-veq_ring
+     - pass
+     - 262, 150, 174
+   * - flow (bank through global placement)
+     - pass
+     - 110
+   * - bank-place, ring-synth, ring-place
+     - pass
+     - 21, 37, 160
+   * - bank-views, ring-views
+     - pass
+     - 17, 28
+   * - top-synth, top-place
+     - pass
+     - 43, 382
+   * - early-veq_bank, early-veq_ring, early-veq_top
+     - pass (top: SIGNOFF PARTIAL, constrained open on its pending row)
+     - 34, 58, 21
+   * - floorplan-veq_bank, floorplan-veq_top, floorplan-fails-veq_top
+     - pass
+     - 0, 1, 1
+
 Mutants and coverage
 --------------------
 
