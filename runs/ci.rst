@@ -73,7 +73,7 @@ it. That is how ``signoff`` treats a checkout on its own, and no part fails on
 it.
 
 Run on commit eb92df3
--------------------
+---------------------
 
 After the partition views gained a typical-corner Liberty (the top's early
 check errored without it) and the flows' fixes were committed, we cloned the
