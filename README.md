@@ -101,6 +101,13 @@ Closed:
   (`doc/budgets.rst`), and the flow through placement at every level, with
   scan flops and clock gates in the placed netlists.
 - `make test` as described above.
+- The project's own checks: `make scan-shift` shifts a pattern through every
+  chain of every placed level (bank 2 chains of 2,190 and 2,191 flops, ring
+  writer 4 of 2,019 to 2,020, top 4 of 559 to 560) and `make xcheck` runs a
+  four-state Icarus simulation in which no control output is X or Z after
+  reset acts (682 cycles); each has a `-fails` target that shows it failing on
+  a bad input. `scripts/clock_latency.tcl` measures flat insertion delay and
+  skew, and `scripts/check_floorplan.tcl` the floorplan and scan targets.
 
 Open (each miss stands in `signoff/pending`):
 
@@ -111,6 +118,7 @@ Open (each miss stands in `signoff/pending`):
   no IR-drop analysis at any level yet.
 - The ring writer drives 16 AXI outputs with constants, which have no arc in
   its timing view, so they stand unconstrained at the top.
-- The scan shift simulation through every chain and the four-state
-  simulation after reset are not written yet.
+- The scan shift check runs on the placed partitions, before the hold
+  buffers of the clock-tree stage, and does not follow the top's pass-through
+  of the partitions' chains.
 - RTL freeze is not declared.
