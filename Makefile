@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 BUILD     := $(CURDIR)/build/flow
 NUM_CORES ?= 4
 OR_SEED   ?= 7
