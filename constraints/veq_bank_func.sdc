@@ -35,7 +35,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # DISPATCH BUS
-# Driven by the dispatch station register in the spine, whose fastest clock-to-output is 31 ps at FF.
+# Driven by the dispatch register in the top's west strip, whose fastest clock-to-output is 31 ps at FF.
 set_input_delay {*}$outside -max 650 [get_ports dsp_*]
 set_input_delay {*}$outside -min 30 [get_ports dsp_*]
 

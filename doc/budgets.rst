@@ -34,9 +34,13 @@ budget below leaves the partition at least 380 ps, more than twice that.
 Bank
 ----
 
-The dispatch station register in the spine drives ``dsp_`` of all four
-banks. Placed at the middle of the three bank columns, it is at most about
-190 um from the farthest bank pin (bank 2, or bank 3 across the spine). The
+The dispatch register in the west strip drives ``dsp_`` of all four banks
+directly. We first planned a station register in the middle of the spine,
+at most about 190 um from the farthest bank pin, and sized the budget for it.
+The station was taken out to halve the spine's wire count east of bank 0
+(floorplan note, section Spine), and the top's flow now repairs the longer
+paths to bank 2 to the same budget: the latest arrival was 638 ps in the
+top's placement run (run record Top placement on the placed partitions). The
 return merge ORs bank 3 into bank 0, then bank 1, then bank 2, so ``ret_`` of
 banks 0 and 3 runs the longest, about 320 um through three OR levels to the
 return station beside the ring writer.
@@ -50,8 +54,8 @@ return station beside the ring writer.
      - Budget max / min (ps)
      - Bank keeps (ps)
    * - ``dsp_*`` in
-     - station clock to QN, 190 um, fan-out to four banks
-     - 96 + 105 + 20 = 221
+     - dispatch register clock to QN, up to about 330 um, fan-out to four banks
+     - 638 measured at bank 2 (first plan with a station: 96 + 105 + 20 = 221)
      - 650 / 30
      - 431
    * - ``ret_*`` out
