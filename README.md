@@ -122,3 +122,19 @@ Open (each miss stands in `signoff/pending`):
   buffers of the clock-tree stage, and does not follow the top's pass-through
   of the partitions' chains.
 - RTL freeze is not declared.
+
+Known weaknesses, found by reasoning or by probes and not yet answered:
+
+- The ordering Murphi model checks a weaker MSI rule than the RTL gives (it
+  holds no per-ID MSI fence) and uses two queues on two AXI IDs; it does not
+  model queues that share an ID (`doc/models.rst`).
+- The testbench's sync-order, valid-and-payload-hold and response-accounting
+  checks have not been seen to fail on a bad input. A timer limit above 1 is
+  never exercised, since token visits of one queue are 65,536 cycles apart,
+  and the timer's saturation at 63 is the one uncovered branch.
+- Mutant survivors that no short test reached are listed in `runs/ci.rst`; one
+  (a clock gate's test pin in bank 0) is answered by reasoning, not a proof.
+- The bank 2 `dsp_` paths sit 12 ps inside their 650 ps budget after two
+  rounds of repair in the top's flow, and one earlier run left them 15 ps over.
+- The partition clock trees are 255 to 372 ps deep at SS against the 250 ps
+  planned, and the flat clock check has not yet run on routed partitions.
