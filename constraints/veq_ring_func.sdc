@@ -47,7 +47,7 @@ set_output_delay {*}$outside -min 0 [get_ports {crd_* rrsp_*}]
 # AXI WRITE MASTER
 # The top's own 440 ps at its ports plus 50 ps of buffers and wire to the east edge.
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
-set axi_outputs [get_ports {axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awcache* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
+set axi_outputs [get_ports {axi_awvalid axi_awid* axi_awaddr* axi_awsize* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
 set_input_delay {*}$outside -max 490 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
 set_output_delay {*}$outside -max 490 $axi_outputs

@@ -45,6 +45,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 set held_inputs [get_ports {rst_n ret_* axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* sync_ready}]
 set_input_delay {*}$outside -max 3000 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
-set ignored_outputs [get_ports {crd_* rrsp_* init_done axi_awvalid axi_awid* axi_awaddr* axi_awlen* axi_awsize* axi_awburst* axi_awcache* axi_awprot* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready sync_valid sync_data*}]
+set ignored_outputs [get_ports {crd_* rrsp_* init_done axi_awvalid axi_awid* axi_awaddr* axi_awsize* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready sync_valid sync_data*}]
 set_output_delay {*}$outside -max 3000 $ignored_outputs
 set_output_delay {*}$outside -min 0 $ignored_outputs

@@ -152,6 +152,12 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "asynchronous assertion, release through the two-flop reset synchronizer"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awburst[1]", "axi_awcache[0]", "axi_awcache[2]", "axi_awcache[3]", "axi_awlen", "axi_awprot[0]", "axi_awprot[2]"]
+reason = "bits that the interface fixes for every write (awlen 0, awburst 1, awcache 2, awprot 2, addresses of 4-byte multiples)"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

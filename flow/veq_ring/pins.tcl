@@ -18,5 +18,5 @@ veq_place_edge_pins north M5 2.0 [expr {$width - 2.0}] $north
 
 set east [veq_ports axi_bvalid axi_bready axi_bid axi_bresp sync_valid sync_ready sync_data \
   axi_wvalid axi_wready axi_wlast axi_wstrb axi_wdata \
-  axi_awvalid axi_awready axi_awid axi_awaddr axi_awlen axi_awsize axi_awburst axi_awcache axi_awprot]
+  axi_awvalid axi_awready axi_awid axi_awaddr axi_awsize]
 veq_place_edge_pins east M4 2.0 [expr {$height - 2.0}] $east

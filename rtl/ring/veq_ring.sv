@@ -25,12 +25,8 @@ module veq_ring
   output logic                   axi_awvalid,
   input  logic                   axi_awready,
   output logic [3:0]             axi_awid,
-  output logic [47:0]            axi_awaddr,
-  output logic [7:0]             axi_awlen,
+  output logic [47:2]            axi_awaddr,
   output logic [2:0]             axi_awsize,
-  output logic [1:0]             axi_awburst,
-  output logic [3:0]             axi_awcache,
-  output logic [2:0]             axi_awprot,
   output logic                   axi_wvalid,
   input  logic                   axi_wready,
   output logic [255:0]           axi_wdata,
@@ -235,11 +231,7 @@ module veq_ring
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
     .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
-    .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
-    .axi_awcache   (axi_awcache),
-    .axi_awprot    (axi_awprot)
+    .axi_awsize    (axi_awsize)
   );
 
   // WRITE DATA CHANNEL

@@ -27,12 +27,8 @@ module veq_ring_aw
   output logic        axi_awvalid,
   input  logic        axi_awready,
   output logic [3:0]  axi_awid,
-  output logic [47:0] axi_awaddr,
-  output logic [7:0]  axi_awlen,
-  output logic [2:0]  axi_awsize,
-  output logic [1:0]  axi_awburst,
-  output logic [3:0]  axi_awcache,
-  output logic [2:0]  axi_awprot
+  output logic [47:2] axi_awaddr,
+  output logic [2:0]  axi_awsize
 );
 
   localparam int ENTRY_BITS = 43 + 4;
@@ -101,16 +97,12 @@ module veq_ring_aw
   assign accept = out_valid && axi_awready && out_record;
 
   // PORT
-  // The fixed fields follow awvalid, which keeps every AW output at 0
-  // between beats.
+  // The fixed AW fields are driven in the top, where they leave the die, so
+  // that the partition has no constant output.
   assign axi_awvalid = out_valid;
   assign axi_awsize = out_beat[50 +: 3];
   assign axi_awid = out_beat[46 +: 4];
-  assign axi_awaddr = {out_beat[45:0], 2'b00};
-  assign axi_awlen = 8'd0;
-  assign axi_awburst = {1'b0, out_valid};
-  assign axi_awcache = {2'b00, out_valid, 1'b0};
-  assign axi_awprot = {1'b0, out_valid, 1'b0};
+  assign axi_awaddr = out_beat[45:0];
 
   // CHECKS
   a_one_beat: assert property (@(posedge clk) disable iff (!rst_n) !(issue && msi_start));

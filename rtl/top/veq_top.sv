@@ -342,12 +342,8 @@ module veq_top
     .axi_awvalid   (ring_awvalid),
     .axi_awready   (axi_awready),
     .axi_awid      (axi_awid),
-    .axi_awaddr    (axi_awaddr),
-    .axi_awlen     (axi_awlen),
+    .axi_awaddr    (axi_awaddr[AXI_ADDR_BITS-1:2]),
     .axi_awsize    (axi_awsize),
-    .axi_awburst   (axi_awburst),
-    .axi_awcache   (axi_awcache),
-    .axi_awprot    (axi_awprot),
     .axi_wvalid    (ring_wvalid),
     .axi_wready    (axi_wready),
     .axi_wdata     (axi_wdata),
@@ -368,6 +364,15 @@ module veq_top
   assign axi_wvalid = ring_wvalid & reset_sync_n;
   assign axi_bready = ring_bready & reset_sync_n;
   assign sync_valid = ring_sync_valid & reset_sync_n;
+
+  // FIXED AW FIELDS
+  // Single INCR beats of a modifiable, non-secure write. The fields that are not 0 follow awvalid, which keeps
+  // every AW output at 0 between beats.
+  assign axi_awaddr[1:0] = 2'b00;
+  assign axi_awlen = 8'd0;
+  assign axi_awburst = {1'b0, axi_awvalid};
+  assign axi_awcache = {2'b00, axi_awvalid, 1'b0};
+  assign axi_awprot = {1'b0, axi_awvalid, 1'b0};
 
   // RESPONSES
   veq_top_response u_response (
