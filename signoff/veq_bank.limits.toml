@@ -24,3 +24,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: the bank at 54% utilization (115.34 x 98.01 um).
+[[goal]]
+figure = "die_area_um2"
+max = 11400

@@ -25,3 +25,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+# Fixed at RTL freeze: the ring writer at 54% utilization (153.36 x 98.01 um).
+[[goal]]
+figure = "die_area_um2"
+max = 15100

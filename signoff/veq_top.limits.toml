@@ -69,3 +69,9 @@ min = 0.99
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# OUTLINE
+# Fixed at RTL freeze: partitions at 54% utilization and the 2:1 die that follows (447.12 x 223.56 um).
+[[goal]]
+figure = "die_area_um2"
+max = 100000
