@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD     := $(CURDIR)/build/flow
-NUM_CORES ?= 4
+NUM_CORES ?= 6
 OR_SEED   ?= 7
 
 # Yosys maps every register to DFFHQx4 unless it is barred, and the platform overwrites DONT_USE_CELLS from a
@@ -52,7 +52,7 @@ $(call stage,$(1),gplace,floorplan,flow/common/scan_stitch.tcl,PLACEMENT,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 $(call stage,$(1),place,gplace,,PLACEMENT,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-$(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl constraints/$(1)_func.sdc,CLOCK,\
+$(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
   do-4_1_cts do-4_cts)
 $(call stage,$(1),grt,cts,,ROUTE,do-5_1_grt)
 $(call stage,$(1),route,grt,,ROUTE,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
@@ -113,7 +113,7 @@ report_grt = 5_1_grt.odb global_routing 1
 report_final = 6_final.odb 6_final.spef 1
 
 # PARTITIONS
-FLOORPLAN_TCL = $(addprefix flow/common/,outline.tcl pins.tcl macros.tcl pdn.tcl scan_swap.tcl)
+FLOORPLAN_TCL = $(addprefix flow/common/,outline.tcl grid.tcl pins.tcl macros.tcl pdn.tcl strap_check.tcl scan_swap.tcl)
 PARTITION_RTL = rtl/veq_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/$(1)/*.sv))
 $(eval $(call partition,veq_bank,$(call PARTITION_RTL,bank)))
 $(eval $(call partition,veq_ring,$(call PARTITION_RTL,ring)))

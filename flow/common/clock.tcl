@@ -71,6 +71,7 @@ dict for {name iterms} $pins_of {
 }
 global_connect
 detailed_placement
+source $::env(VEQ_ROOT)/flow/common/scan_order.tcl
 
 # CONSTRAINTS WITH THE TREE
 # Port budgets now count from the registers' mean clock arrival.

@@ -29,6 +29,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # FLOORPLAN
 export VEQ_CORE_HEIGHT     = 98.01
 export VEQ_UTILIZATION     = 0.54
+# Fixed at RTL freeze from the utilization above, which the floorplan log still reports.
+export VEQ_CORE_WIDTH      = 153.360
 export PRE_FLOORPLAN_TCL   = $(VEQ_ROOT)/flow/common/outline.tcl
 export FOOTPRINT_TCL       = $(VEQ_ROOT)/flow/veq_ring/pins.tcl
 export POST_FLOORPLAN_TCL  = $(VEQ_ROOT)/flow/common/scan_swap.tcl
@@ -38,6 +40,7 @@ export MACRO_PLACE_HALO    = 1 1
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(VEQ_ROOT)/flow/common/pdn.tcl
+export POST_PDN_TCL        = $(VEQ_ROOT)/flow/common/strap_check.tcl
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
 
