@@ -1056,6 +1056,57 @@ The partitions as built differ from these estimates in both directions.
   the logic that uses them, and no row strip under 14 um is left beside a
   macro.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The outline was fixed at RTL freeze (README, section RTL freeze) from the
+synthesized partitions, and ``VEQ_CORE_WIDTH`` in each partition's flow
+settings now holds it.
+
+A partition is one row tall, 98.01 um, which is the 84 um way SRAM and the
+14 um row strip that taps need, on the 0.27 um row grid. Its width is the area
+of its cells and macros over 54% and over that height, rounded up to a
+multiple of 0.432 um, the common multiple of the 0.054 um site and the 0.048 um
+grid on which macros are placed. Every register counts at the area of the scan
+flop that replaces it after the floorplan (``flow/common/outline.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cells and macros
+     - Over 54% and 98.01 um
+     - Width
+     - Outline
+     - Utilization
+   * - bank
+     - 6,088.8 um2
+     - 115.05 um
+     - 267 x 0.432 = 115.344 um
+     - 11,304.9 um2
+     - 53.9%
+   * - ring writer
+     - 8,101.2 um2
+     - 153.07 um
+     - 355 x 0.432 = 153.360 um
+     - 15,030.8 um2
+     - 53.9%
+
+The die follows from the floorplan note's three width needs, with these
+partitions:
+
+- two rows and a 25 um spine, 2 x (2 x 98.01 + 25) = 442.04 um,
+- the west strip of 50 um, three banks and two channels of at most 12 um,
+  50 + 3 x 115.344 + 24 = 420.03 um,
+- the south row east of the sensor centre, which is 0.4 W from the east edge:
+  half the keep-out (15 um), the ring writer and the 10 um east strip,
+  (15 + 153.36 + 10) / 0.4 = 445.90 um.
+
+The last is the largest. The height, 445.90 / 2 = 222.95 um, is rounded up to
+a multiple of 1.08 um (207 x 1.08 = 223.56 um), and the width is twice that,
+447.12 um. The die is 99,958 um2. The rows take 2 x 98.01 um of the height,
+so the spine is 27.54 um.
+
 Test plan
 ---------
 

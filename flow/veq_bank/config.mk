@@ -62,7 +62,10 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 8
 
 # ROUTE
-export DETAILED_ROUTE_END_ITERATION = 64
+# Detailed routing settles after about five passes, and its stubborn-tile passes then take up to 17 minutes each
+# on markers beside the strap via stacks without clearing them. It stops after six, and the ECO stage routes the
+# nets of the markers left again.
+export DETAILED_ROUTE_END_ITERATION = 6
 
 # FINISH
 # The register files have no layout of their own.
