@@ -3,15 +3,17 @@ design = "designs/veq_top.json"
 patience = 4
 
 [vars]
-bank_views = "build/flow/veq_bank/veq_bank"
-ring_views = "build/flow/veq_ring/veq_ring"
-slow = "slow"
-typical = "typical"
-fast = "fast"
+top_build = "build/flow/veq_top"
+bank_views = "build/flow/veq_top/abstracts/veq_bank"
+ring_views = "build/flow/veq_top/abstracts/veq_ring"
+slow = "ss"
+typical = "tt"
+fast = "ff"
 
 [files]
-synth = "build/flow/veq_top/synth.v"
-odb = "build/flow/veq_top/placed.odb"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -21,17 +23,18 @@ sdc = ["constraints/veq_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/veq_top_shift.sdc"]
 
-# The partitions' views, one Liberty file for each corner. An early run on the top's own abstracts takes
-# -D bank_views=build/flow/veq_top/abstracts/veq_bank -D ring_views=build/flow/veq_top/abstracts/veq_ring
-# -D slow=ss -D typical=tt -D fast=ff.
+# The partitions' views, one Liberty file for each corner, as the top's flow wrote them from each partition's
+# database, and each partition's GDS.
 [[macro]]
 name = "veq_bank"
 lef = "$bank_views.lef"
+gds = "build/flow/results/asap7/veq_bank/base/6_final.gds"
 lib = { slow = "${bank_views}_$slow.lib", typical = "${bank_views}_$typical.lib", fast = "${bank_views}_$fast.lib" }
 
 [[macro]]
 name = "veq_ring"
 lef = "$ring_views.lef"
+gds = "build/flow/results/asap7/veq_ring/base/6_final.gds"
 lib = { slow = "${ring_views}_$slow.lib", typical = "${ring_views}_$typical.lib", fast = "${ring_views}_$fast.lib" }
 
 [[macro]]
@@ -55,8 +58,8 @@ model = ["models/fakeregfile_128x64.v"]
 # POWER
 # Bump sites every 50 um in x from 25 um and every 56 um in y from 27.5 um, each with a VDD and a VSS pad of
 # 16 um. Each pad feeds its net at three points 6 um apart on the M9 strap under it (VDD straps at x = 4 + 20k,
-# VSS at x = 7.2 + 20k). VDD_SNS has its own bump above the sensor, fed here on the sensor's M6 straps because
-# its stack from M9 is not drawn yet.
+# VSS at x = 7.2 + 20k). VDD_SNS comes only from its own 16 um pad centred on the sensor, at three points on
+# each of its two M9 straps under that pad (x = 271.744 and 274.944), where the M8 straps of its stack cross.
 [power]
 sources.VDD = [
   ["M9", 24.0, 21.5], ["M9", 24.0, 27.5], ["M9", 24.0, 33.5], ["M9", 24.0, 77.5], ["M9", 24.0, 83.5], ["M9", 24.0, 89.5],
@@ -99,7 +102,8 @@ sources.VSS = [
   ["M9", 427.2, 133.5], ["M9", 427.2, 139.5], ["M9", 427.2, 145.5], ["M9", 427.2, 189.5], ["M9", 427.2, 195.5], ["M9", 427.2, 201.5],
 ]
 sources.VDD_SNS = [
-  ["M6", 267.6, 47.0], ["M6", 267.6, 50.9], ["M6", 267.6, 54.9], ["M6", 267.6, 58.9],
+  ["M9", 271.744, 52.4], ["M9", 271.744, 55.6], ["M9", 271.744, 58.8],
+  ["M9", 274.944, 52.4], ["M9", 274.944, 55.6], ["M9", 274.944, 58.8],
 ]
 
 # PORT BUDGETS
