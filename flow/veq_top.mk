@@ -3,8 +3,19 @@
 TOP_BUILD ?= build/flow/veq_top
 TOP_ABSTRACTS ?= $(TOP_BUILD)/abstracts
 TOP_THREADS ?= 4
+# TOP_ON = placed builds the top on the placed partitions (CI), routed on their final databases and SPEF.
+TOP_ON ?= placed
+ifeq ($(TOP_ON),routed)
+BANK_PLACED_DB ?= build/flow/results/asap7/veq_bank/base/6_final.odb
+RING_PLACED_DB ?= build/flow/results/asap7/veq_ring/base/6_final.odb
+BANK_SPEF ?= build/flow/results/asap7/veq_bank/base/6_final.spef
+RING_SPEF ?= build/flow/results/asap7/veq_ring/base/6_final.spef
+TOP_RESTORE_PINS ?= 0
+PARTITION_TREE ?= 1
+else
 BANK_PLACED_DB ?= build/flow/results/asap7/veq_bank/base/3_place.odb
 RING_PLACED_DB ?= build/flow/results/asap7/veq_ring/base/3_place.odb
+endif
 BANK_SDC ?= constraints/veq_bank_func.sdc
 RING_SDC ?= constraints/veq_ring_func.sdc
 TOP_OPENROAD = TOP_BUILD=$(TOP_BUILD) TOP_ABSTRACTS=$(TOP_ABSTRACTS) taskset -c 0-$$(($(TOP_THREADS) - 1)) openroad -no_splash -threads $(TOP_THREADS) -exit
@@ -20,17 +31,17 @@ PARTITION_TREE ?= 0
 
 # PARTITION ABSTRACTS
 # One session for each corner, from an SDC without set_driving_cell.
-$(TOP_ABSTRACTS)/veq_bank.lef: $(BANK_PLACED_DB) $(BANK_SDC) flow/veq_top/abstract.tcl
+$(TOP_ABSTRACTS)/veq_bank.lef: $(BANK_PLACED_DB) $(BANK_SPEF) $(BANK_SDC) flow/veq_top/abstract.tcl
 	mkdir -p $(TOP_ABSTRACTS)
 	for corner in $(TOP_CORNERS); do \
-	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_bank PARTITION_DB=$(BANK_PLACED_DB) PARTITION_SDC=$(BANK_SDC) TOP_CORNER=$$corner \
+	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_bank PARTITION_DB=$(BANK_PLACED_DB) PARTITION_SPEF=$(BANK_SPEF) PARTITION_SDC=$(BANK_SDC) TOP_CORNER=$$corner \
 	    $(TOP_OPENROAD) flow/veq_top/abstract.tcl > $(TOP_ABSTRACTS)/veq_bank_$$corner.log 2>&1 || exit 1; \
 	done
 
-$(TOP_ABSTRACTS)/veq_ring.lef: $(RING_PLACED_DB) $(RING_SDC) flow/veq_top/abstract.tcl
+$(TOP_ABSTRACTS)/veq_ring.lef: $(RING_PLACED_DB) $(RING_SPEF) $(RING_SDC) flow/veq_top/abstract.tcl
 	mkdir -p $(TOP_ABSTRACTS)
 	for corner in $(TOP_CORNERS); do \
-	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_ring PARTITION_DB=$(RING_PLACED_DB) PARTITION_SDC=$(RING_SDC) TOP_CORNER=$$corner \
+	  TOP_RESTORE_PINS=$(TOP_RESTORE_PINS) PARTITION_TREE=$(PARTITION_TREE) PARTITION=veq_ring PARTITION_DB=$(RING_PLACED_DB) PARTITION_SPEF=$(RING_SPEF) PARTITION_SDC=$(RING_SDC) TOP_CORNER=$$corner \
 	    $(TOP_OPENROAD) flow/veq_top/abstract.tcl > $(TOP_ABSTRACTS)/veq_ring_$$corner.log 2>&1 || exit 1; \
 	done
 
@@ -64,7 +75,7 @@ top-congestion: $(TOP_BUILD)/routed_global.odb
 	python3 flow/veq_top/congestion_image.py $(TOP_BUILD)/congestion.csv $(TOP_BUILD)/veq_top_congestion.png
 
 # CLOCK TREE
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/routed_global.odb flow/veq_top/cts.tcl constraints/veq_top_func.sdc
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/routed_global.odb flow/veq_top/cts.tcl flow/veq_top/trunk.tcl constraints/veq_top_func.sdc
 	$(TOP_OPENROAD) flow/veq_top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
 top-cts: $(TOP_BUILD)/cts.odb
@@ -95,7 +106,7 @@ $(LATENCY_DIR)/veq_top.v: $(TOP_BUILD)/cts.odb $(BANK_CLOCK_DB) $(RING_CLOCK_DB)
 
 top-clock-latency: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
 	LATENCY_MAX_PS=560 SKEW_MAX_PS=100 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency.log 2>&1; status=$$?; \
-	  grep -E "^(LEVEL|LATENCY|SKEW|PASS|FAIL)" $(TOP_BUILD)/clock_latency.log; exit $$status
+	  grep -E "^(LEVEL|LATENCY|SKEW|SPREAD|PASS|FAIL)" $(TOP_BUILD)/clock_latency.log; exit $$status
 
 top-clock-latency-fails: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
 	! LATENCY_MAX_PS=100 SKEW_MAX_PS=10 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency_fails.log 2>&1
@@ -117,3 +128,52 @@ check-floorplan-fails: $(TOP_BUILD)/routed_global.odb
 	  openroad -no_splash -exit scripts/check_floorplan.tcl > $(TOP_BUILD)/check_fails.log 2>&1
 	grep -q "^FAIL settings_sensor" $(TOP_BUILD)/check_fails.log
 	grep -q "^FAIL settings_channel" $(TOP_BUILD)/check_fails.log
+
+.PHONY: top-final top-views
+
+# FINAL STAGE
+# Fill, database, DEF, netlist and parasitics of the routed top, then its constraints by mode on that database.
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/veq_top/final.tcl flow/veq_top/views.tcl constraints/veq_top_func.sdc \
+  constraints/veq_top_shift.sdc
+	$(TOP_OPENROAD) flow/veq_top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $@; exit 1; }
+	for mode in func shift; do \
+	  TOP_VIEW=sdc TOP_MODE=$$mode $(TOP_OPENROAD) flow/veq_top/views.tcl > $(TOP_BUILD)/final_$$mode.log 2>&1 \
+	    || { rm -f $@; exit 1; }; \
+	done
+
+# GDS
+# The partitions' GDS come from their own final stage and are merged whole. The sensor, the SRAMs and the
+# register files have no layout, so they stay empty cells at their places.
+TOP_PARTITION_GDS ?= $(foreach partition,veq_bank veq_ring,build/flow/results/asap7/$(partition)/base/6_final.gds)
+TOP_CELL_GDS = $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  views/droop_sensor.lef $(TOP_ABSTRACTS)/veq_bank.lef $(TOP_ABSTRACTS)/veq_ring.lef
+
+# KLayout finds the LEF files relative to the DEF's folder, and streams a DEF without its vias if they are not there.
+$(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_PARTITION_GDS) scripts/merge_gds.py
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(TOP_BUILD)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_BUILD)
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=veq_top -rd in_def=$(TOP_BUILD)/final.def \
+	  -rd tech_file=$(TOP_BUILD)/klayout.lyt -rd in_files="$(TOP_CELL_GDS) $(TOP_PARTITION_GDS)" \
+	  -rd allow_empty='fake.*|droop_sensor$$' -rd out_file=$@ -r scripts/merge_gds.py > $(TOP_BUILD)/gds.log 2>&1 \
+	  || { rm -f $@; grep ERROR $(TOP_BUILD)/gds.log; exit 1; }
+
+top-final: $(TOP_BUILD)/final.gds
+
+# HAND-OFF VIEWS
+# LEF abstract and Liberty at each corner, one corner a session, with the GDS, netlist, SPEF and SDC by mode.
+HANDOFF ?= build/flow/handoff
+
+$(HANDOFF)/veq_top.gds: $(TOP_BUILD)/final.gds flow/veq_top/views.tcl
+	mkdir -p $(HANDOFF)
+	for corner in $(TOP_CORNERS); do \
+	  TOP_VIEW=liberty TOP_CORNER=$$corner HANDOFF=$(HANDOFF) $(TOP_OPENROAD) flow/veq_top/views.tcl \
+	    > $(TOP_BUILD)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(TOP_BUILD)/final.v $(HANDOFF)/veq_top.v
+	cp $(TOP_BUILD)/final.spef $(HANDOFF)/veq_top.spef
+	for mode in func shift; do cp $(TOP_BUILD)/final_$$mode.sdc $(HANDOFF)/veq_top_$$mode.sdc; done
+	cp $< $@
+
+top-views: $(HANDOFF)/veq_top.gds

@@ -56,13 +56,30 @@ close $filtered
 set ::clock_tree_built [expr {[info exists ::env(PARTITION_TREE)] && $::env(PARTITION_TREE)}]
 read_sdc $out_dir/${partition}_$corner.sdc
 
+# A routed partition is timed on its extracted parasitics, a placed one on the placement estimate.
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+if {[info exists ::env(PARTITION_SPEF)] && $::env(PARTITION_SPEF) ne ""} {
+  read_spef $::env(PARTITION_SPEF)
+} else {
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 write_timing_model -library_name ${partition}_$corner $out_dir/${partition}_$corner.lib
 if {$corner eq "ss"} {
+  # MEAN INSERTION DELAY
+  # The top's trunk taps each partition so that the partitions' register and SRAM clock pins meet on average,
+  # so the mean late arrival from the clk pin is written beside the views.
+  set arrivals [lmap pin [all_registers -edge_triggered -clock_pins] {get_property $pin arrival_max_rise}]
+  if {![llength $arrivals]} { error "no register clock pin found in $partition" }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set file [open $out_dir/${partition}_insertion.txt w]
+  puts $file [format "%.1f" $mean]
+  close $file
+  puts [format "ABSTRACT %s: mean insertion %.1f ps over %d clock pins, %.1f to %.1f" $partition $mean \
+    [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+
   write_abstract_lef -bloat_occupied_layers $out_dir/$partition.lef
 
   # PIN ACCESS

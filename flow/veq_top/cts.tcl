@@ -7,14 +7,101 @@ source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# CLOCK TREE
-# Clock wires are estimated on M5, which the tree uses, rather than at the platform's average of 51 ohm/um.
-# The partitions' clock pins are sinks like the top's own registers. Their views carry the partitions' own
-# insertion delay, which the tree builder balances the top's registers against.
+# Clock wires are estimated on M5 rather than at the platform's average of 51 ohm/um.
 set_wire_rc -clock -layer M5
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_R -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R} \
-  -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# TRUNK
+source flow/veq_top/trunk.tcl
+
+# TOP REGISTER TREES
+# Only the group taps and the gated nets are given to the tree builder, which leaves the trunk as it stands.
+# The gated nets must be listed too, since it builds no tree on a net left off the list.
+set clock_nets {}
+dict for {name net} $top_nets {
+  lappend clock_nets [$net getName]
+}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend clock_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf BUFx12f_ASAP7_75t_L \
+  -buf_list {BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} -sink_clustering_enable
+detailed_placement -max_displacement {2000 200}
+
+# BALANCE
+# The top's leaf nets are brought to the partitions' mean arrival from the tap down. At each net of a tree,
+# trims go in until its latest leaf below meets the target, and then each net that it drives is balanced in
+# turn, so that a shared delay is put in once, as high in the tree as it can go.
+
+# Mean arrival of the register clock pins on each leaf net under a net. The tree builder's dummy loads are
+# inverters without an output net and count as neither.
+proc leaf_means {net} {
+  set means {}
+  set pins {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output [$inst getFirstOutput]
+    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend means {*}[leaf_means [$output getNet]]
+      }
+    } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  if {[llength $pins]} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
+    }
+    lappend means [expr {$sum / [llength $pins]}]
+  }
+  return $means
+}
+
+proc latest_leaf {net} {
+  return [tcl::mathfunc::max {*}[leaf_means $net]]
+}
+
+# Trims go in front of the net's driver, so that each adds the same delay whatever the driver's load.
+proc balance {net target} {
+  set driver [[$net getFirstOutput] getInst]
+  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+  while {$target - [latest_leaf $net] > $::trim_tolerance} {
+    if {![trim [list $input] [list latest_leaf $net] $target]} {
+      break
+    }
+  }
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    set output [$inst getFirstOutput]
+    if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [leaf_means [$output getNet]] ne ""} {
+      balance [$output getNet] $target
+    }
+  }
+}
+
+estimate_parasitics -placement
+set partition_mean 0.0
+foreach iterm $partition_pins {
+  set partition_mean [expr {$partition_mean + [partition_arrival $iterm] / [llength $partition_pins]}]
+}
+puts [format "BALANCE partitions' mean arrival %.1f ps" $partition_mean]
+dict for {name net} $top_nets {
+  set before [leaf_means $net]
+  set count $trim_count
+  balance $net $partition_mean
+  set after [leaf_means $net]
+  puts [format "BALANCE %-12s %3d leaf nets from %.1f to %.1f ps before, %.1f to %.1f ps after %d trims" $name \
+    [llength $after] [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] [expr {$trim_count - $count}]]
+}
 
 # TIMING REPAIR
 # The port budgets count from the mean clock arrival, so the constraints are read again on the built tree.

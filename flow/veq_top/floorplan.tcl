@@ -45,6 +45,11 @@ set west_strip [expr {$die_width - 3.0 * $bank_width - 2.0 * $channel}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
   -core_area [list 0 0 $die_width $die_height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
+
+# The bottom row's VSS rail lies on the die edge, where pdngen removes its vias (PDN-0195), so the row goes.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
+}
 puts [format "FLOORPLAN die %.3f x %.3f um, rows %.3f um, spine %.3f um, west strip %.3f um" \
   $die_width $die_height $row_height [expr {$spine_top - $spine_bottom}] $west_strip]
 
@@ -115,7 +120,7 @@ set west_span [expr {[llength $west_pins] * $pin_pitch}]
 set_io_pin_constraint -pin_names $west_pins \
   -region [format "left:%.3f-%.3f" [expr {$spine_centre - $west_span / 2.0}] [expr {$spine_centre + $west_span / 2.0}]]
 
-set control_pins [pin_names {clk sns_ref_clk rst_n scan_en test_mode scan_in* scan_out*}]
+set control_pins [pin_names {sns_ref_clk rst_n scan_en test_mode scan_in* scan_out*}]
 set control_top [expr {$spine_centre - $west_span / 2.0 - 2.0}]
 set_io_pin_constraint -pin_names $control_pins \
   -region [format "left:%.3f-%.3f" [expr {$control_top - [llength $control_pins] * $pin_pitch}] $control_top]
@@ -133,6 +138,23 @@ foreach iterm [[$block findInst u_ring] getITerms] {
   }
 }
 set_io_pin_constraint -pin_names $east_pins -region [format "right:%.3f-%.3f" $ring_east_low $ring_east_high]
+
+# The clock port is on the south edge below the middle of the partitions' clock pins, where the clock trunk
+# branches, or just west of the sensor keep-out if that middle lies over it. From the west edge the trunk to
+# the farthest partition pin would be about 440 um long, and from here it is about 250 um.
+set clock_pin_xs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {veq_bank veq_ring}} {
+    set box [[$inst findITerm clk] getBBox]
+    lappend clock_pin_xs [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set clock_x [expr {([tcl::mathfunc::min {*}$clock_pin_xs] + [tcl::mathfunc::max {*}$clock_pin_xs]) / 2.0}]
+if {$clock_x > $keepout_west - 3.0 && $clock_x < $keepout_east + 3.0} {
+  set clock_x [expr {$keepout_west - 3.0}]
+}
+set clock_layer_width [um [[[$db getTech] findLayer M5] getWidth]]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -pin_size [list $clock_layer_width 0.4] -force_to_die_boundary
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance $pin_pitch -corner_avoidance 5
 
