@@ -62,11 +62,13 @@ $(call stage,$(1),route,grt,,ROUTE,,\
   $$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk do-5_2_route && \
   cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb && \
   cp $(call reports,$(1))/5_route_drc.rpt $(call reports,$(1))/5_route_drc_drt.rpt)
-$(call stage,$(1),eco,route,flow/common/route_eco.tcl,ROUTE,,\
+$(call stage,$(1),eco,route,flow/common/route_eco.tcl constraints/$(1)_func.sdc,ROUTE,,\
   VEQ_ODB_IN=$(call results,$(1))/5_2_route_drt.odb VEQ_DRC_IN=$(call reports,$(1))/5_route_drc_drt.rpt \
   VEQ_ODB_OUT=$(call results,$(1))/5_2_route.odb VEQ_DRC_OUT=$(call reports,$(1))/5_route_drc_eco.rpt \
   MIN_ROUTING_LAYER=$$(call orfs_var,$(1),MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$$(call orfs_var,$(1),MAX_ROUTING_LAYER) \
-  OR_SEED=$(OR_SEED) VEQ_ECO_ITERATIONS=20 \
+  SETUP_SLACK_MARGIN=$$(call orfs_var,$(1),SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$$(call orfs_var,$(1),HOLD_SLACK_MARGIN) \
+  SLOW_LIB_FILES="$$(call orfs_var,$(1),SLOW_LIB_FILES)" FAST_LIB_FILES="$$(call orfs_var,$(1),FAST_LIB_FILES)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VEQ_SDC=constraints/$(1)_func.sdc OR_SEED=$(OR_SEED) VEQ_ECO_ITERATIONS=20 \
   openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco.log 2>&1)
 $(call stage,$(1),final,eco,,FINISH,\
   do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
