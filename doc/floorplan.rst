@@ -80,9 +80,11 @@ Port pins
 ---------
 
 The ``ing_`` and ``rsp_`` pins are on the west edge on M4, three tracks apart
-and centred on the spine. Clocks, reset, scan and ``test_mode`` sit just below
-them. The ``axi_`` and ``sync_`` pins are on the east edge over the same span
-as the ring writer's AXI and sync pins.
+and centred on the spine. ``sns_ref_clk``, reset, scan and ``test_mode`` sit
+just below them. The ``axi_`` and ``sync_`` pins are on the east edge over the
+same span as the ring writer's AXI and sync pins. ``clk`` is on the south edge
+just west of the sensor keep-out, below the centre of the clock trunk (Clock
+distribution, Port position).
 
 Spine
 -----
@@ -176,9 +178,53 @@ through M6 straps over the macro.
 The bumps stand on a grid of 50 um in x from x = 25 um and 56 um in y from
 y = 27.5 um, 36 sites, each with a VDD and a VSS pad of 16 um. The analysis
 feeds each net at three points 6 um apart on the M9 strap of that net nearest
-the site, which are the points under the pad. ``VDD_SNS`` has its own bump
-above the sensor. Its stack from M9 down to the sensor's M6 straps is not drawn
-yet, so the analysis feeds it on those straps.
+the site, which are the points under the pad. ``VDD_SNS`` is fed only from a
+16 um pad of its own, centred on the sensor. Under that pad two ``VDD_SNS``
+straps on M9 cross three on M8, which lie in the widest gap of the mesh over
+the sensor and 2.4 um clear of it, so the mesh above the sensor stays whole.
+Three M7 straps over the sensor's M5 ``VDD_SNS`` pins take the supply down
+through five M6 straps to the pins, and three M7 ``VSS`` straps join the
+sensor's ``VSS`` pins to the mesh on M8. Nothing of the stack is below M5, so
+the keep-out is kept. The analysis feeds ``VDD_SNS`` at the six points where
+its M8 and M9 straps cross. ``scripts/vdd_sns_stack.tcl`` lists the
+``VDD_SNS`` shapes of a database by layer and fails when a layer or a level of
+vias from M5 to M9 is missing, as it does with
+``STACK_CASE=tests/cases/vdd_sns_stack_no_m8.tcl``.
+``scripts/sensor_views.py`` holds the supply pins, size and pin layers of the
+sensor's LEF, Liberty files and model to each other, and fails with
+``--case tests/cases/droop_sensor_views_bad_supply.patch``.
+
+We estimated the static drop with ``scripts/ir_estimate.tcl``
+(``analyze_power_grid`` at the typical corner, 0.7 V) on the global-routed
+database of the trial below, with the present grid put in place of its own.
+It takes the specification's powers for the SRAMs and the sensor, each
+partition's own cells at the default activity (5.6 mW in a bank and 15.2 mW in
+the ring writer, from ``report_power`` on their placed databases), and the
+top's cells at the default activity (4.0 mW). The figures are estimates, and
+the sign-off figure will come from the routed top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Worst static drop
+     - Limit at the top
+   * - ``VDD``
+     - 8.7 mV (1.24%)
+     - 2.0%
+   * - ``VSS``
+     - 12.7 mV (1.82%)
+     - 2.0%
+   * - ``VDD_SNS``
+     - 0.86 mV (0.12%)
+     - 2.0%
+
+``VSS`` cannot be analysed on the database itself, since the bottom-edge rails
+have no vias (see Open items). Its figure comes from a copy without those rails
+and the 12 tap cells of the bottom row. Without the partitions' own cells,
+``VDD`` reads 1.22% and ``VSS`` 1.68%. Before the partitions' halo was removed on
+their spine sides, the first rail above the south row had no via to the M5
+straps, and ``VDD`` read 22.6 mV (3.2%) there.
 
 Clock
 -----

@@ -108,11 +108,17 @@ from a register through one AND gate with the block's synchronized reset.
      - 
      - 
      - timed in ``shift`` only
-   * - ``clk``, ``sns_ref_clk``, ``rst_n``
+   * - ``sns_ref_clk``, ``rst_n``
      - west
      - 
      - 
      - ``rst_n`` asynchronous
+   * - ``clk``
+     - south
+     - 
+     - 
+     - 3 um west of the sensor keep-out, below the clock trunk's centre
+       (Clock distribution)
 
 Signals, widths and the transfer rules are in the interface note
 (Kettledrum-VEQ interface, Ports). The AXI port is a write-only AXI4 master
