@@ -16,7 +16,8 @@ SIGNOFF_CHECK_VARS = TOP_ON=routed SCAN_BANK_DB=build/flow/results/asap7/veq_ban
   SCAN_RING_DB=build/flow/results/asap7/veq_ring/base/6_final.odb SCAN_TOP_DB=build/flow/veq_top/final.odb
 
 # The project's own checks by target name. One whose target does not exist yet fails as its step.
-SIGNOFF_CHECKS ?= scan-shift xcheck top-clock-latency flat-timing
+SIGNOFF_CHECKS ?= scan-shift xcheck top-clock-latency flat-timing port-budgets sensor-timing utilization vt-share keepout \
+  vdd-sns-stack sensor-views
 
 SIGNOFF_LEVELS := veq_bank veq_ring veq_top
 TOP_STAGES     := abstracts synth floorplan place cts route final views

@@ -7,7 +7,9 @@ import sys
 
 KIT_FILES = ["asap7sc7p5t_AO_RVT_TT_201020.v", "asap7sc7p5t_INVBUF_RVT_TT_201020.v",
              "asap7sc7p5t_OA_RVT_TT_201020.v", "asap7sc7p5t_SIMPLE_RVT_TT_201020.v", "empty.v"]
+SEQUENTIAL_FILE = "asap7sc7p5t_SEQ_RVT_TT_220101.v"
 OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L", "CON", "SN"}
+PARTITIONS = ("veq_bank", "veq_ring")
 WINDOW = 256
 
 
@@ -17,7 +19,10 @@ def fail(message):
 
 
 # NETLIST PARSING
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\s*\[\d+(?::\d+)?\])?|\d+'[bhd][0-9a-fA-FxzXZ_]+|\d+|[(){},.;\[\]:]")
+# Every net is kept as single bits: a scalar by its name, a bit of a vector as NAME[INDEX]. Assign statements,
+# which the linked netlist has at every former partition port, join their two sides into one net.
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d*'[bhdoBHDO][0-9a-fA-FxzXZ_]+|\d+|[(){},.;\[\]:=]")
+CONSTANT = re.compile(r"(\d*)'([bhdoBHDO])([0-9a-fA-FxzXZ_]+)")
 
 
 def tokens(text):
@@ -28,32 +33,129 @@ def tokens(text):
             raise ValueError(f"unparsed text {gap.strip()[:40]!r}")
         position = match.end()
         token = match.group(0)
-        yield token[1:] if token.startswith("\\") else re.sub(r"\s+", "", token)
+        yield token[1:] if token.startswith("\\") else token
     if text[position:].strip():
         raise ValueError(f"unparsed text {text[position:].strip()[:40]!r}")
 
 
-def parse_netlist(path):
-    with open(path) as handle:
-        text = re.sub(r"//[^\n]*", "", handle.read())
-    body = text[text.index(";", text.index("module")) + 1:text.rindex("endmodule")]
-    module = re.search(r"module\s+(\S+)", text).group(1)
-    ports = {}
-    instances = {}
-    for statement in body.split(";"):
-        declaration = re.fullmatch(r"\s*(input|output|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*?)\s*", statement, re.S)
-        if declaration:
-            kind, msb, lsb, names = declaration.groups()
-            width = int(msb) - int(lsb) + 1 if msb else 1
+def constant_bits(token):
+    width, base, digits = CONSTANT.fullmatch(token).groups()
+    digits = digits.replace("_", "").lower()
+    per_digit = {"b": 1, "o": 3, "h": 4}.get(base.lower())
+    if per_digit is None:
+        value = format(int(digits), "b")
+    else:
+        value = "".join(c * per_digit if c in "xz" else format(int(c, 16), f"0{per_digit}b") for c in digits)
+    width = int(width) if width else len(value)
+    value = value.rjust(width, value[0] if value[0] in "xz" else "0")[-width:]
+    return [f"1'b{c}" for c in value]
+
+
+class Netlist:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        text = re.sub(r"/\*.*?\*/|\(\*.*?\*\)", " ", text, flags=re.S)
+        text = re.sub(r"//[^\n]*", "", text)
+        start = re.search(r"\bmodule\s+(\S+?)\s*[(;]", text)
+        if start is None:
+            raise ValueError(f"no module in {path}")
+        self.module = start.group(1).lstrip("\\")
+        body = text[text.index(";", start.start()) + 1:text.index("endmodule", start.start())]
+        self.ports = {}
+        self.vectors = {}
+        self.scalars = set()
+        self.instances = {}
+        self.parent = {}
+        statements = body.split(";")
+        for statement in statements:
+            self.declare(statement)
+        for name in self.scalars:
+            match = re.fullmatch(r"(.+)\[\d+\]", name)
+            if match and match.group(1) in self.vectors:
+                raise ValueError(f"net {name} is both a scalar and a bit of a vector")
+        for statement in statements:
+            if not re.match(r"\s*(input|output|inout|wire)\b", statement) and statement.strip():
+                self.connect(list(tokens(statement)))
+        for name, (cell, pins) in self.instances.items():
+            for pin, bits in pins.items():
+                pins[pin] = [self.find(bit) for bit in bits]
+
+    def declare(self, statement):
+        match = re.fullmatch(r"\s*(input|output|inout|wire)\s*(?:\[(\d+):(\d+)\])?\s*(.*?)\s*", statement, re.S)
+        if not match:
+            return
+        kind, msb, lsb, names = match.groups()
+        for name in names.split(","):
+            name = name.strip().lstrip("\\")
+            if msb is not None:
+                self.vectors[name] = (int(msb), int(lsb))
+            else:
+                self.scalars.add(name)
             if kind != "wire":
-                for name in names.split(","):
-                    ports[name.strip().lstrip("\\")] = (kind, width)
-            continue
-        words = list(tokens(statement))
-        if not words:
-            continue
+                self.ports[name] = (kind, abs(int(msb) - int(lsb)) + 1 if msb is not None else 1)
+
+    def bits(self, words):
+        result = []
+        index = 0
+        while index < len(words):
+            word = words[index]
+            if word in ("{", "}", ","):
+                index += 1
+                continue
+            if CONSTANT.fullmatch(word):
+                result += constant_bits(word)
+                index += 1
+                continue
+            select = None
+            if index + 2 < len(words) and words[index + 1] == "[":
+                if words[index + 3] == ":":
+                    select = (int(words[index + 2]), int(words[index + 4]))
+                    index += 6
+                else:
+                    select = (int(words[index + 2]), int(words[index + 2]))
+                    index += 4
+            else:
+                index += 1
+            if word in self.vectors:
+                msb, lsb = select or self.vectors[word]
+                step = -1 if msb >= lsb else 1
+                result += [f"{word}[{i}]" for i in range(msb, lsb + step, step)]
+            elif word in self.scalars and select is None:
+                result.append(word)
+            else:
+                raise ValueError(f"undeclared net {word}")
+        return result
+
+    def find(self, bit):
+        root = bit
+        while self.parent.get(root, root) != root:
+            root = self.parent[root]
+        while bit != root:
+            self.parent[bit], bit = root, self.parent[bit]
+        return root
+
+    def join(self, first, second):
+        first, second = self.find(first), self.find(second)
+        if first == second:
+            return
+        # A constant or a port names the joined net, so that the chain trace finds scan_out by its name.
+        def rank(bit):
+            return not bit.startswith("1'b"), bit.split("[")[0] not in self.ports
+
+        if rank(second) < rank(first):
+            first, second = second, first
+        self.parent[second] = first
+
+    def connect(self, words):
         if words[0] == "assign":
-            raise ValueError("assign statements are not handled")
+            split = words.index("=")
+            left, right = self.bits(words[1:split]), self.bits(words[split + 1:])
+            if len(left) != len(right):
+                raise ValueError(f"assign of {len(right)} bits to {len(left)} bits at {words[1]}")
+            for first, second in zip(left, right):
+                self.join(first, second)
+            return
         cell, name = words[0], words[1]
         pins = {}
         index = 3
@@ -76,10 +178,19 @@ def parse_netlist(path):
                             break
                     expression.append(word)
                     index += 1
-                pins[pin] = expression[0] if len(expression) == 1 else expression
+                pins[pin] = self.bits(expression)
             index += 1
-        instances[name] = (cell, pins)
-    return module, ports, instances
+        self.instances[name] = (cell, pins)
+
+    def reference(self, bit):
+        name, index = (re.fullmatch(r"(.+)\[(\d+)\]", bit).groups() if bit not in self.scalars else (bit, None))
+        text = name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+        return text if index is None else f"{text}[{index}]"
+
+
+def pin_net(pins, pin):
+    bits = pins.get(pin, [])
+    return bits[0] if len(bits) == 1 else None
 
 
 def cell_kind(cell):
@@ -92,13 +203,36 @@ def cell_kind(cell):
     return "other"
 
 
+# CHAIN GROUPS
+# CHAINS is the level's own chain count, followed for a linked netlist by INSTANCE:COUNT for each partition
+# in chain order (4,u_ring:4 puts chains 4 to 7 through u_ring). A chain may hold only its group's flops.
+def chain_groups(text, netlist):
+    fields = text.split(",")
+    groups = [(None, int(fields[0]))] + [(field.split(":")[0], int(field.split(":")[1])) for field in fields[1:]]
+    prefixes = [f"{instance}." for instance, _ in groups[1:]]
+    members = {instance: [] for instance, _ in groups}
+    for name, (cell, _) in netlist.instances.items():
+        if cell_kind(cell) == "scan":
+            owner = next((p[:-1] for p in prefixes if name.startswith(p)), None)
+            members[owner].append(name)
+    plan = []
+    for instance, count in groups:
+        flops = len(members[instance])
+        for c in range(count):
+            plan.append({"group": instance or netlist.module,
+                         "prefix": f"{instance}." if instance else None,
+                         "expected": (c + 1) * flops // count - c * flops // count})
+    return plan, prefixes
+
+
 # CHAIN TRACE
-def trace_chains(ports, instances, chains):
+def trace_chains(netlist, plan, prefixes):
+    instances = netlist.instances
     loads = {}
     for name, (cell, pins) in instances.items():
-        for pin, net in pins.items():
-            if isinstance(net, str) and pin not in OUTPUT_PINS:
-                loads.setdefault(net, []).append((name, pin))
+        for pin, bits in pins.items():
+            if len(bits) == 1 and pin not in OUTPUT_PINS:
+                loads.setdefault(bits[0], []).append((name, pin))
 
     def endpoints(net, parity, seen):
         found = []
@@ -111,13 +245,13 @@ def trace_chains(ports, instances, chains):
                 found.append((name, parity))
             elif kind in ("buffer", "inverter") and pin == "A" and name not in seen:
                 seen.add(name)
-                found += endpoints(pins["Y"], parity ^ (kind == "inverter"), seen)
+                found += endpoints(pin_net(pins, "Y"), parity ^ (kind == "inverter"), seen)
         return found
 
     traced = []
     on_chain = set()
-    for chain in range(chains):
-        net = f"scan_in[{chain}]"
+    for chain, group in enumerate(plan):
+        net = netlist.find(f"scan_in[{chain}]")
         parity = 0
         order = []
         end = None
@@ -140,21 +274,27 @@ def trace_chains(ports, instances, chains):
             on_chain.add(name)
             order.append(name)
             parity ^= 1
-            net = instances[name][1].get("QN")
-            if not isinstance(net, str):
+            net = pin_net(instances[name][1], "QN")
+            if net is None:
                 problem = f"{name} has no QN net"
                 break
         if end is not None and end != f"scan_out[{chain}]":
             problem = f"ends at {end}"
+        if group["prefix"]:
+            strangers = [name for name in order if not name.startswith(group["prefix"])]
+        else:
+            strangers = [name for name in order if name.startswith(tuple(prefixes))]
+        if strangers and problem is None:
+            problem = f"holds {len(strangers)} flops outside {group['group']}, first {strangers[0]}"
         traced.append({"chain": chain, "length": len(order), "inversions": parity, "order": order,
                        "end": end, "problem": problem})
     return traced
 
 
 # SIMULATION MODELS
-def kit_modules(kit_dir):
+def kit_modules(kit_dir, files):
     modules = {}
-    for file_name in KIT_FILES:
+    for file_name in files:
         with open(os.path.join(kit_dir, file_name)) as handle:
             text = handle.read()
         for match in re.finditer(r"module\s+(\w+)\s*(?:\(|;).*?endmodule", text, re.S):
@@ -162,20 +302,33 @@ def kit_modules(kit_dir):
     return modules
 
 
-# QN changes 50 ps after the edge. Without that delay, a flop behind a deeper clock buffer would take the
-# value that its neighbour has just loaded, because every gate here has zero delay.
+def kit_model(kit, cell):
+    flavor = re.match(r"(\w+_ASAP7_75t_)(R|L|SL)$", cell)
+    source = kit.get(flavor.group(1) + "R") if flavor else None
+    if source is None:
+        fail(f"no model for cell {cell}")
+    return source.replace(flavor.group(1) + "R", cell, 1)
+
+
+# Each flop captures on the rising edge and shows the value on QN at the falling edge. Every gate here has
+# zero delay, so a flop behind a deeper clock buffer would otherwise take the value that its neighbour has just
+# loaded. A delay on QN would do the same, but Verilator builds a timed process for every delayed flop, which
+# takes most of the build time of a linked netlist.
 def sequential_model(cell):
     if cell.startswith("SDFH"):
         return (f"module {cell} (output reg QN, input D, input SE, input SI, input CLK);\n"
-                "  always @(posedge CLK) QN <= #0.05 ~(SE ? SI : D);\nendmodule\n")
+                "  reg captured;\n  always @(posedge CLK) captured <= ~(SE ? SI : D);\n"
+                "  always @(negedge CLK) QN <= captured;\nendmodule\n")
     if cell.startswith("DFFHQN"):
         return (f"module {cell} (output reg QN, input D, input CLK);\n"
-                "  always @(posedge CLK) QN <= #0.05 ~D;\nendmodule\n")
+                "  reg captured;\n  always @(posedge CLK) captured <= ~D;\n"
+                "  always @(negedge CLK) QN <= captured;\nendmodule\n")
     if cell.startswith("DFFASRHQN"):
         return (f"module {cell} (output reg QN, input D, input RESETN, input SETN, input CLK);\n"
-                "  always @(posedge CLK or negedge RESETN or negedge SETN)\n"
-                "    if (!RESETN) QN <= #0.05 1'b1;\n    else if (!SETN) QN <= #0.05 1'b0;\n"
-                "    else QN <= #0.05 ~D;\nendmodule\n")
+                "  reg captured;\n  always @(posedge CLK) captured <= ~D;\n"
+                "  always @(negedge CLK or negedge RESETN or negedge SETN)\n"
+                "    if (!RESETN) QN <= 1'b1;\n    else if (!SETN) QN <= 1'b0;\n"
+                "    else if (!CLK) QN <= captured;\nendmodule\n")
     if cell.startswith("ICG"):
         return (f"module {cell} (output GCLK, input ENA, input SE, input CLK);\n"
                 "  reg open;\n  always_latch if (!CLK) open = ENA | SE;\n"
@@ -183,8 +336,7 @@ def sequential_model(cell):
     return None
 
 
-def write_models(instances, macro_file, kit_dir, path):
-    kit = kit_modules(kit_dir)
+def read_macros(macro_file):
     macros = {}
     with open(macro_file) as handle:
         for line in handle:
@@ -194,8 +346,13 @@ def write_models(instances, macro_file, kit_dir, path):
             entry = macros.setdefault(master, {}).setdefault(base, [direction, -1])
             if bit is not None:
                 entry[1] = max(entry[1], bit)
+    return macros
+
+
+def write_models(netlist, macros, kit_dir, path):
+    kit = kit_modules(kit_dir, KIT_FILES)
     text = []
-    for cell in sorted({cell for cell, _ in instances.values()}):
+    for cell in sorted({cell for cell, _ in netlist.instances.values()}):
         if cell in macros:
             ports = []
             for base, (direction, top) in sorted(macros[cell].items()):
@@ -205,22 +362,15 @@ def write_models(instances, macro_file, kit_dir, path):
                        if direction != "INPUT"]
             text.append(f"module {cell} (\n" + ",\n".join(ports) + "\n);\n" + "\n".join(assigns) + "\nendmodule\n")
             continue
-        model = sequential_model(cell)
-        if model is None:
-            flavor = re.match(r"(\w+_ASAP7_75t_)(R|L|SL)$", cell)
-            source = kit.get(flavor.group(1) + "R") if flavor else None
-            if source is None:
-                fail(f"no model for cell {cell}")
-            model = source.replace(flavor.group(1) + "R", cell, 1)
-        text.append(model)
+        text.append(sequential_model(cell) or kit_model(kit, cell))
     with open(path, "w") as handle:
         handle.write("`timescale 1ns/10ps\n" + "\n".join(text))
 
 
-def write_bench(module, ports, chains, cycles, path):
+def write_bench(netlist, chains, cycles, path):
     lines = ["`timescale 1ns/10ps", "module scan_shift_tb;", "  reg clk = 0;"]
     connections = []
-    for name, (direction, width) in ports.items():
+    for name, (direction, width) in netlist.ports.items():
         declared = f"[{width - 1}:0] " if width > 1 else ""
         if direction == "input":
             value = {"scan_en": "1'b1", "test_mode": "1'b1", "rst_n": "1'b1"}.get(name, "'0")
@@ -234,7 +384,7 @@ def write_bench(module, ports, chains, cycles, path):
         else:
             lines.append(f"  wire {declared}{name};")
         connections.append(f"    .{name}({name})")
-    lines += [f"  {module} dut (", ",\n".join(connections), "  );",
+    lines += [f"  {netlist.module} dut (", ",\n".join(connections), "  );",
               f"  reg [31:0] state [0:{chains - 1}];",
               "  integer cycle;", "  integer chain;",
               "  initial begin",
@@ -247,8 +397,8 @@ def write_bench(module, ports, chains, cycles, path):
               "        scan_in[chain] = state[chain][0];",
               "      end",
               "      #5 clk = 1;",
-              "      #1 $display(\"S %0d %b %b\", cycle, scan_in, scan_out);",
               "      #4 clk = 0;",
+              "      #1 $display(\"S %0d %b %b\", cycle, scan_in, scan_out);",
               "    end",
               "    $display(\"S END\");",
               "    $finish;",
@@ -258,19 +408,61 @@ def write_bench(module, ports, chains, cycles, path):
         handle.write("\n".join(lines) + "\n")
 
 
+# FOUR-STATE MODELS
+# The kit's own models keep their X behaviour. Flop outputs change 50 ps after the clock edge, since with
+# zero-delay gates a flop behind a deeper clock buffer would take the value that its neighbour has just loaded.
+# Renamed copies serve the LVT and SLVT flavours, whose function is that of the RVT cell.
+def write_four_state_models(netlist, kit_dir, path):
+    kit = kit_modules(kit_dir, KIT_FILES + [SEQUENTIAL_FILE])
+    primitives = {}
+    for file_name in KIT_FILES + [SEQUENTIAL_FILE]:
+        with open(os.path.join(kit_dir, file_name)) as handle:
+            for match in re.finditer(r"primitive\s+(\w+).*?endprimitive", handle.read(), re.S):
+                primitives.setdefault(match.group(1), match.group(0))
+    text = list(primitives.values())
+    for cell in sorted({cell for cell, _ in netlist.instances.values()}):
+        if cell in PARTITIONS:
+            fail(f"partition {cell} is an empty macro in this netlist")
+        if not cell.endswith(("_ASAP7_75t_R", "_ASAP7_75t_L", "_ASAP7_75t_SL")):
+            continue
+        model = kit_model(kit, cell)
+        if re.search(r"\b(altos_dff\w*)\s*\(", model):
+            model, count = re.subn(r"buf \((Q|QN), int_fwire_(IQ|IQN)\);", r"buf #0.05 (\1, int_fwire_\2);", model)
+            if count == 0:
+                fail(f"no flop output found in the model of {cell}")
+        text.append(model)
+    with open(path, "w") as handle:
+        handle.write("`timescale 1ns/10ps\n`celldefine\n" + "\n".join(text) + "\n`endcelldefine\n")
+
+
 # COMMANDS
+def load(path):
+    try:
+        return Netlist(path)
+    except (ValueError, IndexError) as error:
+        fail(f"netlist {path} not read: {error}")
+
+
 def prepare(args):
-    module, ports, instances = parse_netlist(args.netlist)
-    scan_count = sum(1 for cell, _ in instances.values() if cell_kind(cell) == "scan")
-    expected = [(c + 1) * scan_count // args.chains - c * scan_count // args.chains for c in range(args.chains)]
-    traced = trace_chains(ports, instances, args.chains)
+    netlist = load(args.netlist)
+    plan, prefixes = chain_groups(args.chains, netlist)
+    scan_count = sum(1 for cell, _ in netlist.instances.values() if cell_kind(cell) == "scan")
+    scan_inputs = netlist.ports.get("scan_in", (None, 0))[1]
+    if scan_inputs < len(plan):
+        fail(f"{netlist.module} has {scan_inputs} scan inputs, not {len(plan)}")
+    if scan_inputs > len(plan):
+        print(f"SCAN {netlist.module}: chains {len(plan)} to {scan_inputs - 1} lead into the partitions' empty "
+              f"views and are followed only in the linked netlist")
+    traced = trace_chains(netlist, plan, prefixes)
+    expected = [group["expected"] for group in plan]
     max_lag = 2 * max(expected) + 16
-    write_models(instances, args.macros, args.kit, os.path.join(args.out, "cells.v"))
-    write_bench(module, ports, ports["scan_in"][1], max_lag + WINDOW, os.path.join(args.out, "scan_shift_tb.sv"))
+    write_models(netlist, read_macros(args.macros), args.kit, os.path.join(args.out, "cells.v"))
+    write_bench(netlist, scan_inputs, max_lag + WINDOW, os.path.join(args.out, "scan_shift_tb.sv"))
     with open(os.path.join(args.out, "chains.json"), "w") as handle:
-        json.dump({"module": module, "scan_flops": scan_count, "expected": expected, "max_lag": max_lag,
-                   "traced": traced}, handle, indent=1)
-    print(f"SCAN {module}: {scan_count} scan flops, {args.chains} chains, {len(instances)} instances")
+        json.dump({"module": netlist.module, "scan_flops": scan_count, "expected": expected,
+                   "groups": [group["group"] for group in plan], "max_lag": max_lag, "traced": traced},
+                  handle, indent=1)
+    print(f"SCAN {netlist.module}: {scan_count} scan flops, {len(plan)} chains, {len(netlist.instances)} instances")
 
 
 def judge(args):
@@ -283,7 +475,10 @@ def judge(args):
             if line.startswith("S END"):
                 finished = True
             elif line.startswith("S "):
-                _, _, bits_in, bits_out = line.split()
+                words = line.split()
+                if len(words) != 4:
+                    fail(f"{plan['module']}: unparsed simulation line {line.strip()[:60]!r}")
+                _, _, bits_in, bits_out = words
                 streams_in.append(bits_in[::-1])
                 streams_out.append(bits_out[::-1])
     max_lag = plan["max_lag"]
@@ -311,9 +506,9 @@ def judge(args):
         seen = ", ".join(f"scan_in[{s}] after {length} edges with {p} inversions"
                          for s, length, p in shifted) or "no shifted copy"
         note = f" ({trace['problem']})" if trace["problem"] else ""
-        print(f"{'PASS' if good else 'FAIL'} {plan['module']} chain {chain}: length {expected} expected, "
-              f"{trace['length']} traced with {trace['inversions'] and 'odd' or 'even'} inversions{note}; "
-              f"scan_out[{chain}] shows {seen}")
+        print(f"{'PASS' if good else 'FAIL'} {plan['module']} chain {chain}: {plan['groups'][chain]}, "
+              f"length {expected} expected, {trace['length']} traced with "
+              f"{trace['inversions'] and 'odd' or 'even'} inversions{note}; scan_out[{chain}] shows {seen}")
         failures += not good
     chained = sum(t["length"] for t in plan["traced"])
     if chained != plan["scan_flops"]:
@@ -325,8 +520,9 @@ def judge(args):
 
 
 def swap(args):
-    module, ports, instances = parse_netlist(args.netlist)
-    traced = trace_chains(ports, instances, args.chains)
+    netlist = load(args.netlist)
+    plan, prefixes = chain_groups(args.chains, netlist)
+    traced = trace_chains(netlist, plan, prefixes)
     links = []
     with open(args.case) as handle:
         for line in handle:
@@ -339,11 +535,10 @@ def swap(args):
         text = handle.read()
     for first, second in links:
         names = [traced[chain]["order"][position - 1] for chain, position in (first, second)]
-        nets = [instances[name][1]["SI"] for name in names]
-        nets = [net if re.fullmatch(r"[A-Za-z_][\w$]*(\[\d+\])?", net) else f"\\{net} " for net in nets]
+        nets = [netlist.reference(netlist.instances[name][1]["SI"][0]) for name in names]
         for name, new in zip(names, reversed(nets)):
-            pattern = re.compile(r"(\s" + re.escape("\\" + name if not re.fullmatch(r"\w+", name) else name)
-                                 + r"\s*\((?:[^;]*?))\.SI\([^)]*\)")
+            written = name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else "\\" + name + " "
+            pattern = re.compile(r"(\s" + re.escape(written) + r"\s*\((?:[^;]*?))\.SI\([^)]*\)")
             text, count = pattern.subn(lambda m: m.group(1) + f".SI({new})", text, count=1)
             if count != 1:
                 fail(f"instance {name} not found in {args.netlist}")
@@ -352,27 +547,66 @@ def swap(args):
         handle.write(text)
 
 
+def ports(args):
+    in_view = set()
+    with open(args.macros) as handle:
+        for line in handle:
+            master, pin, direction = line.split()
+            if master == args.partition:
+                in_view.add((pin, direction))
+    if not in_view:
+        fail(f"the top has no view of {args.partition}")
+    netlist = load(args.netlist)
+    if netlist.module != args.partition:
+        fail(f"{args.netlist} holds {netlist.module}, not {args.partition}")
+    in_netlist = set()
+    for name, (direction, width) in netlist.ports.items():
+        in_netlist |= {(bit, direction.upper()) for bit in netlist.bits([name])}
+    only_view = sorted(f"{bit} {direction.lower()}" for bit, direction in in_view - in_netlist)
+    only_netlist = sorted(f"{bit} {direction.lower()}" for bit, direction in in_netlist - in_view)
+    if only_view or only_netlist:
+        print(f"FAIL {args.partition} netlist ports differ from the top's view of it: "
+              f"{len(only_view)} pins only in the view ({', '.join(only_view[:8]) or 'none'}), "
+              f"{len(only_netlist)} only in the netlist ({', '.join(only_netlist[:8]) or 'none'})")
+        sys.exit(1)
+    print(f"PASS {args.partition} netlist has the {len(in_view)} pins of the top's view")
+
+
+def four_state(args):
+    write_four_state_models(load(args.netlist), args.kit, args.output)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Scan shift check of one level's placed netlist: prepare writes "
+    parser = argparse.ArgumentParser(description="Scan shift and four-state checks of gate netlists: prepare writes "
                                      "models, chain trace and bench, judge reads the simulation, swap writes a "
-                                     "netlist with chain links exchanged as a case file lists them.")
+                                     "netlist with chain links exchanged as a case file lists them, ports compares "
+                                     "a partition netlist with the top's view of it, four-state writes the kit's "
+                                     "models of the cells that a netlist uses.")
     commands = parser.add_subparsers(dest="command", required=True)
     command = commands.add_parser("prepare")
     command.add_argument("--netlist", required=True)
     command.add_argument("--macros", required=True)
     command.add_argument("--kit", required=True)
-    command.add_argument("--chains", type=int, required=True)
+    command.add_argument("--chains", required=True)
     command.add_argument("--out", required=True)
     command = commands.add_parser("judge")
     command.add_argument("--out", required=True)
     command.add_argument("--log", required=True)
     command = commands.add_parser("swap")
     command.add_argument("--netlist", required=True)
-    command.add_argument("--chains", type=int, required=True)
+    command.add_argument("--chains", required=True)
     command.add_argument("--case", required=True)
     command.add_argument("--output", required=True)
+    command = commands.add_parser("ports")
+    command.add_argument("--partition", required=True)
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--macros", required=True)
+    command = commands.add_parser("four-state")
+    command.add_argument("--netlist", required=True)
+    command.add_argument("--kit", required=True)
+    command.add_argument("--output", required=True)
     args = parser.parse_args()
-    {"prepare": prepare, "judge": judge, "swap": swap}[args.command](args)
+    {"prepare": prepare, "judge": judge, "swap": swap, "ports": ports, "four-state": four_state}[args.command](args)
 
 
 if __name__ == "__main__":

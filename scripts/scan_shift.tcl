@@ -1,6 +1,17 @@
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
-write_verilog $::env(SCAN_OUT)/netlist.v
+
+# NETLIST
+# Fill, decap and tap cells have no function, so they are left out of the simulation.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+  foreach master [$library getMasters] {
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $::env(SCAN_OUT)/netlist.v
 
 # MACRO PORTS
 # One line for each pin of a block master: cell, pin, direction. The simulation replaces each macro by an
