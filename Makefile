@@ -42,9 +42,6 @@ endef
 orfs_var = $(shell $(MAKE) -s --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD) VEQ_ROOT=$(CURDIR) --eval 'veq-print: ; @echo $$($(2))' veq-print)
 
-results = $(BUILD)/results/asap7/$(1)/base
-reports = $(BUILD)/reports/asap7/$(1)/base
-
 # $(1) design, $(2) its RTL in order
 define partition
 $(call stage,$(1),synth,,$(2) constraints/$(1)_func.sdc,SOURCES MACROS SYNTHESIS,\
@@ -58,19 +55,8 @@ $(call stage,$(1),place,gplace,,PLACEMENT,\
 $(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
   do-4_1_cts do-4_cts)
 $(call stage,$(1),grt,cts,,ROUTE,do-5_1_grt)
-$(call stage,$(1),route,grt,,ROUTE,,\
-  $$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk do-5_2_route && \
-  cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb && \
-  cp $(call reports,$(1))/5_route_drc.rpt $(call reports,$(1))/5_route_drc_drt.rpt)
-$(call stage,$(1),eco,route,flow/common/route_eco.tcl constraints/$(1)_func.sdc,ROUTE,,\
-  VEQ_ODB_IN=$(call results,$(1))/5_2_route_drt.odb VEQ_DRC_IN=$(call reports,$(1))/5_route_drc_drt.rpt \
-  VEQ_ODB_OUT=$(call results,$(1))/5_2_route.odb VEQ_DRC_OUT=$(call reports,$(1))/5_route_drc_eco.rpt \
-  MIN_ROUTING_LAYER=$$(call orfs_var,$(1),MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$$(call orfs_var,$(1),MAX_ROUTING_LAYER) \
-  SETUP_SLACK_MARGIN=$$(call orfs_var,$(1),SETUP_SLACK_MARGIN) HOLD_SLACK_MARGIN=$$(call orfs_var,$(1),HOLD_SLACK_MARGIN) \
-  SLOW_LIB_FILES="$$(call orfs_var,$(1),SLOW_LIB_FILES)" FAST_LIB_FILES="$$(call orfs_var,$(1),FAST_LIB_FILES)" \
-  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 VEQ_SDC=constraints/$(1)_func.sdc OR_SEED=$(OR_SEED) VEQ_ECO_ITERATIONS=20 \
-  openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco.log 2>&1)
-$(call stage,$(1),final,eco,,FINISH,\
+$(call stage,$(1),route,grt,,ROUTE,do-5_2_route)
+$(call stage,$(1),final,route,,FINISH,\
   do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
 
 # TIMING VIEWS
