@@ -21,3 +21,6 @@ veq_top_route_first,veq_top,route,,,,0,,,,detailed route stopped at DRT-0073: th
 veq_bank_route,veq_bank,route,,,,0,45,,,ports fixed; detailed route unfinished; violations after the sixth pass (7434 1010 764 66 45 45)
 veq_ring_route,veq_ring,route,,,,0,1978,,,ports fixed; detailed route unfinished; violations after the second pass (14186 1978)
 veq_top_route,veq_top,route,,,,0,0,1939,12692,abstracts with M4 and M5 obstructions 0.1 um inside the edge; 0 router violations after 5 iterations; not timed
+veq_bank_route2,veq_bank,route,,,,0,0,,,ports clear of straps; scan chains in leaf order; 1610 hold buffers; passes 7653 1214 964 38 6 6 0; full signoff setup -3.8 ps hold -18.1 ps
+veq_ring_route2,veq_ring,route,,,,0,0,,,ports clear of straps; scan chains in leaf order; 2183 hold buffers; passes 15699 2575 1784 44 1 1 0; full signoff setup +8.4 ps hold -81.8 ps
+veq_top_trunk,veq_top,route,35.1,,-122.6,0,,,,own clock trunk from a south-edge clk port; routed on the routed partitions' views; full signoff setup +35.1 ps hold -122.6 ps

@@ -49,37 +49,42 @@ project's sign-off.
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` on every level, the bank
+It runs `signoff run --only lock,design,bench,mutants,coverage` on every level, the bank
 flow through global placement with its constraint and supply checks,
 `signoff run --early` on every level and the floorplan check with its failing
 case. `.ci/run` calls it.
 
 ## Status
 
-Every level is placed at full size on the designed floorplan, and the
-testbench passes at every level. Nothing is routed to GDS yet, and the design
-is not signed off. Figures below name the run that made them; runs are
-recorded in `runs/` (`runs/runs.csv` and one `.rst` record for each run that
-decided something). Bench figures come from commit 9ebec8e and flow figures
-from commit 78fc0f9 (partitions) and b6bedd9 (top).
+Every level is routed to GDS at full size, and a full `signoff run` has run on
+each (commit f0819fe): all three are SIGNOFF FAIL, and every failing check
+stands in `signoff/pending` with its figure. The design is not signed off.
+Bench figures come from commit 9ebec8e and were confirmed after the last RTL
+change (422c996); routed figures come from the full runs of this commit.
 
 ![veq_top placed](runs/img/veq_top_placed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
-| latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 (13 without a scan token in the way) | bench `test=workload` |
-| placed setup WNS at SS, `veq_bank` | about -55 ps | 0.0 ps | `veq_bank_place` |
-| placed setup WNS at SS, `veq_ring` | about -55 ps | 0.0 ps | `veq_ring_place` |
-| placed setup WNS at SS, `veq_top` | about -55 ps | +9.3 ps (+9.0 ps on global-route parasitics) | `veq_top_place_treeviews` |
-| top global-route overflow | 0 | 0, spine cut east of bank 0 at 711 nets | `veq_top_place_treeviews` |
-| partition utilization at floorplan | 54% | bank 55.1% of 115.34 x 98.01 um, ring writer 54.3% of 153.36 x 98.01 um | `veq_bank_place`, `veq_ring_place` |
-| die | 2:1 | 447.12 x 223.56 um | `veq_top_place_treeviews` |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 875.0 ps (missed) | `veq_top_cts`, `scripts/clock_latency.tcl` |
-| clock skew across both levels | <= 100 ps | 352.0 ps (missed) | `veq_top_cts` |
-| partition setup and hold after the tree and at global route | >= 0 | met at both corners | `veq_bank_grt`, `veq_ring_grt` |
-| mutants (all / control) | 26 of 30 / 14 of 20 | bank 28/20, ring 29/19, top 28/18 | `signoff run --only mutants` |
-| coverage (lines / branches) | 90% / 90% | 100 / 100, 100 / 99.3, 100 / 99.6 % | `signoff run --only coverage` |
+| latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
+| setup slack at SS, extracted | >= 0 | bank -3.8 ps, ring writer +8.4 ps, top +35.1 ps | full `signoff run` of each level |
+| hold slack at FF, extracted | >= 0 | bank -18.1 ps, ring writer -81.8 ps, top -122.6 ps (missed) | full `signoff run` of each level |
+| partition detailed route | 0 markers | bank 0, ring writer 0 | runs/partition_route.rst |
+| die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal, full run |
+| partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 519.7 ps on placement parasitics (not yet on the routed design) | doc/clocking.rst |
+| clock skew across both levels | <= 100 ps | 84.1 ps on placement parasitics (not yet on the routed design) | doc/clocking.rst |
+| hold buffers at global route | | bank 2,968 to 1,610, ring writer 3,522 to 2,183 | runs/partition_hold_buffers.rst |
+| mutants / coverage | signoff's bars | pass at every level | `make test` |
+
+## RTL freeze
+
+RTL is frozen at commit 422c996, which took the ring writer's 16 constant AXI
+outputs to the top. The partition outlines are fixed in their flow settings
+(`VEQ_CORE_WIDTH`) and derived in the specification (Floorplan, Outline at RTL
+freeze). Later RTL changes need a reason from a report, a review or a failing
+test. Coverage and mutants run in CI at every level.
 
 Cell counts against the estimates, from the flow's synthesis and placement:
 
@@ -111,17 +116,19 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- Clock insertion delay and skew across both levels (875 ps and 352 ps
-  against 560 and 100 on the first top tree).
-- Detailed routing of both partitions (45 and 1,978 violations when last
-  read), so no GDS, no routed views, no full `signoff run`, no flat timing and
-  no IR-drop analysis at any level yet.
-- The ring writer drives 16 AXI outputs with constants, which have no arc in
-  its timing view, so they stand unconstrained at the top.
-- The scan shift check runs on the placed partitions, before the hold
-  buffers of the clock-tree stage, and does not follow the top's pass-through
-  of the partitions' chains.
-- RTL freeze is not declared.
+- Hold on extracted parasitics at every level, worst in the ring writer
+  behind a gated clock net that global routing took around a crowded region.
+  An ECO round on the routed database was tried and stopped: the router,
+  started on its own, routed every net again (runs/partition_route.rst).
+- The partitions' bottom-row VSS rail lies on the edge and has no M1 to M2
+  vias, which fails grid and ir; the top drops that row at its floorplan, the
+  partitions need the same.
+- Gate-level simulation, LVS, DRC at the top, electrical and clocks items,
+  and the record of figures (`--record`) are failing or not yet diagnosed.
+- The flat clock check, flat timing, port budgets, sensor timing and the
+  other project scripts (`make signoff` runs them) have run only on
+  stand-in inputs so far, not on the routed design; `make signoff` has not
+  been run end to end.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
 
