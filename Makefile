@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 BUILD     := $(CURDIR)/build/flow
-NUM_CORES ?= 6
+NUM_CORES ?= 7
 OR_SEED   ?= 7
 
 # Yosys maps every register to DFFHQx4 unless it is barred, and the platform overwrites DONT_USE_CELLS from a
@@ -54,7 +54,7 @@ $(call stage,$(1),place,gplace,,PLACEMENT,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 $(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
   do-4_1_cts do-4_cts)
-$(call stage,$(1),grt,cts,,ROUTE,do-5_1_grt)
+$(call stage,$(1),grt,cts,flow/common/clock_route.tcl,ROUTE,do-5_1_grt)
 $(call stage,$(1),route,grt,,ROUTE,do-5_2_route)
 $(call stage,$(1),final,route,,FINISH,\
   do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -194,3 +194,34 @@ keepout-fails:
 	! KEEPOUT_DB=$(CHECKS_OUT)/keepout_case.odb $(CHECKS_OPENROAD) scripts/keepout.tcl > $(CHECKS_OUT)/keepout_fails.log 2>&1
 	grep "^FAIL cells in the ring" $(CHECKS_OUT)/keepout_fails.log
 	grep "^FAIL shapes in the ring: VDD M3" $(CHECKS_OUT)/keepout_fails.log
+
+# PARTITION ABSTRACTS
+# Each abstract is checked against the database that it was written from.
+ABSTRACT_CHECK = $(CHECKS_OPENROAD) scripts/check_abstract.tcl
+
+.PHONY: check-abstracts check-abstracts-fails
+
+check-abstracts:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	ABSTRACT_DB=$(BANK_PLACED_DB) ABSTRACT_LEF=$(TOP_ABSTRACTS)/veq_bank.lef $(ABSTRACT_CHECK) \
+	  > $(CHECKS_OUT)/abstract_veq_bank.log 2>&1 || status=1; \
+	ABSTRACT_DB=$(RING_PLACED_DB) ABSTRACT_LEF=$(TOP_ABSTRACTS)/veq_ring.lef $(ABSTRACT_CHECK) \
+	  > $(CHECKS_OUT)/abstract_veq_ring.log 2>&1 || status=1; \
+	grep -hE "^(ABSTRACT|SHAPES|PINS|FAIL|PASS)" $(CHECKS_OUT)/abstract_veq_bank.log $(CHECKS_OUT)/abstract_veq_ring.log; \
+	exit $$status
+
+# The case drops the bank's M4 obstruction, which uncovers its SRAMs at the edge, and lays an M5 strip across
+# the mouths of the pins between 30 and 40 um.
+check-abstracts-fails:
+	@mkdir -p $(CHECKS_OUT)/abstract_case
+	awk '/^  OBS/ { obstruction = 1 } \
+	  obstruction && /^    LAYER M4 ;/ { skip = 1; next } \
+	  skip && /^     RECT/ { next } \
+	  { skip = 0; print } \
+	  obstruction && /^    LAYER M5 ;/ { print "     RECT  30.000 -0.020 40.000 0.100 ;" }' \
+	  $(TOP_ABSTRACTS)/veq_bank.lef > $(CHECKS_OUT)/abstract_case/veq_bank.lef
+	! ABSTRACT_DB=$(BANK_PLACED_DB) ABSTRACT_LEF=$(CHECKS_OUT)/abstract_case/veq_bank.lef $(ABSTRACT_CHECK) \
+	  > $(CHECKS_OUT)/abstract_fails.log 2>&1
+	grep -E "^FAIL veq_bank M4: [0-9]+ shapes outside the obstruction and the pins" $(CHECKS_OUT)/abstract_fails.log
+	grep -m 3 -E "^FAIL pin \S+ on M5 at 3[0-9]\.[0-9]+ 0\.000 .* no opening to the south edge" $(CHECKS_OUT)/abstract_fails.log

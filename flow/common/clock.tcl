@@ -72,10 +72,39 @@ dict for {name iterms} $pins_of {
 global_connect
 detailed_placement
 source $::env(VEQ_ROOT)/flow/common/scan_order.tcl
+set ::clock_tree_built 1
+read_sdc $::env(VEQ_SDC_FILE)
+
+# BALANCE
+# The tree builder balances the branches behind clock gates and the macro buffers against the free ones only
+# coarsely, which left 66 to 79 ps between the earliest and latest leaf nets, more than the window that the
+# port registers must keep about the mean. Every net of the tree is brought to within a trim of the latest leaf
+# from the root down, so that a delay that a whole subtree needs is put in once, as high as it can go.
+set ::trim_cell BUFx2_ASAP7_75t_L
+set ::trim_tolerance 5.0
+set ::trim_count 0
+source $::env(VEQ_ROOT)/flow/common/clock_trim.tcl
+estimate_parasitics -placement
+set roots {}
+foreach iterm [input_loads $clock_net] {
+  set output [[$iterm getInst] getFirstOutput]
+  if {$output ne "NULL" && [$output getNet] ne "NULL" && [leaf_means [$output getNet]] ne ""} {
+    lappend roots [$output getNet]
+  }
+}
+set before [leaf_means $clock_net]
+set target [tcl::mathfunc::max {*}$before]
+foreach net $roots {
+  balance $net $target
+}
+set after [leaf_means $clock_net]
+puts [format "BALANCE %d leaf nets from %.1f to %.1f ps before, %.1f to %.1f ps after %d trims" [llength $after] \
+  [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+  [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $::trim_count]
+detailed_placement
 
 # CONSTRAINTS WITH THE TREE
-# Port budgets now count from the registers' mean clock arrival.
-set ::clock_tree_built 1
+# Port budgets now count from the registers' mean clock arrival, read again on the balanced tree.
 read_sdc $::env(VEQ_SDC_FILE)
 estimate_parasitics -placement
 report_clock_skew

@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 8
 
 # ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(VEQ_ROOT)/flow/common/clock_route.tcl
 # Detailed routing settles after about five passes, and its stubborn-tile passes then take 8 to 17 minutes each
 # on the last markers beside the strap via stacks. Passes 0 to 6 cleared them, so it stops there.
 export DETAILED_ROUTE_END_ITERATION = 6
@@ -69,10 +70,6 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # FINISH
 # The register files have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*
-# The bottom row's VSS rail lies on the partition edge, where pdngen removed its M1 to M2 vias (PDN-0195), so
-# the flow's own drop analysis stops on the cells of that row (PSM-0069). It is left to the sign-off's grid and
-# ir checks, which list the fault.
-export GND_NETS_VOLTAGES =
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

@@ -2,6 +2,13 @@ source $::env(VEQ_ROOT)/flow/common/macros.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+
+# BOTTOM ROW
+# The bottom row's VSS rail lies on the partition edge, where pdngen removes its M1 to M2 vias (PDN-0195) and
+# leaves the row's cells without VSS, so the row goes before taps and the grid are laid.
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] == 0} { odb::dbRow_destroy $row }
+}
 set width [expr {[[$block getCoreArea] dx] / double($dbu)}]
 set height [expr {[[$block getCoreArea] dy] / double($dbu)}]
 

@@ -83,20 +83,127 @@ if {$corner eq "ss"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/$partition.lef
 
   # PIN ACCESS
-  # The bloated obstruction covers the partition on M1 to M6 and 0.02 um past its edge, so the pins on M4 and
-  # M5 lie inside it and the top's router finds no access point (DRT-0073). On those two layers it stops
-  # 0.1 um inside the edge instead, which leaves the outer part of every pin free.
+  # The bloated obstruction hides the pins from the top's router (DRT-0073), so it is opened around each pin
+  # only, and every partition wire and cell shape stays under it. A signal pin's opening runs out across the
+  # edge, and a supply pin's is its M6 strap, which the top reaches from M7. The supply pins on M1, M2 and M5
+  # are rail and strap ends and stay covered.
+  # The kit's LEF sets USEMINSPACING OBS OFF, so the router keeps the wide-metal spacing (0.072 um on M4 to M6)
+  # from an obstruction. Openings of the minimum spacing left it no access point, so they are that much wider
+  # than the pin on each side.
   set file [open $out_dir/$partition.lef]
   set text [read $file]
   close $file
-  regexp {SIZE ([0-9.]+) BY ([0-9.]+)} $text -> width height
-  set inner [format "RECT  0.1 0.1 %.3f %.3f ;" [expr {$width - 0.1}] [expr {$height - 0.1}]]
   set start [string first "  OBS" $text]
   set obstruction [string range $text $start end]
-  foreach layer {M4 M5} {
-    if {![regsub [format {(LAYER %s ;\s+)RECT[^;]+;} $layer] $obstruction "\\1$inner" obstruction]} {
-      error "no $layer obstruction in the abstract of $partition"
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set bounds {}
+  foreach {- layer rect} [regexp -all -inline {LAYER (\S+) ;\s+RECT\s+([^;]+);} $obstruction] {
+    dict set bounds $layer [lmap value $rect {expr {round($value * $dbu)}}]
+  }
+
+  set openings {}
+  foreach bterm [$block getBTerms] {
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set name [$layer getName]
+        if {$supply && $name ne "M6"} {
+          continue
+        }
+        if {![dict exists $bounds $name]} {
+          error "no $name obstruction in the abstract of $partition"
+        }
+        lassign [dict get $bounds $name] left bottom right top
+        set space [$layer getSpacing [expr {min([$die dx], [$die dy])}] [expr {max([$box getDX], [$box getDY])}]]
+        set x0 [expr {[$box xMin] - $space}]
+        set y0 [expr {[$box yMin] - $space}]
+        set x1 [expr {[$box xMax] + $space}]
+        set y1 [expr {[$box yMax] + $space}]
+        if {!$supply} {
+          set gaps [list [expr {[$box xMin] - [$die xMin]}] west [expr {[$die xMax] - [$box xMax]}] east \
+            [expr {[$box yMin] - [$die yMin]}] south [expr {[$die yMax] - [$box yMax]}] north]
+          switch [lindex [lsort -integer -stride 2 -index 0 $gaps] 1] {
+            west  { set x0 $left; set x1 [$box xMax] }
+            east  { set x0 [$box xMin]; set x1 $right }
+            south { set y0 $bottom; set y1 [$box yMax] }
+            north { set y0 [$box yMin]; set y1 $top }
+          }
+        }
+        dict lappend openings $name [list $x0 $y0 $x1 $y1]
+      }
     }
+  }
+
+  # Rectangles that cover a box except the openings, band by band along y, with equal free spans of
+  # neighbouring bands joined
+  proc cover_rects {box openings} {
+    lassign $box left bottom right top
+    set edges [list $bottom $top]
+    foreach opening $openings {
+      foreach y [lmap index {1 3} {lindex $opening $index}] {
+        if {$y > $bottom && $y < $top} {
+          lappend edges $y
+        }
+      }
+    }
+    set edges [lsort -integer -unique $edges]
+    set openings [lsort -integer -index 0 $openings]
+    set rects {}
+    set running {}
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+      set free {}
+      set x $left
+      foreach opening $openings {
+        lassign $opening x0 y0 x1 y1
+        if {$y0 >= $high || $y1 <= $low || $x1 <= $x} {
+          continue
+        }
+        if {$x0 > $x} {
+          lappend free [list $x [expr {min($x0, $right)}]]
+        }
+        set x $x1
+        if {$x >= $right} {
+          break
+        }
+      }
+      if {$x < $right} {
+        lappend free [list $x $right]
+      }
+      dict for {span from} $running {
+        if {$span ni $free} {
+          lappend rects [list [lindex $span 0] $from [lindex $span 1] $low]
+          dict unset running $span
+        }
+      }
+      foreach span $free {
+        if {![dict exists $running $span]} {
+          dict set running $span $low
+        }
+      }
+    }
+    dict for {span from} $running {
+      lappend rects [list [lindex $span 0] $from [lindex $span 1] $top]
+    }
+    return $rects
+  }
+
+  # Bands are tried across both axes, and the cover with fewer rectangles is written.
+  dict for {name layer_openings} $openings {
+    set box [dict get $bounds $name]
+    set rects [cover_rects $box $layer_openings]
+    set turned [cover_rects [lmap index {1 0 3 2} {lindex $box $index}] \
+      [lmap opening $layer_openings {lmap index {1 0 3 2} {lindex $opening $index}}]]
+    if {[llength $turned] < [llength $rects]} {
+      set rects [lmap rect $turned {lmap index {1 0 3 2} {lindex $rect $index}}]
+    }
+    set lines [lmap rect $rects {format "     RECT  %.3f %.3f %.3f %.3f ;" \
+      {*}[lmap value $rect {expr {double($value) / $dbu}}]}]
+    regsub [format {(LAYER %s ;\n)\s+RECT[^;]+;} $name] $obstruction "\\1[join $lines \n]" obstruction
+    puts "ABSTRACT $partition: $name obstruction in [llength $rects] rectangles around\
+      [llength $layer_openings] pin openings"
   }
   set text [string range $text 0 [expr {$start - 1}]]$obstruction
   set file [open $out_dir/$partition.lef w]

@@ -34,59 +34,6 @@ detailed_placement -max_displacement {2000 200}
 # The top's leaf nets are brought to the partitions' mean arrival from the tap down. At each net of a tree,
 # trims go in until its latest leaf below meets the target, and then each net that it drives is balanced in
 # turn, so that a shared delay is put in once, as high in the tree as it can go.
-
-# Mean arrival of the register clock pins on each leaf net under a net. The tree builder's dummy loads are
-# inverters without an output net and count as neither.
-proc leaf_means {net} {
-  set means {}
-  set pins {}
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    set master [$inst getMaster]
-    set output [$inst getFirstOutput]
-    if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} {
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend means {*}[leaf_means [$output getNet]]
-      }
-    } elseif {[get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
-    }
-  }
-  if {[llength $pins]} {
-    set sum 0.0
-    foreach pin $pins {
-      set sum [expr {$sum + [get_property [get_pins $pin] arrival_max_rise]}]
-    }
-    lappend means [expr {$sum / [llength $pins]}]
-  }
-  return $means
-}
-
-proc latest_leaf {net} {
-  return [tcl::mathfunc::max {*}[leaf_means $net]]
-}
-
-# Trims go in front of the net's driver, so that each adds the same delay whatever the driver's load.
-proc balance {net target} {
-  set driver [[$net getFirstOutput] getInst]
-  set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-  while {$target - [latest_leaf $net] > $::trim_tolerance} {
-    if {![trim [list $input] [list latest_leaf $net] $target]} {
-      break
-    }
-  }
-  foreach iterm [input_loads $net] {
-    set inst [$iterm getInst]
-    set output [$inst getFirstOutput]
-    if {![string match BUF* [[$inst getMaster] getName]] && ![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    if {$output ne "NULL" && [$output getNet] ne "NULL" && [leaf_means [$output getNet]] ne ""} {
-      balance [$output getNet] $target
-    }
-  }
-}
-
 estimate_parasitics -placement
 set partition_mean 0.0
 foreach iterm $partition_pins {
@@ -121,4 +68,9 @@ report_worst_slack -max -digits 1 > $top_build/cts_wns.txt
 report_tns -digits 1 >> $top_build/cts_wns.txt
 report_worst_slack -min -digits 1 >> $top_build/cts_wns.txt
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $top_build/cts_paths.txt
+
+# CLOCK ROUTING RULE
+# Clock nets take double spacing on the layers that carry them, as in the partitions.
+create_ndr -name veq_clock -spacing {M4 0.048 M5 0.048 M6 0.064 M7 0.064}
+assign_ndr -ndr veq_clock -all_clocks
 write_db $top_build/cts.odb

@@ -2,6 +2,7 @@ source flow/veq_top/setup.tcl
 source flow/veq_top/settings.tcl
 
 read_db $top_build/cts.odb
+set ::clock_tree_built 1
 read_sdc constraints/veq_top_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -28,6 +29,23 @@ foreach layer {M2 M3 M4} {
   set_global_routing_region_adjustment $keepout -layer $layer -adjustment 1.0
 }
 global_route -congestion_iterations 30 -congestion_report_file $top_build/route_congestion.rpt -verbose
+
+# REPAIR ON THE ROUTE'S PARASITICS
+# The tree step repairs on placement parasitics, and the routed spine wires are longer than their estimate, so
+# setup and hold are repaired again at both corners before the detailed route. Only the nets that the repair
+# changes are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+global_route -start_incremental
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 10
+detailed_placement -max_displacement {2000 200}
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $top_build/route_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 
 # DETAILED ROUTE
 detailed_route -output_drc $top_build/route_drc.rpt -droute_end_iter 40 -verbose 1

@@ -5,6 +5,7 @@ set trim_cell BUFx2_ASAP7_75t_L
 set stage_length 130.0                ;# um between trunk buffers
 set group_span 90.0                   ;# um, widest group of the top's registers along the spine
 set trim_tolerance 5.0                ;# ps, about a quarter of one trim buffer
+source flow/common/clock_trim.tcl
 
 # Mean insertion delay at SS, with the late derate, from each partition's clk pin to its flops and SRAMs, as
 # the partition's view session measured it. The views give only a range, and the middles of those ranges had
@@ -16,48 +17,6 @@ foreach partition {veq_bank veq_ring} {
   close $file
 }
 puts "TRUNK partition insertion $partition_insertion"
-
-proc um {value} {
-  return [expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
-proc centre {object} {
-  set box [$object getBBox]
-  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-# A clock buffer at a point in um, fed from a net, driving a new clock net. The buffer and its net are named
-# as the tree builder names its own (clkbuf_ and clknet_), since a net that has an instance's name breaks the
-# node names of a SPEF.
-proc clock_buffer {name cell x y input} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] clkbuf_$name]
-  $inst setLocation [expr {round($x / 0.054) * round(0.054 * $dbu)}] [expr {round($y / 0.27) * round(0.27 * $dbu)}]
-  $inst setPlacementStatus PLACED
-  set output [odb::dbNet_create $block clknet_$name]
-  $output setSigType CLOCK
-  [$inst findITerm A] connect $input
-  [$inst findITerm Y] connect $output
-  return $output
-}
-
-proc move_loads {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
 
 # Buffers at the start of an L-shaped path and at equal steps of at most the stage length along it, the first
 # leg vertical or horizontal. The last buffer's net runs to the end of the path.
@@ -80,34 +39,6 @@ proc buffer_path {prefix cell from_x from_y to_x to_y first_leg input} {
     set net [clock_buffer ${prefix}_$i $cell $x $y $net]
   }
   return $net
-}
-
-# A buffer of the trim cell that takes over some loads of one net, placed in their middle. The measure is a
-# command that returns the arrival to be brought to the target. A trim that leaves it further from the target
-# than before is taken out again.
-proc trim {loads measure target} {
-  set before [expr {abs($target - [{*}$measure])}]
-  set net [[lindex $loads 0] getNet]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $loads {
-    lassign [centre $iterm] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set name trim_[incr ::trim_count]
-  set output [clock_buffer $name $::trim_cell [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}] $net]
-  move_loads $loads $output
-  estimate_parasitics -placement
-  if {abs($target - [{*}$measure]) < $before} {
-    return 1
-  }
-  move_loads $loads $net
-  odb::dbInst_destroy [[ord::get_db_block] findInst clkbuf_$name]
-  odb::dbNet_destroy $output
-  incr ::trim_count -1
-  estimate_parasitics -placement
-  return 0
 }
 
 proc partition_arrival {iterm} {
