@@ -89,6 +89,35 @@ of the same tree, because the tree builder fed them from a branch point
      - the arrival register's clock gate
      - 293.4, 99.2
 
+Partition trees
+---------------
+
+Each partition's tree is built by the tool's tree builder from BUFx12f
+cells, with its register files and SRAMs taken off the net first and hung
+on buffers of their own two levels above the nearest register leaf. The
+builder balances the branches behind clock gates and the macro buffers
+against the free ones only coarsely: in the bank the leaf nets' mean
+arrivals spread over 283 to 355 ps on placement parasitics at SS, wider than
+the window that sign-off gives the registers on port paths about the mean
+(5% of the period, 55.5 ps).
+
+After the tree, every net is trimmed from the root down with BUFx2 cells in
+front of its driver until its latest leaf below is within 5 ps of the
+partition's latest leaf (``flow/common/clock_trim.tcl``, the same procedures
+as the top's trims). A delay that a whole subtree needs is therefore put in
+once, as high as it can go. In the bank this took 60 trims and left the leaf
+means at 336.0 to 366.5 ps, on the same parasitics (run Partition trees
+balanced, ``runs/partition_trees.rst``). The mean rises by about 40 ps and the
+latest by 11 ps, and the top's trunk takes the new mean from the partition's
+view session as before.
+
+The clock nets that drive buffers or clock gates get double spacing on M4 to
+M6 before global routing (``flow/common/clock_route.tcl``). The leaf nets keep
+the default rule, since with the rule on every clock net global routing took
+the bank's stash leaves around the crowded stash and stretched the register
+arrivals to 379 to 760 ps on its parasitics. The top's trunk is routed as an
+ordinary clock net (Routing, below).
+
 Port position
 -------------
 

@@ -281,3 +281,140 @@ Notes below the threshold
   interface note (Sensor) states that a read returns the last captured code
   and that software tells a new code by the capture count. The config run
   covers it.
+
+Clock plan review
+-----------------
+
+The clock plan (Kettledrum-VEQ specification, section Clocking, and Clock
+distribution) was worked through at SS and FF and in both modes. Figures
+called model figures come from a stand-alone OpenSTA model of the planned
+stages, not from the design's databases: ASAP7 LVT cells at SS and FF, the
+platform's M5 resistance and capacitance per micron, branches of 125.3 um to
+banks 0, 2 and 3, three BUFx2 trims in front of bank 1's tap, six BUFx12f
+levels in each partition, and a top group made of its group path, BUFx2 trims
+and two tree levels. They are estimates. The fixes below are proposed and are
+not yet in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - CK1
+     - The bank's trims raise its mean insertion delay by about 40 ps and its
+       latest by 11 ps (Clock distribution, section Partition trees), while
+       sections Matched taps and Budget still carry the untrimmed bank (mean
+       243.7 ps, latest 290.6 ps). The bank pins already arrive as early as
+       the trunk allows (224.4 to 230.3 ps), so the partitions' flat mean
+       moves from 472.4 to about 512 ps. With the means read again, the top's
+       target moves from 479.0 to 519.0 ps and its latest register from 498.4
+       to 538.4 ps, over the 535 ps budget. The ring writer, if its table
+       figures stand, is tapped at 241.4 ps against 206 ps and its latest flop
+       reaches 556.1 ps. That leaves 3.9 ps of the 560 ps limit where the
+       budget keeps 25 ps, and the bank's own line reads 301.6 ps against
+       295 ps. With the typed-in means (section Open items) the top's
+       registers stay at 469.3 to 498.4 ps and launch 14 to 43 ps before the
+       banks' mean, more than the 30 ps minimum of the ``dsp_`` and ``rst_n``
+       budgets. The window did not call for the trims, since the untrimmed
+       bank's flops lie from 32.5 ps before to 46.8 ps after its mean, inside
+       55.5 ps.
+     - high
+     - Trim the bank's leaf nets towards its mean, and only where a port-path
+       register lies outside the window, so that the mean stays where the
+       taps were matched. Trims up to the latest leaf also lift the SRAM
+       buffers, which adds to the hold delay that every SRAM input already
+       needs at FF. If the trims stay, the budget tables are derived again
+       from the trimmed means, the trunk reads the means from the partitions'
+       databases and the top is balanced again.
+     - ``make top-clock-latency`` with the trimmed bank: open
+   * - CK2
+     - Taps and trims are matched at SS only, on the premise that an LVT
+       trunk and LVT trees follow each other across corners. That holds
+       between cells but not between wire and cells. In the model a BUFx2
+       trim falls from 18.3 ps at SS to 9.4 ps at FF and a BUFx12f level from
+       23 to 13 ps, while the 125.3 um branch stage keeps 0.72 of its SS
+       delay. Bank 1's pin goes from 4.3 ps after bank 0's at SS to 15.3 ps
+       before it at FF. A top group with 83 um of group path and seven trims
+       goes from 1.1 to 19.2 ps before bank 0's flops, and a group like the
+       dispatch register's (195 um, four trims) from 4.3 ps after to 5.1 ps
+       before. The port budgets count from the mean and leave nothing for
+       this. A ``dsp_`` bit made of the clock-to-output and one BUFx2,
+       launched from the dispatch-like group, has +15.2 ps of hold slack at
+       bank 0 at SS with 5% OCV and -11.2 ps at FF, against +5.8 ps at FF at
+       bank 1, whose flops match bank 0's within 3 ps at SS. The top's hold
+       was repaired at SS only, and FF is not measured flat.
+     - medium
+     - Balance at both corners. Bank 1's branch gets its delay as wire of the
+       branches' layer and length instead of BUFx2, and the top's trims are
+       chosen against the FF offset as well as the SS one. The flat design is
+       measured at FF, the worst top-to-partition offset there comes off the
+       30 ps minimum of ``dsp_``, ``rst_n`` and ``ret_``, and hold is
+       repaired at FF on the bank 0 and bank 3 branches of the dispatch nets.
+       A pad at the shared dispatch driver does not serve, because one BUFx2
+       gives 9.4 ps at FF but 18.3 ps at SS, which takes bank 2's 638 ps
+       arrival over its 650 ps budget.
+     - open. Flat timing at FF on the routed top would cover it
+   * - CK3
+     - The top's shift constraints hold ``scan_en`` at 1 on the port. OpenSTA
+       passes no clock through an ICG whose SE is a constant 1, as the
+       partitions' shift constraints note, and they hold SE at 1 on the scan
+       flops only. Worked in OpenSTA with ICGx1 and SDFHx1 at FF on a chain
+       of a free flop, a gated flop and a free flop: with ``scan_en`` at 1 on
+       the port no path reaches the SI pin of the gated flop or of the flop
+       after it, and with SE held on the flops both are checked (+22.3 ps of
+       hold slack). In the top's ``shift`` mode every register behind its 14
+       clock gates is therefore unclocked, and the gates' SE is timed in
+       neither mode. The chain hops keep a hold check in ``func``, because the
+       SI checks of SDFHx1 do not depend on SE, so what is lost is the shift
+       report of those registers and the SE check.
+     - medium
+     - Constrain the top's ``shift`` mode as the partitions' is constrained,
+       with case 1 on the SE pins of the SDFH cells and on ``test_mode`` and
+       ``scan_en`` left free, so that the gates' SE is timed as a gating
+       check.
+     - open. A shift-mode timing run of the top that counts unclocked
+       registers would cover it
+   * - CK4
+     - The plan distributes ``clk`` but has nothing for ``sns_ref_clk``,
+       whose port is on the west edge (Kettledrum-VEQ floorplan, section Port
+       pins), about 300 um of wire from the sensor's ``ref_clk`` pin. Driven
+       as the constraints drive it (BUFx2) and with no buffer, the pin sees
+       660 ps of slew at SS and the port 473 ps, against the 320 ps limit of
+       the ASAP7 libraries (OpenSTA, the platform's M4 resistance and
+       capacitance).
+     - low
+     - A BUFx24 beside the port and one repeater halfway, found by query like
+       the ``clk`` root, entering the keep-out on M5 or above. The crossing is
+       bounded without clock latency, so the ``ref_clk`` latency needs no
+       balance.
+     - open. The slew check of sign-off on the routed top would cover it
+   * - CK5
+     - The specification splits the 560 ps as 250 ps inside a partition and
+       280 ps in the top, 530 ps before the derate and 556.5 ps after it.
+       Clock distribution (section Budget) gives 295 ps in the bank and
+       320 ps in the ring writer, with 240 ps and 206 ps to their pins, all
+       derated, for 535 ps. The measured trees of 290.6 and 314.7 ps exceed
+       the specification's derated partition share of 262.5 ps by 28 and
+       52 ps, and its 3.5 ps of margin is not the note's 25 ps.
+     - low
+     - State one derated split per partition type in the specification and
+       derive the note's budget table from it.
+     - ``make top-clock-latency`` checks the total only. The split is open
+
+Several cases held. The code capture comes two to four ``clk`` periods after
+the toggle reaches the first synchronizer stage (four when that stage resolves
+late), so the code, bounded to 1,111 ps, has settled with about a period to
+spare and is still held within its 10 ns. The sensor's 90 ps setup leaves most
+of the period. Its 25 ps hold and 8 ps uncertainty are about the 25 ps
+clock-to-output of an SDFHx1 at FF on the same group, which hold repair pads.
+An ICGx1 makes an enable due about 92 ps ahead of its gated flops at SS (42 ps
+of setup, 25 ps to GCLK and 25 ps in one BUFx12f level), which still leaves
+389 ps for ``ing_valid`` after its 600 ps and 339 ps for ``rrsp_`` after the
+ring writer's 650 ps. The reset synchronizer's release is bounded to one cycle
+and a two-flop synchronizer takes it in either cycle. The R0 and MX banks share
+one view and their pins lie within 6 ps at SS. The partition budget note, the
+flow scripts and the run records were not read for this review.
