@@ -1,0 +1,218 @@
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty -corner $corner $lib }
+}
+read_db $::env(VEQ_ODB_IN)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(VEQ_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+remove_fillers
+
+# PARASITICS
+# extract_parasitics rewrites each wire in memory without the patch rectangles of the detailed router. A detailed
+# route later in the same session then starts from thousands of markers and routes every net again. The
+# extraction therefore runs in a separate session on the input database.
+set spef [file rootname $::env(VEQ_ODB_OUT)]_input.spef
+exec openroad -no_init -exit << [join [list \
+  "read_db $::env(VEQ_ODB_IN)" \
+  "define_process_corner -ext_model_index 0 X" \
+  "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
+  "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1
+
+# STATE BEFORE THE REPAIR
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+  return [lsort $pins]
+}
+set pins_before {}
+set wired_before {}
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+  dict set wired_before [$net getName] [expr {[$net getWire] ne "NULL"}]
+}
+proc cell_state {inst} {
+  return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set cells_before {}
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+# REPAIR
+# Unchanged nets keep their extracted parasitics, and the nets that the repair touches are estimated. On a routed
+# database the buffering and unbuffering moves of setup repair stop with RSZ-0074 (a global route that misses a
+# pin), so setup is repaired by sizing and pin swaps only.
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+repair_timing -setup -hold -sequence sizeup,swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  -hold_margin $::env(HOLD_SLACK_MARGIN)
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# LEGALIZATION
+# Only new and resized cells may move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $cells_before $name] 2] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+# NETS TO ROUTE AGAIN
+# Those whose pins changed, whose cells moved or changed size, or whose wires the repair removed, and any named in
+# VEQ_ECO_NETS. The repair removes the wires of nets around the sizing and pin swaps that it tries, also where it
+# takes the move back. A net that the router stops on with DRT-1231 (a pin without an access point) goes in
+# VEQ_ECO_NETS for the next run.
+set changed {}
+set reasons {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set changed $name $net
+    dict incr reasons pins
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[dict get $cells_before [$inst getName]] ne [cell_state $inst]} {
+      dict set changed $name $net
+      dict incr reasons cells
+      break
+    }
+  }
+  if {![dict exists $changed $name] && [dict get $wired_before $name] && [$net getWire] eq "NULL"} {
+    dict set changed $name $net
+    dict incr reasons wires
+  }
+}
+if {[info exists ::env(VEQ_ECO_NETS)]} {
+  foreach name $::env(VEQ_ECO_NETS) {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} { error "VEQ_ECO_NETS names $name, which is not in the database" }
+    dict set changed $name $net
+    dict incr reasons named
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# The router leaves a net without guides unrouted and reports no marker for it.
+dict for {name net} $changed {
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && ![llength [$net getGuides]]} {
+    error "net $name lost its wires but has no route guides"
+  }
+}
+set counts [lmap {reason number} $reasons {list $number $reason}]
+puts "ECO: [dict size $changed] nets to route again ([join $counts {, }])"
+
+# DETAILED ROUTE
+# Started on a database with wires, the router keeps them and routes the nets without wires in its first pass.
+# Later passes rip up nets around markers, and they need the guides of every net.
+proc wire_record {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return "" }
+  set record {}
+  for {set index 0} {$index < [$wire count]} {incr index} {
+    lappend record [$wire getOpcode $index] [$wire getData $index]
+  }
+  return $record
+}
+set wires_before {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} { dict set wires_before [$net getName] [wire_record $net] }
+}
+set router_log [file rootname $::env(VEQ_DRC_OUT)]_drt.log
+set start [clock seconds]
+if {[catch {
+  tee -file $router_log [list detailed_route -output_drc $::env(VEQ_DRC_OUT) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
+} message]} {
+  set log [open $router_log]
+  set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $log]]
+  close $log
+  if {[llength $lines]} {
+    error "detailed_route stopped on pins without access points, route again with their nets in\
+      VEQ_ECO_NETS:\n[join $lines \n]"
+  }
+  error $message
+}
+set wall [expr {[clock seconds] - $start}]
+
+# ROUTER CHECKS
+# A router that started over would rewrite nets far beyond the changed ones and open with markers in the tens of
+# thousands, as an earlier round did.
+set log [open $router_log]
+set markers {}
+set elapsed ""
+set finished 0
+foreach line [split [read $log] "\n"] {
+  if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> number]} { lappend markers $number }
+  if {[string match "*DRT-0198*" $line]} { set finished 1 }
+  if {$finished && [regexp {DRT-0267\].*elapsed time = ([0-9:]+)} $line -> elapsed]} { set finished 0 }
+}
+close $log
+if {![llength $markers] || $elapsed eq ""} { error "no pass or no run time of the router found in $router_log" }
+set rewritten 0
+set others {}
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+  set after [wire_record $net]
+  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+  if {[dict exists $changed $name] && $after eq "" && $terms > 1} { lappend unrouted $name }
+  if {$after eq $before} continue
+  incr rewritten
+  if {![dict exists $changed $name]} { lappend others $name }
+}
+set count [dict size $changed]
+puts "ECO: the router rewrote $rewritten nets, [expr {$rewritten - [llength $others]}] of the $count changed ones\
+  and [llength $others] others, in $elapsed (router) and $wall s (wall)"
+puts "ECO: markers after each pass: [join $markers { }]"
+if {[llength $others]} { puts "ECO: other nets rewritten: [lrange $others 0 49]" }
+if {[llength $others] > 2 * $count + 20} {
+  error "the router rewrote [llength $others] nets that the round did not change, against $count changed"
+}
+if {[lindex $markers 0] > 10 * $count + 100} {
+  error "the router's first pass left [lindex $markers 0] markers for $count changed nets"
+}
+if {[llength $unrouted]} {
+  error "[llength $unrouted] changed nets are still without wires: [lrange $unrouted 0 9]"
+}
+
+write_db $::env(VEQ_ODB_OUT)
+
+# TIMING AFTER THE ROUND
+# The database is written, so the extraction may now rewrite the wires in this session.
+set spef [file rootname $::env(VEQ_ODB_OUT)].spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $spef
+foreach corner {slow fast} { read_spef -corner $corner $spef }
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_checks -path_delay min -group_path_count 5 -format end -digits 1

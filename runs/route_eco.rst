@@ -1,0 +1,135 @@
+Route ECO on a routed database
+==============================
+
+``flow/common/route_eco.tcl`` runs one timing round on a routed database
+(``5_2_route.odb``, or ``6_final.odb`` once its fill is removed). It reads both
+corners and the SDC, extracts the database with ``rcx_patterns.rules``, repairs
+hold and setup between ``global_route -start_incremental`` and
+``-end_incremental``, legalizes only new and resized cells, removes the wires
+of the changed nets and routes them again. The first round on the ring writer
+was stopped because the detailed router routed every net again (554,338
+markers at 40% of its first pass, see the partition route record). We traced
+that on ORFS's own asap7 ``gcd`` example (441 nets), which the stock flow
+routes in 30 s at two threads, before the script goes onto a partition.
+
+What the router does with existing wires
+----------------------------------------
+
+Started in a session of its own on a routed database, the installed
+TritonRoute keeps the wires that it finds. Its first pass routes only the nets
+that have none, and later passes rip up nets around markers. On the stock
+``5_2_route.odb`` with the wires of three nets removed by ``odb::dbWire_destroy``
+(run ``gcd_three_nets``) it routed those three and rewrote five others, beside the stock route's own
+four markers::
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 4.
+   ...
+   [INFO DRT-0195] Start 3rd guides tiles iteration.
+   [INFO DRT-0199]   Number of violations = 0.
+
+Neither ``-droute_end_iter`` nor a guide file is needed for this. The guides
+come from the database, and ``global_route -end_incremental`` writes new ones
+for the changed nets. A net without guides is left unrouted, with no marker
+and no error. With the guides of every unchanged net cleared (run ``gcd_no_guides``), the
+later passes
+rewrote 309 of 431 nets and ended with 80 markers after 44 passes, so the
+guides of every net must stay. A second ``detailed_route`` in the same session
+changed no wire and stopped after two passes with 10 markers, so the
+script calls the router once.
+
+Cause of the full reroute
+-------------------------
+
+The earlier round extracted parasitics in the same session as the route.
+``extract_parasitics`` rewrites every wire in memory in its own order and
+drops the router's patch rectangles. In a DEF written before and after it, the
+``NETS`` section went from 507 ``RECT`` patches to none, with the same 2,982
+vias. The router then found 5,400 to 5,570 markers in its first pass on the
+small design (run ``gcd_extract_in_session``), against 24 for the same edits
+without the extraction, and stopped::
+
+   Completing 100% with 5570 violations.
+   Error: checkConnectivity break, net net125
+   [ERROR DRT-0206] checkConnectivity error.
+
+We take this to be the cause on the ring writer too, though that round was not
+run again. The script now extracts the input file in a separate ``openroad``
+session, and extracts the result in its own session only after writing the
+output database.
+
+Two more traps turned up:
+
+- The resizer's buffering and unbuffering moves stop on a routed database:
+  ``[ERROR RSZ-0074] Failed to build tree from global routes for pin
+  '_496_/CON' and net '_075_' ... found route to 1 pins, expected 2``.
+  ``global_route`` there routes 0 nets, since every net has wires. Setup is
+  therefore repaired with ``-sequence sizeup,swap`` only.
+- ``repair_timing`` removes the wires of nets around the sizing and pin swaps
+  that it tries, also where it takes the move back (26 nets for one resized
+  cell here, none for hold buffers). Such nets are routed again with the
+  changed ones.
+
+Round on the small design
+-------------------------
+
+Run ``gcd_eco`` used two threads, ``SETUP_SLACK_MARGIN`` 10 ps,
+``HOLD_SLACK_MARGIN`` 20 ps and a clock of 1,070 ps in place of the example's
+310 ps, so that the slow corner misses setup by a little. The stock route
+already misses hold at FF by 11.6 ps. The script reported::
+
+   ECO: 68 nets to route again (42 pins, 24 wires, 2 cells)
+   ECO: the router rewrote 71 nets, 68 of the 68 changed ones and 3 others, in 00:00:18 (router) and 25 s (wall)
+   ECO: markers after each pass: 24 5 5 0
+   ECO: other nets rewritten: _009_ net122 clknet_0_clk
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Stock route
+     - After the round
+   * - Setup at SS, extracted
+     - -25.6 ps
+     - -27.3 ps
+   * - Hold at FF, extracted
+     - -11.6 ps
+     - +32.5 ps
+   * - Cells added or resized
+     - none
+     - 21 hold buffers, 1 resized
+   * - Router markers by pass
+     - 63 9 8 0
+     - 24 5 5 0
+   * - Router run time
+     - 30 s
+     - 18 s
+   * - Markers from ``drt::check_drc``
+     - 5
+     - 8
+
+Compared with the input, 395 nets kept their wires exactly, 36 changed and
+21 are new, and no unchanged cell moved. Estimated slack after the repair was
+within 2 ps of the extracted one (hold +33.2 against +32.5 ps). The same run
+on ``6_final.odb`` removed the fill and gave the same net and marker counts.
+Setup did not close. The one failing path ends at the output port
+``resp_msg[15]``, where sizing and pin swaps gained 0.3 ps on the estimate,
+and extracted it ended 1.7 ps worse.
+
+The checks that fail the script were seen to fail once. A copy of the script
+that removes every wire ahead of the router (run ``gcd_all_wires``) stopped
+with::
+
+   Error: route_eco_all_wires.tcl, 198 the router rewrote 384 nets that the round did not change, against 68 changed
+
+Open
+----
+
+- The script has not run on a partition. The sign-off command's notes on
+  closing expect about 2 minutes of detailed routing per 10,000 cells
+  whatever the change, and a possible stop with ``DRT-1231`` on untouched
+  nets. The script then lists the ``DRT-1231`` lines and asks for their nets
+  in ``VEQ_ECO_NETS``. That path has not been seen to run.
+- ``drt::check_drc`` counts markers that the router's own report does not, on
+  the stock route too (5 against 0). Sign-off DRC decides.
+- Antennas are not checked in the round.
