@@ -5,14 +5,16 @@ The ring writer orders three kinds of traffic that meet on one AXI ID: event
 records, MSI writes and sync completions. We checked that ordering with two
 Murphi models before the ordering RTL was written. ``ordering.m`` holds the
 messages after R3: tags, the AW and W issue streams, the MSI and sync tables,
-the per-ID counts and an AXI slave that returns write responses out of order
-across IDs. ``ring_pipeline.m`` holds the ring writer pipeline cycle by cycle
-from R1 to R3, with the ring table, the queue state, the bypass, the scan
-token, the R3 capture and the update hold.
+the per-ID counts, the per-ID MSI fence and an AXI slave that returns write
+responses out of order across IDs. ``ring_pipeline.m`` holds the ring writer
+pipeline cycle by cycle from R1 to R3, with the ring table, the queue state,
+the bypass, the scan token, the R3 capture and the update hold.
 
 ``make model`` (``make -C model all``) generates each verifier with rumur
 (Debian package ``rumur``), compiles it with ``cc -O2 -mcx16`` and runs it with
-four threads.
+four threads (``THREADS``). The ordering model runs twice: as written, with
+its two queues on two AXI IDs, and as ``ordering_shared``, with both queues on
+one ID (``IDS`` set to 1 by sed into ``build/model/ordering_shared.m``).
 Generated C, binaries and logs go to ``build/model/``. A run fails the make on
 an assertion, a violated invariant, a deadlock, or when it does not end within
 ``TIME_LIMIT`` (600 s).
@@ -27,9 +29,11 @@ are done at R3. A sync captures ``issued`` of its ID into the sync table. An
 MSI raised by a record or a token captures ``issued`` (including the record)
 and then advances it by one for itself. Record AW and W issue independently,
 each in tag order. The MSI at the head of its table issues when it is ready and
-the two record streams are level, and both of its beats go before the next
-record beat. AW issue stops while ``WRITE_CAP`` writes await a response. The
-slave pairs the n-th AW with the n-th W, since AXI4 W beats carry no ID, and
+the two record streams are level and the fence of its ID is 0, and both of its
+beats go before the next record beat. Once both beats have gone, the fence of
+the MSI's ID is set to the writes of the ID whose AW has issued and that await
+a response, the MSI included, and each response of the ID counts it down.
+AW issue stops while ``WRITE_CAP`` writes await a response. The slave pairs the n-th AW with the n-th W, since AXI4 W beats carry no ID, and
 returns responses in order within an ID and in any order across IDs.
 
 Ghost bits record, for each write past R3, which sync and which MSI it must
@@ -37,8 +41,8 @@ precede. The model checks:
 
 - a sync completes only when every record of its queue accepted before it has
   its response,
-- an MSI issues only when every record of its ID that reached R3 before it
-  has its response,
+- an MSI issues only when every write of its ID that reached R3 before it,
+  record or MSI, has its response,
 - no tag is allocated while its AW array or write buffer entry still waits to
   issue,
 - the slave never pairs the AW of one write with the W of another,
@@ -59,7 +63,7 @@ precede. The model checks:
      - 2
    * - AXI IDs
      - 16
-     - 2
+     - 2, or 1 in the shared run
    * - tags
      - 64
      - 3
@@ -75,6 +79,9 @@ precede. The model checks:
    * - per-ID counts
      - 9 bits
      - 4 bits
+   * - MSI fence
+     - 7 bits per ID
+     - 0 to 2 per ID
 
 Count width
 ~~~~~~~~~~~
@@ -108,11 +115,17 @@ What the ordering model leaves out
   meet its threshold or limit at any visit. A token may also raise a queue whose
   count is due, which the block does only at the next record, so the model
   allows more than the block does.
-- Queues that share an ID. A trial run with three queues on two IDs had
-  explored 89 million states after five minutes without ending, so the model
-  keeps two queues on two IDs. A sync or MSI waits for a count of every write of its ID, and
-  records of one ID issue in acceptance order whatever their queue, so a second
-  queue on the ID only adds writes to wait for.
+- Three queues on two IDs, that is, two queues sharing an ID while another
+  ID's responses return out of order. With the fence, a trial run with
+  ``QUEUES`` at 3 had explored 79.6 million states after 480 s on two threads,
+  with 29 million more waiting in its queue, so it was stopped. The model runs
+  twice instead, with two queues on two IDs and with two queues on one ID. The
+  counts, fences and checks are kept per ID, and the tag order, the streams,
+  the write cap and both tables are shared by all IDs, so each run exercises
+  one side of that coupling. This split is argued, not checked. The
+  testbench's ordering run exercises the combination. It sends records and syncs of queues 1
+  and 17 (ID 1) beside queues 2 and 3, with responses of some IDs held, and then
+  makes queues 64 + n and 80 + n interrupt on every record of ID n.
 - Retirement and sync completion delays. Both happen at the first chance.
   Later retirement only holds back packets, and a sync that completes at its
   first ready cycle meets the strictest check.
@@ -194,8 +207,10 @@ What the pipeline model leaves out
 Results
 -------
 
-The figures below come from one run of ``make -C model`` on the 15-core build
-machine while other jobs were running, with four verifier threads.
+The figures below come from one run of ``make -C model THREADS=2`` (rumur
+2025.02.02) on the 15-core build machine while two placement flows held 14
+cores. Every run ended inside five minutes, the longest being
+``ordering_shared`` at 260 s.
 
 .. list-table::
    :header-rows: 1
@@ -206,14 +221,19 @@ machine while other jobs were running, with four verifier threads.
      - Time
      - Result
    * - ordering
-     - 13,616,988
-     - 52,070,061
-     - 53 s
+     - 12,241,776
+     - 46,871,031
+     - 84 s
+     - no error
+   * - ordering_shared
+     - 42,646,650
+     - 144,844,815
+     - 260 s
      - no error
    * - ring_pipeline
      - 6,270,672
      - 71,879,896
-     - 101 s
+     - 193 s
      - no error
 
 ``make -C model bad`` runs each model with one rule changed to a wrong one and
@@ -244,9 +264,15 @@ exit status 1 when every variant was caught, or 2 when one was not.
    * - ``records_wait_for_msi``
      - record beats wait behind a waiting MSI
      - deadlock
-   * - ``msi_after_every_write``
-     - checks the stronger MSI sentence (see Findings)
+   * - ``no_msi_fence``
+     - no MSI fence
      - MSI issued before an earlier write of its ID has its response
+   * - ``fence_by_queue``
+     - shared run, the fence kept for each queue instead of each ID
+     - MSI issued before an earlier write of its ID has its response
+   * - ``sync_counts_queue``
+     - shared run, a sync counts the writes of its own queue only
+     - sync completed before a record of its queue has its response
    * - ``forward_producer_only``
      - the bypass forwards the producer index only
      - queue state word differs from in-order execution
@@ -260,23 +286,26 @@ exit status 1 when every variant was caught, or 2 when one was not.
      - two slots from an update to the next packet
      - ring table read and written in one cycle
 
-Each failing run took under 4 s.
+Each failing run took at most 15 s on two threads (``fence_by_queue``, 3.1
+million states). With one queue on each ID the two shared-run rules are the
+same as the right ones, so only the shared run can catch them.
 
 Findings
 --------
 
 - The interface says an MSI is issued only after every earlier write of its
-  AXI ID has its response. The counting rule does not give that. A record
-  accepted after the MSI can be written and answered while an earlier MSI of
-  the ID still waits for its own response, and that response then stands in for
-  the earlier MSI's. The records before the MSI do have their responses in
-  every state, and earlier MSIs of the ID are issued ahead of it, so a guest
-  still never sees an interrupt ahead of its records. The model checks that
-  weaker rule: every earlier record of the AXI ID has its response, and MSIs
-  of one AXI ID issue in the order they are raised. The ring writer adds a
-  per-ID fence (an MSI also waits for the response of the previous MSI of its
-  ID), so the interface's wording holds in the RTL, and the testbench checks
-  that wording. The model does not hold the fence.
+  AXI ID has its response. The counting rule alone does not give that. A
+  record accepted after the MSI can be written and answered while an earlier
+  MSI of the ID still waits for its own response, and that response then stands
+  in for the earlier MSI's (``no_msi_fence``). The ring writer's per-ID fence
+  closes the gap, and with it the model meets the interface's wording.
+- The fence must be kept per ID, not per queue. An MSI of one queue is
+  otherwise let past an unanswered MSI of another queue on the same ID
+  (``fence_by_queue``).
+- A sync must wait for every write of its ID, not only for those of its own
+  queue. A response carries only the ID, so the response to another queue's
+  record on the ID would otherwise stand in for one of its own
+  (``sync_counts_queue``).
 - Records must pass an MSI that waits for its responses. If record beats wait
   behind it, the MSI waits for a record that cannot issue. The interface
   already allows later records ahead of the MSI.
@@ -303,6 +332,9 @@ Decisions made in the models
   MSI priority.
 - A sync captures the ``issued`` register at its own R3, which already holds
   every earlier R3.
+- The fence is set once both beats of the MSI have gone. The RTL sets it in
+  the cycle that starts both beats, so a response that comes between the two
+  beats in the model counts the same in either place.
 
 Scenarios for the testbench
 ---------------------------
@@ -359,11 +391,23 @@ a scenario says otherwise. Cycle numbers count from the first acceptance.
 #. Update hold. A ring setup of queue 5 with a new base, then a record for
    queue 5 at the first cycle the block accepts it. Expected: the record is
    written at the new base at index 0.
+#. Fence across queues of one ID. Queues 5, 21 and 37 share ID 5. Queues 5
+   and 21 have threshold 1 and queue 37 threshold 0. Records A (queue 5), B
+   (queue 37), C (queue 21) and D (queue 37) in that order. The slave holds
+   A's response until D's address has been accepted, then answers A, B, C and
+   D and holds the response of A's MSI for 50 cycles. Expected: the MSI of C
+   issues only after the response of A's MSI, although D's response already
+   meets its count.
+#. Sync counted over the ID. Queues 5 and 21 share ID 5, both with threshold
+   0. A record of queue 21, a record of queue 5 and a sync for queue 5. The
+   slave answers the record of queue 21 at once and holds the response of the
+   record of queue 5 for 100 cycles. Expected: the sync completes after that
+   response.
 
-Each scenario is a case of the ``ordering`` run of the top-level testbench, in
-the task named below. The case checks the expected outcome on a log of the
-port transfers, and the scoreboard checks every write, sync and MSI as in the
-other runs. Responses come at once unless the scenario holds them.
+Scenarios 1 to 11 are cases of the ``ordering`` run of the top-level
+testbench, in the tasks named below. Each case checks the expected outcome on a
+log of the port transfers, and the scoreboard checks every write, sync and MSI
+as in the other runs. Responses come at once unless the scenario holds them.
 
 Scenario 1 is run twice. With B one cycle behind A, as given above, B's
 address goes out ahead of the MSI of A, so the in-order responses of ID 5
@@ -371,6 +415,15 @@ hold the MSI's response behind B's. The second case sends B once the MSI of A
 has its response, which gives the response order of the counterexample. The
 testbench checks MSIs against the interface's wording, so the MSI of B in
 scenario 7 must wait for the response of A's MSI.
+
+Scenarios 12 and 13 come from the shared run and have no directed case yet.
+The ordering run sends records of queues 1 and 17 (ID 1), both raising MSIs,
+with responses held. With the fence taken out of a copy of the ring writer
+(``make bench-fails-msi_fence_removed``), that run reports "MSI of queue 1
+issued before the response of an earlier MSI of ID 1" at cycle 968, and its
+trace (``+trace``) shows an MSI of queue 17 going out two cycles before. The
+sync run sends records and syncs of queues 1 and 17 with responses 10 to 80
+cycles late, but no case sets up the order of scenario 13 on purpose.
 
 .. list-table::
    :header-rows: 1

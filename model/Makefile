@@ -7,13 +7,18 @@ CC ?= cc
 RUMUR_FLAGS = --deadlock-detection stuck --pack-state off --threads $(THREADS)
 CFLAGS = -O2 -mcx16
 
-MODELS = ordering ring_pipeline
+MODELS = ordering ordering_shared ring_pipeline
+
+# The shared run is the ordering model with both queues on one AXI ID.
+SHARED_EDIT = s/IDS: 2; /IDS: 1; /
+source = $(if $(filter ordering_shared,$(1)),$(BUILD)/ordering_shared.m,$(1).m)
 
 # WRONG RULES FOR make bad
 # Each entry names the model and the constant that it flips.
 BAD = msi_not_counted narrow_counts retire_before_aw msi_ignores_streams \
-      msi_due_dropped records_wait_for_msi msi_after_every_write \
-      forward_producer_only no_r3_to_r1 capture_before_r3 short_hold
+      msi_due_dropped records_wait_for_msi no_msi_fence fence_by_queue \
+      sync_counts_queue forward_producer_only no_r3_to_r1 capture_before_r3 \
+      short_hold
 
 msi_not_counted_MODEL = ordering
 msi_not_counted_EDIT = s/MSI_ADVANCES_ISSUED: true/MSI_ADVANCES_ISSUED: false/
@@ -27,8 +32,12 @@ msi_due_dropped_MODEL = ordering
 msi_due_dropped_EDIT = s/MSI_DUE_KEEPS_COUNT: true/MSI_DUE_KEEPS_COUNT: false/
 records_wait_for_msi_MODEL = ordering
 records_wait_for_msi_EDIT = s/RECORDS_PASS_WAITING_MSI: true/RECORDS_PASS_WAITING_MSI: false/
-msi_after_every_write_MODEL = ordering
-msi_after_every_write_EDIT = s/MSI_AFTER_EVERY_WRITE: false/MSI_AFTER_EVERY_WRITE: true/
+no_msi_fence_MODEL = ordering
+no_msi_fence_EDIT = s/MSI_FENCE: true/MSI_FENCE: false/
+fence_by_queue_MODEL = ordering_shared
+fence_by_queue_EDIT = s/FENCE_BY_ID: true/FENCE_BY_ID: false/
+sync_counts_queue_MODEL = ordering_shared
+sync_counts_queue_EDIT = s/SYNC_COUNTS_ID: true/SYNC_COUNTS_ID: false/
 forward_producer_only_MODEL = ring_pipeline
 forward_producer_only_EDIT = s/FORWARD_WHOLE_WORD: true/FORWARD_WHOLE_WORD: false/
 no_r3_to_r1_MODEL = ring_pipeline
@@ -48,6 +57,14 @@ $(BUILD)/%.c: %.m
 	mkdir -p $(BUILD)
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
 
+$(BUILD)/ordering_shared.m: ordering.m
+	mkdir -p $(BUILD)
+	sed -e '$(SHARED_EDIT)' $< > $@
+	@if cmp -s $@ $<; then echo "edit for the shared run changed nothing"; rm -f $@; exit 1; fi
+
+$(BUILD)/ordering_shared.c: $(BUILD)/ordering_shared.m
+	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<
+
 $(BUILD)/%.bin: $(BUILD)/%.c
 	$(CC) $(CFLAGS) -o $@ $< -lpthread
 
@@ -61,10 +78,10 @@ $(MODELS:%=run-%): run-%: $(BUILD)/%.bin
 
 # WRONG RULES
 # The target fails by design: exit 1 when every wrong rule was caught, exit 2 when one was not.
-$(BUILD)/bad/%.m: $(MODELS:%=%.m)
+$(BUILD)/bad/%.m: ordering.m ring_pipeline.m $(BUILD)/ordering_shared.m
 	mkdir -p $(BUILD)/bad
-	sed -e '$($*_EDIT)' $($*_MODEL).m > $@
-	@if cmp -s $@ $($*_MODEL).m; then echo "edit $* changed nothing"; rm -f $@; exit 1; fi
+	sed -e '$($*_EDIT)' $(call source,$($*_MODEL)) > $@
+	@if cmp -s $@ $(call source,$($*_MODEL)); then echo "edit $* changed nothing"; rm -f $@; exit 1; fi
 
 $(BUILD)/bad/%.c: $(BUILD)/bad/%.m
 	$(RUMUR) $(RUMUR_FLAGS) --output $@ $<

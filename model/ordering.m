@@ -1,7 +1,7 @@
 -- SIZES
 const
   QUEUES: 2;
-  IDS: 2;
+  IDS: 2;               -- queue q has ID q % IDS, so IDS 1 puts both queues on one ID
   TAGS: 3;
   WRITE_CAP: 2;
   MSI_SLOTS: 2;
@@ -15,7 +15,9 @@ const
   RETIRE_AFTER_AW_AND_W: true;
   MSI_DUE_KEEPS_COUNT: true;
   RECORDS_PASS_WAITING_MSI: true;
-  MSI_AFTER_EVERY_WRITE: false;  -- checks the stronger reading of the MSI rule
+  MSI_FENCE: true;
+  FENCE_BY_ID: true;
+  SYNC_COUNTS_ID: true;
 
 type
   queue_t: 0..QUEUES-1;
@@ -98,6 +100,7 @@ var
   count_level: array [queue_t] of level_t;
   uncovered: array [queue_t] of boolean;
   issued: array [id_t] of count_t;
+  fence: array [queue_t] of cap_count_t;
 
   -- MSI AND SYNC TABLES
   msi: array [msi_slot_t] of msi_entry_t;
@@ -176,19 +179,15 @@ begin
   for j: id_t do
     for k: 0..WRITE_CAP-1 do
       if k < response_queue[j].count & j = i then
-        if !response_queue[j].item[k].is_msi | MSI_AFTER_EVERY_WRITE then
-          response_queue[j].item[k].before_msi[slot] := true;
-        endif;
+        response_queue[j].item[k].before_msi[slot] := true;
       endif;
     endfor;
   endfor;
-  if MSI_AFTER_EVERY_WRITE then
-    for k: msi_slot_t do
-      if k < msi_count & id_of(msi[k].queue) = i then
-        msi[k].before_msi[slot] := true;
-      endif;
-    endfor;
-  endif;
+  for k: msi_slot_t do
+    if k < msi_count & id_of(msi[k].queue) = i then
+      msi[k].before_msi[slot] := true;
+    endif;
+  endfor;
 
   undefine msi[slot];
   msi[slot].queue := q;
@@ -324,6 +323,32 @@ begin
   endfor;
 end;
 
+-- Writes of one queue past R3 without a response, for the wrong rule that
+-- counts a sync's own queue alone
+function queue_writes_waiting(q: queue_t): count_t;
+var n: count_t;
+begin
+  n := 0;
+  for t: tag_t do
+    if record_outstanding(t) & tag[t].queue = q then
+      n := n + 1;
+    endif;
+  endfor;
+  for k: msi_slot_t do
+    if k < msi_count & msi[k].queue = q then
+      n := n + 1;
+    endif;
+  endfor;
+  for k: 0..WRITE_CAP-1 do
+    if k < response_queue[id_of(q)].count then
+      if response_queue[id_of(q)].item[k].queue = q then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
 procedure pop_sync();
 begin
   for k: sync_slot_t do
@@ -377,7 +402,44 @@ function msi_may_issue(): boolean;
 begin
   return msi_count > 0
        & msi[0].ready
+       & (fence[msi[0].queue] = 0 | !MSI_FENCE)
        & (streams_level() | !MSI_WAITS_FOR_STREAMS);
+end;
+
+-- MSI FENCE
+-- Writes of an ID whose AW has issued and that have no response yet
+function aw_waiting(i: id_t): cap_count_t;
+var n: cap_count_t;
+begin
+  n := response_queue[i].count;
+  if unpaired_count > 0 & unpaired_side = AW_SIDE then
+    for k: pair_index_t do
+      if k < unpaired_count then
+        if unpaired[k].is_msi then
+          if id_of(msi[0].queue) = i then
+            n := n + 1;
+          endif;
+        elsif id_of(tag[unpaired[k].tag].queue) = i then
+          n := n + 1;
+        endif;
+      endif;
+    endfor;
+  endif;
+  return n;
+end;
+
+-- An MSI that has issued both beats sets the fence of its ID to the writes of
+-- the ID that await a response, itself included. The fence is stored for each
+-- queue of the ID, with one value for all of them unless FENCE_BY_ID is off.
+procedure set_fence();
+var q: queue_t;
+begin
+  q := msi[0].queue;
+  for r: queue_t do
+    if r = q | (FENCE_BY_ID & id_of(r) = id_of(q)) then
+      fence[r] := aw_waiting(id_of(q));
+    endif;
+  endfor;
 end;
 
 -- Whether a write that the head MSI must follow is still without its response.
@@ -478,6 +540,7 @@ begin
   for q: queue_t do
     count_level[q] := ZERO;
     uncovered[q] := false;
+    fence[q] := 0;
   endfor;
   for i: id_t do
     issued[i] := 0;
@@ -570,8 +633,12 @@ ruleset q: queue_t do
 
     undefine sync[slot];
     sync[slot].queue := q;
-    sync[slot].capture := issued[id_of(q)];
-    sync[slot].ready := capture_ready(issued[id_of(q)]);
+    if SYNC_COUNTS_ID then
+      sync[slot].capture := issued[id_of(q)];
+    else
+      sync[slot].capture := queue_writes_waiting(q);
+    endif;
+    sync[slot].ready := capture_ready(sync[slot].capture);
     if sync[slot].ready then
       undefine sync[slot].capture;
     endif;
@@ -673,6 +740,7 @@ begin
   if msi_w_done then
     msi_aw_done := false;
     msi_w_done := false;
+    set_fence();
     pop_msi();
   endif;
   settle();
@@ -691,6 +759,7 @@ begin
   if msi_aw_done then
     msi_aw_done := false;
     msi_w_done := false;
+    set_fence();
     pop_msi();
   endif;
   settle();
@@ -715,6 +784,11 @@ ruleset i: id_t do
       endif;
     endfor;
     outstanding := outstanding - 1;
+    for q: queue_t do
+      if id_of(q) = i & fence[q] > 0 then
+        fence[q] := fence[q] - 1;
+      endif;
+    endfor;
 
     issued[i] := (issued[i] + COUNT_MODULUS - 1) % COUNT_MODULUS;
     for k: msi_slot_t do
