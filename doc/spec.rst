@@ -605,13 +605,12 @@ while 64 writes await their response, and record W beats are not. Records
 accepted after the packet that raised an MSI can be issued ahead of it, and
 the order of MSIs against sync completions is free.
 
-The ordering model (Protocol models of the ring writer) checks a weaker rule
-than the RTL provides: every earlier record of the ID has its response when
-an MSI issues, and MSIs of one ID issue in raise order. It has no fence, so
-the wait for the earlier MSI's response is not model-checked. The testbench
-of commit 2260834 checks the full rule on every MSI that it sees, and its
-ordering run makes the case with two queues of every ID interrupting on each
-record while that ID's responses are held.
+The ordering model (Protocol models of the ring writer) holds the fence and
+checks the full rule: every earlier write of the ID, record or MSI, has its
+response when an MSI issues. It runs once with two queues on two AXI IDs and
+once with two queues on one ID. The testbench checks the same rule on every
+MSI that it sees, and its ordering run makes the case with two queues of
+every ID interrupting on each record while that ID's responses are held.
 
 The MSI table has room for 16. If it is full at R3, the queue keeps its count
 and timer unchanged and no MSI is raised. The next record written to that
@@ -720,6 +719,12 @@ to it. Every register is therefore reset at the second ``clk`` edge after
 ``rst_n`` falls. ``rst_n`` must stay low for at least 8 ``clk`` cycles with
 ``clk`` running. No other flop has an asynchronous reset, because no ASAP7
 scan flop has one.
+
+The reset registers have no reset of their own. At power-up they can read as
+released until the first ``clk`` edge with ``rst_n`` low, and every other
+register holds an unknown value until the second. The internal state is
+defined only from then on, and the assertions in the RTL are valid only after
+the first release of ``rst_n``.
 
 The synchronous reset is too late for the ports, since AXI wants every valid
 low throughout reset. The top therefore ANDs ``ing_ready``, ``rsp_valid``,

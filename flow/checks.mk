@@ -225,3 +225,27 @@ check-abstracts-fails:
 	  > $(CHECKS_OUT)/abstract_fails.log 2>&1
 	grep -E "^FAIL veq_bank M4: [0-9]+ shapes outside the obstruction and the pins" $(CHECKS_OUT)/abstract_fails.log
 	grep -m 3 -E "^FAIL pin \S+ on M5 at 3[0-9]\.[0-9]+ 0\.000 .* no opening to the south edge" $(CHECKS_OUT)/abstract_fails.log
+
+# CLOCK ROUTES
+# Each clock net's routed length against its pin-spanning estimate, in both routed partitions and the top. The
+# -fails twin holds the bank to a ratio of 1.0, which a tree's nets, routed in Manhattan steps, never meet.
+CLOCK_ROUTE_RUN = $(CHECKS_OPENROAD) scripts/clock_routes.tcl
+
+.PHONY: clock-routes clock-routes-fails
+
+clock-routes:
+	@mkdir -p $(CHECKS_OUT)
+	@status=0; \
+	for level in veq_bank:build/flow/results/asap7/veq_bank/base/6_final.odb \
+	  veq_ring:build/flow/results/asap7/veq_ring/base/6_final.odb veq_top:$(TOP_BUILD)/final.odb; do \
+	  name=$${level%%:*}; db=$${level#*:}; \
+	  CLOCK_DB=$$db $(CLOCK_ROUTE_RUN) > $(CHECKS_OUT)/clock_routes_$$name.log 2>&1 || status=1; \
+	  echo "== $$name $$db"; grep -E "^(CLOCK NETS|FAIL|PASS)" $(CHECKS_OUT)/clock_routes_$$name.log || status=1; \
+	done; \
+	exit $$status
+
+clock-routes-fails:
+	@mkdir -p $(CHECKS_OUT)
+	! CLOCK_DB=build/flow/results/asap7/veq_bank/base/6_final.odb CLOCK_DETOUR_MAX=1.0 $(CLOCK_ROUTE_RUN) \
+	  > $(CHECKS_OUT)/clock_routes_fails.log 2>&1
+	grep -q "^FAIL .* clock nets detoured beyond 1.0" $(CHECKS_OUT)/clock_routes_fails.log

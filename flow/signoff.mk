@@ -17,7 +17,7 @@ SIGNOFF_CHECK_VARS = TOP_ON=routed SCAN_BANK_DB=build/flow/results/asap7/veq_ban
 
 # The project's own checks by target name. One whose target does not exist yet fails as its step.
 SIGNOFF_CHECKS ?= scan-shift xcheck top-clock-latency flat-timing port-budgets sensor-timing utilization vt-share keepout \
-  vdd-sns-stack sensor-views
+  vdd-sns-stack sensor-views check-abstracts clock-routes
 
 SIGNOFF_LEVELS := veq_bank veq_ring veq_top
 TOP_STAGES     := abstracts synth floorplan place cts route final views

@@ -43,6 +43,7 @@ module veq_axi_slave (
     next_bresp = '0;
     cycle = 0;
     quiet_until = 0;
+    alternate_phase = 1'b0;
     aw_count = 0;
     w_count = 0;
   end

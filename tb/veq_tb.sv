@@ -2779,7 +2779,10 @@ module veq_tb;
   endtask
 
   // RUN
+  // The reset registers of the top and the partitions have no reset of their own and power up unknown, so
+  // the design's assertions are held off until the first release, when the reset has reached every register.
   initial begin
+    $assertoff;
     rst_n = 1'b0;
     ing_valid = 1'b0;
     ing_kind = '0;
@@ -2866,6 +2869,7 @@ module veq_tb;
     end
     #(period_ns * 0.6);
     rst_n = 1'b1;
+    $asserton;
     wait_ready();
 
     case (test_name)

@@ -77,11 +77,14 @@ read_sdc $::env(VEQ_SDC_FILE)
 
 # BALANCE
 # The tree builder balances the branches behind clock gates and the macro buffers against the free ones only
-# coarsely, which left 66 to 79 ps between the earliest and latest leaf nets, more than the window that the
-# port registers must keep about the mean. Every net of the tree is brought to within a trim of the latest leaf
-# from the root down, so that a delay that a whole subtree needs is put in once, as high as it can go.
+# coarsely, which left 72 to 96 ps between the earliest and latest leaf nets, more than the window of 55.5 ps
+# that the port registers must keep about the mean. Every net of the tree is brought to no more than 35 ps
+# before the latest leaf, from the root down, so that a delay that a whole subtree needs is put in once, as high
+# as it can go. Leaves within that spread are left alone, which keeps the mean, and with it the insertion delay
+# at the top, as low as the window allows.
 set ::trim_cell BUFx2_ASAP7_75t_L
 set ::trim_tolerance 5.0
+set spread 35.0
 set ::trim_count 0
 source $::env(VEQ_ROOT)/flow/common/clock_trim.tcl
 estimate_parasitics -placement
@@ -93,7 +96,7 @@ foreach iterm [input_loads $clock_net] {
   }
 }
 set before [leaf_means $clock_net]
-set target [tcl::mathfunc::max {*}$before]
+set target [expr {[tcl::mathfunc::max {*}$before] - $spread}]
 foreach net $roots {
   balance $net $target
 }

@@ -24,6 +24,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   # register's SI on.
   set flops {}
   set tail $scan_out
+  set tail_free 1
   set net [$scan_out getNet]
   while {[lsearch -exact [$net getBTerms] $scan_in] < 0} {
     set driver [$net getFirstOutput]
@@ -33,7 +34,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set flops [linsert $flops 0 $inst]
       set net [[$inst findITerm SI] getNet]
     } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-      if {![llength $flops]} { set tail [$inst findITerm A] }
+      # The tail moves back through a buffer only while the buffer feeds the chain alone. Repair can put one
+      # buffer on the last register's output for the chain and for that register's logic loads, and moving
+      # its input would take the logic loads to another register.
+      set sinks [llength [$net getBTerms]]
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr sinks }
+      }
+      if {$sinks != 1} { set tail_free 0 }
+      if {![llength $flops] && $tail_free} { set tail [$inst findITerm A] }
       set net [[$inst findITerm A] getNet]
     } else {
       error "scan chain $chain passes [$inst getName]"
