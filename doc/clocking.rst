@@ -102,14 +102,16 @@ the window that sign-off gives the registers on port paths about the mean
 (5% of the period, 55.5 ps).
 
 After the tree, every net is trimmed from the root down with BUFx2 cells in
-front of its driver until its latest leaf below is within 5 ps of the
-partition's latest leaf (``flow/common/clock_trim.tcl``, the same procedures
-as the top's trims). A delay that a whole subtree needs is therefore put in
-once, as high as it can go. In the bank this took 60 trims and left the leaf
-means at 336.0 to 366.5 ps, on the same parasitics (run Partition trees
-balanced, ``runs/partition_trees.rst``). The mean rises by about 40 ps and the
-latest by 11 ps, and the top's trunk takes the new mean from the partition's
-view session as before.
+front of its driver until its latest leaf below is no more than 35 ps before
+the partition's latest leaf (``flow/common/clock_trim.tcl``, the same
+procedures as the top's trims). A delay that a whole subtree needs is
+therefore put in once, as high as it can go, and leaves inside the 35 ps are
+left alone. A first build that trimmed every leaf to within 5 ps of the
+latest raised the bank's mean by about 40 ps, which moves the reference of
+every tap at the top (design review, CK1). In the bank the step now takes 63
+trims and leaves the leaf means at 302.0 to 355.0 ps, on the same parasitics
+(``runs/partition_trees.rst``). The top's trunk takes the new mean from the
+partition's view session as before.
 
 The clock nets that drive buffers or clock gates get double spacing on M4 to
 M6 before global routing (``flow/common/clock_route.tcl``). The leaf nets keep

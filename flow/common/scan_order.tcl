@@ -116,8 +116,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set previous [[$inst findITerm QN] getNet]
   }
   if {[$tail getNet] ne $previous} {
+    set old [$tail getNet]
     $tail disconnect
     $tail connect $previous
+    # A port's net that keeps logic loads after the port leaves it still has the port's name, and a netlist
+    # written from the database would join it to the port again.
+    if {$tail eq $scan_out && [$old getName] eq [$scan_out getName] && ![llength [$old getBTerms]]} {
+      $old rename scan_tail_$chain
+      puts "Scan chain $chain: net [$scan_out getName] keeps its logic loads as scan_tail_$chain"
+    }
   }
   set leaf_links 0
   for {set i 1} {$i < [llength $order]} {incr i} {
