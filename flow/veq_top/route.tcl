@@ -7,17 +7,6 @@ read_sdc constraints/veq_top_func.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# FILL
-# Both threshold flavours are placed, so both sets of fill are offered.
-set fill {}
-foreach vt {R L} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLERxp5} {
-    lappend fill ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill
-global_connect
-
 # GLOBAL ROUTE
 # As at placement, the keep-out ring around the sensor gets no capacity on M2 to M4.
 set block [ord::get_db_block]
@@ -46,6 +35,18 @@ global_route -end_incremental -congestion_report_file $top_build/route_congestio
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# FILL
+# After the repair, whose buffers the legalizer could not place between fill cells. Both threshold
+# flavours are placed, so both sets of fill are offered.
+set fill {}
+foreach vt {R L} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLERxp5} {
+    lappend fill ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill
+global_connect
 
 # DETAILED ROUTE
 detailed_route -output_drc $top_build/route_drc.rpt -droute_end_iter 40 -verbose 1
