@@ -124,6 +124,51 @@ Global route
      - 86 (531 in the earlier run)
      - 108 (1,076 in the earlier run)
 
+Second build: trims to 35 ps, scan tail fixed
+---------------------------------------------
+
+The first build was stopped in detailed routing. equiv on its tree databases
+found registers and outputs that differ from the synthesized netlists (the
+scan restitch took logic loads from the chains' last registers, see the
+gate-level record), and the full trims had lifted the bank's mean by about
+40 ps, which moves every tap at the top (design review, CK1). Both partitions
+were built again from the tree step with the restitch fixed and the trims
+stopping 35 ps below the latest leaf::
+
+   BALANCE 352 leaf nets from 283.2 to 355.0 ps before, 302.0 to 355.0 ps after 63 trims
+   BALANCE 696 leaf nets from 328.1 to 424.3 ps before, 371.9 to 414.9 ps after 104 trims
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``veq_bank``
+     - ``veq_ring``
+   * - leaf spread after (ps)
+     - 53.0
+     - 43.0
+   * - hold buffers at the tree step
+     - 1,206
+     - 782
+   * - tree step run time
+     - 10 min 34 s
+     - 28 min 39 s
+   * - equiv and rtl on the tree database
+     - pass (7 and 8 items)
+     - pass (6 and 6 items)
+   * - global route wire (um)
+     - 208,166
+     -
+   * - setup WNS after repair at global route (ps)
+     - +14.3
+     -
+   * - hold buffers at global route
+     - 399
+     -
+
+The ring writer's latest leaf is 414.9 ps against 355.0 ps in the bank, both
+with the BUFx2 port driver of the partition constraints.
+
 Unchecked
 ---------
 
