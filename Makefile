@@ -58,7 +58,7 @@ $(call stage,$(1),grt,cts,flow/common/clock_route.tcl,ROUTE,do-5_1_grt)
 $(call stage,$(1),route,grt,,ROUTE,,\
   $$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk do-5_2_route && \
   cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb)
-$(call stage,$(1),eco,route,flow/common/route_eco.tcl constraints/$(1)_func.sdc,ROUTE,,\
+$(call stage,$(1),eco,route,flow/common/route_eco.tcl constraints/$(1)_func.sdc,ROUTE ECO,,\
   $$(call route_eco,$(1)))
 $(call stage,$(1),final,eco,,FINISH,\
   do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)
@@ -102,12 +102,13 @@ results = $(BUILD)/results/asap7/$(1)/base
 # ROUTE ECO
 # One round of setup and hold repair on the extracted routed database, from the router's own database, which
 # the route stage keeps as 5_2_route_drt.odb. Only the nets that the round changes are routed again, and the
-# result takes the place of 5_2_route.odb for the final stage. VEQ_ECO_NETS names more nets to route again.
+# result takes the place of 5_2_route.odb for the final stage. VEQ_ECO_NETS in a design's settings names more
+# nets to route again.
 route_eco = VEQ_FLOW=1 VEQ_ODB_IN=$(call results,$(1))/5_2_route_drt.odb VEQ_ODB_OUT=$(call results,$(1))/5_2_route.odb \
   VEQ_DRC_OUT=$(BUILD)/reports/asap7/$(1)/base/5_route_drc_eco.rpt VEQ_SDC=constraints/$(1)_func.sdc \
-  VEQ_ECO_NETS='$(VEQ_ECO_NETS)' DONT_USE_CELLS='$(DONT_USE)' OR_SEED=$(OR_SEED) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  DONT_USE_CELLS='$(DONT_USE)' OR_SEED=$(OR_SEED) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(foreach v,SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION,$(v)='$(call orfs_var,$(1),$(v))') \
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION VEQ_ECO_NETS,$(v)='$(call orfs_var,$(1),$(v))') \
   openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco.log 2>&1
 
 # $(1) design, $(2) database in its results, $(3) parasitics: placement or a SPEF in its results

@@ -67,6 +67,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(VEQ_ROOT)/flow/common/clock_route.tcl
 # on the last markers beside the strap via stacks. Passes 0 to 6 cleared them, so it stops there.
 export DETAILED_ROUTE_END_ITERATION = 6
 
+# ECO
+# The round's router stopped on a pin without an access point beside a new hold buffer (DRT-1231,
+# u_stash.g_entry[15].key[14] D), so that pin's net is routed again with the changed ones.
+export VEQ_ECO_NETS = net3099
+
 # FINISH
 # The register files have no layout of their own.
 export GDS_ALLOW_EMPTY = fake.*
