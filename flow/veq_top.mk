@@ -177,3 +177,19 @@ $(HANDOFF)/veq_top.gds: $(TOP_BUILD)/final.gds flow/veq_top/views.tcl
 	cp $< $@
 
 top-views: $(HANDOFF)/veq_top.gds
+
+# PARTITION HAND-OFF VIEWS
+# Each partition's final GDS, netlist and parasitics, the top's abstract of it (every wire obstructed, pins
+# open) and its Liberty at SS, TT and FF as the top's abstract step wrote them, and its SDC by mode. One
+# extraction rule set serves every corner, so one SPEF stands for all three.
+.PHONY: handoff
+handoff: top-views
+	for partition in veq_bank veq_ring; do \
+	  results=build/flow/results/asap7/$$partition/base; mkdir -p $(HANDOFF)/$$partition; \
+	  cp $$results/6_final.gds $(HANDOFF)/$$partition/$$partition.gds; \
+	  cp $$results/6_final.v $(HANDOFF)/$$partition/$$partition.v; \
+	  cp $$results/6_final.spef $(HANDOFF)/$$partition/$$partition.spef; \
+	  cp $(TOP_ABSTRACTS)/$$partition.lef $(HANDOFF)/$$partition/$$partition.lef; \
+	  for corner in $(TOP_CORNERS); do cp $(TOP_ABSTRACTS)/$${partition}_$$corner.lib $(HANDOFF)/$$partition/; done; \
+	  for mode in func shift; do cp constraints/$${partition}_$$mode.sdc $(HANDOFF)/$$partition/; done; \
+	done

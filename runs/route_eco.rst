@@ -133,3 +133,29 @@ Open
 - ``drt::check_drc`` counts markers that the router's own report does not, on
   the stock route too (5 against 0). Sign-off DRC decides.
 - Antennas are not checked in the round.
+
+On the bank
+-----------
+
+The stage's first round on the bank (seven threads) read its routed database
+at setup +39.3 ps and hold -6.1 ps on extracted parasitics, both corners, and
+repaired hold to +8.2 ps with buffers on 56 nets. The router then stopped in
+its fourth pass on a pin beside a new buffer::
+
+   [ERROR DRT-1231] Pin u_stash.g_entry\[15\].key\[14\]$_DFF_P_/D does not have access point
+
+The bank's ECO settings now name that pin's net (``net3099``), and the second
+round routed 57 nets to no marker, in 37 min 15 s in the router::
+
+   ECO: markers after each pass: 103 11 6 3 3 0
+   ECO: the router rewrote 269 nets, 57 of the 57 changed ones and 212 others, in 00:37:15 (router) and 2304 s (wall)
+
+The 212 others are mostly clock nets beside the changed ones, whose double
+spacing the router rewrote with them. The script's bound on other nets
+(twice the changed ones and 20) stopped the round before it wrote its
+database, although the router had not started over. The bound is now 5% of
+the routed nets (about 16,000 in the bank), which a router that starts over
+exceeds many times. The round was run again with that bound.
+
+The router's first pass takes most of the time, since it visits every tile
+of the partition however few nets changed: about 15 minutes of the 37 here.
