@@ -330,7 +330,9 @@ not yet in the plan.
        needs at FF. If the trims stay, the budget tables are derived again
        from the trimmed means, the trunk reads the means from the partitions'
        databases and the top is balanced again.
-     - ``make top-clock-latency`` with the trimmed bank: open
+     - The trims now stop 35 ps below the latest leaf, which keeps the bank's
+       mean near the untrimmed one (Clock distribution, Partition trees).
+       ``make top-clock-latency`` on the routed design covers it
    * - CK2
      - Taps and trims are matched at SS only, on the premise that an LVT
        trunk and LVT trees follow each other across corners. That holds
@@ -391,7 +393,9 @@ not yet in the plan.
        the ``clk`` root, entering the keep-out on M5 or above. The crossing is
        bounded without clock latency, so the ``ref_clk`` latency needs no
        balance.
-     - open. The slew check of sign-off on the routed top would cover it
+     - The top's tree step buffers the wire (``repair_clock_nets`` at
+       130 um, ``flow/veq_top/cts.tcl``); the electrical check of the top's
+       sign-off run covers it
    * - CK5
      - The specification splits the 560 ps as 250 ps inside a partition and
        280 ps in the top, 530 ps before the derate and 556.5 ps after it.
