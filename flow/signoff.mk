@@ -8,6 +8,8 @@ SIGNOFF_STEPS := $(SIGNOFF_OUT)/make
 SIGNOFF_TIMES := $(SIGNOFF_OUT)/make_signoff_times.txt
 SIGNOFF_JOBS  ?= 2
 SIGNOFF_CORES ?= 4
+# --record writes each level's figures to runs/signoff.csv, once they have settled.
+SIGNOFF_RECORD ?=
 SIGNOFF_MAKE   = $(MAKE) --no-print-directory -j1
 
 # The top is built on the partitions' final databases and parasitics, and the checks read the final databases.
@@ -84,7 +86,7 @@ $(SIGNOFF_STEPS)/signoff-veq_ring.done: $(SIGNOFF_STEPS)/veq_ring.done
 $(SIGNOFF_STEPS)/signoff-veq_top.done: $(SIGNOFF_STEPS)/top-views.done $(SIGNOFF_STEPS)/signoff-veq_bank.done \
   $(SIGNOFF_STEPS)/signoff-veq_ring.done
 $(SIGNOFF_STEPS)/signoff-%.done:
-	@$(call signoff_step,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$*; \
+	@$(call signoff_step,signoff-$*,signoff run signoff/$*.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) --out $(SIGNOFF_OUT)/$*; \
 	  $(call signoff_verdict,$*))
 
 # OWN CHECKS
