@@ -45,23 +45,40 @@ proc spanning_length {points} {
   return $total
 }
 
+# ROUTED LENGTHS
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend clock_nets $net
+  }
+}
+set lengths_file [file tempfile lengths_name .txt]
+close $lengths_file
+report_wire_length -net [lmap net $clock_nets {string map {\\ ""} [$net getName]}] -detailed_route -file $lengths_name
+set routed_length {}
+set channel [open $lengths_name]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^drt: (\S+) ([0-9.]+) } $line -> name length]} {
+    dict set routed_length [string map {\\ ""} $name] $length
+  }
+}
+close $channel
+file delete $lengths_name
+
 set rows {}
 set failures 0
 set unrouted 0
 set total_estimate 0.0
 set total_routed 0.0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
+foreach net $clock_nets {
   set estimate [expr {[spanning_length [pin_points $net]] / double($dbu)}]
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      puts "FAIL clock net [$net getName] has no routed wire"
-      incr unrouted
-    }
+  set key [string map {\\ ""} [$net getName]]
+  set routed [expr {[dict exists $routed_length $key] ? [dict get $routed_length $key] : 0.0}]
+  if {[$net getWire] eq "NULL" || $routed == 0.0} {
+    puts "FAIL clock net [$net getName] has no routed wire"
+    incr unrouted
     continue
   }
-  set routed [expr {[$wire getLength] / double($dbu)}]
   set total_estimate [expr {$total_estimate + $estimate}]
   set total_routed [expr {$total_routed + $routed}]
   set ratio [expr {$estimate > 0 ? $routed / $estimate : 1.0}]
