@@ -89,3 +89,74 @@ Open faults
   routing took around a crowded region (146.9 ps on one BUFx12f stage against
   38.8 ps on the placement estimate). Repair at global route stopped at
   -135.5 ps there (``RSZ-0064``).
+
+Third build: ECO stage and clock routes
+---------------------------------------
+
+Both partitions were routed again on the trees of the record Partition trees
+balanced (second build), each at seven threads beside the other, and then went
+through the new ECO stage (``runs/route_eco.rst``). Timing is the ECO
+session's, on parasitics extracted from the routed database, SS and FF
+together, with the flow's constraints (scan inputs free):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``veq_bank``
+     - ``veq_ring``
+   * - router passes
+     - 7894 1310 830 15 4 3 3 (1 h 07 min, stopped at pass 6)
+     - 14690 1663 1133 33 5 5 0 (1 h 34 min)
+   * - setup, hold after the route (ps)
+     - +39.3, -6.1
+     - -42.6, +0.6
+   * - nets routed again by the ECO
+     - 57
+     - 70
+   * - ECO router passes
+     - 103 11 6 3 3 0
+     - 176 9 6 2 2 0
+   * - setup, hold after the ECO (ps)
+     - +39.3, +8.2
+     - +16.1, +8.1
+
+The ECO's router cleared the bank's last three markers, which lay between
+signal wires on M3 and the VSS via stacks under the straps::
+
+   violation type: Metal Spacing
+   	srcs: net:VSS net:net3794
+   	bbox = (81.3240, 36.1490) - (81.3420, 36.1630) on Layer M3
+
+``scripts/clock_routes.tcl`` compares each clock net's routed length with a
+spanning tree over its pins, the estimate of the tree step. In sum the clock
+nets are no longer than estimated (bank 20,368 um against 20,549 um, ring
+writer 33,434 um against 34,887 um), but leaf nets in the two crowded regions
+are not:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Estimate (um)
+     - Routed (um)
+   * - ``clknet_3_0_0_u_stash.g_entry[11].entry_clk`` (bank)
+     - 48.2
+     - 138.4
+   * - ``clknet_3_2_0_u_stash.g_entry[12].entry_clk`` (bank)
+     - 58.3
+     - 160.6
+   * - ``clknet_3_5_0_u_msi.g_entry[11].entry_clk`` (ring writer)
+     - 55.5
+     - 270.5
+   * - ``clknet_0_u_msi.g_entry[6].entry_clk`` (ring writer)
+     - 91.0
+     - 188.5
+
+Seven such nets in the bank and five in the ring writer are routed more than
+1.5 times their estimate, and the bank's detoured stash leaves are the clock
+pins whose slew fails sign-off (270 ps at TT against 60 ps). The leaf nets
+carry no routing rule, since the rule on them made global routing worse
+(``runs/partition_trees.rst``). What is left is to give these leaf nets
+routing priority, or fewer registers a leaf in the stash and MSI table so that
+each leaf spans less of the crowded region. Neither was tried.

@@ -24,3 +24,9 @@ veq_top_route,veq_top,route,,,,0,0,1939,12692,abstracts with M4 and M5 obstructi
 veq_bank_route2,veq_bank,route,,,,0,0,,,ports clear of straps; scan chains in leaf order; 1610 hold buffers; passes 7653 1214 964 38 6 6 0; full signoff setup -3.8 ps hold -18.1 ps
 veq_ring_route2,veq_ring,route,,,,0,0,,,ports clear of straps; scan chains in leaf order; 2183 hold buffers; passes 15699 2575 1784 44 1 1 0; full signoff setup +8.4 ps hold -81.8 ps
 veq_top_trunk,veq_top,route,35.1,,-122.6,0,,,,own clock trunk from a south-edge clk port; routed on the routed partitions' views; full signoff setup +35.1 ps hold -122.6 ps
+veq_bank_grt3,veq_bank,grt,14.3,,8.0,0,,,,trees trimmed to 35 ps below the latest leaf; clock rule on upper tree levels; scan tail fixed; 399 hold buffers
+veq_bank_route3,veq_bank,route,39.3,,-6.1,0,3,,,passes 7894 1310 830 15 4 3 3 in 1 h 07 min; timing on extracted parasitics in the ECO session
+veq_bank_eco,veq_bank,route,39.3,,8.2,0,0,,,ECO round: 57 nets routed again (56 changed and net3099 after DRT-1231); passes 103 11 6 3 3 0; 39 min in the router
+veq_ring_grt3,veq_ring,grt,-85.7,-1037.8,8.1,0,,,,trees trimmed to 35 ps below the latest leaf; clock rule on upper tree levels; scan tail fixed; 425 hold buffers
+veq_ring_route3,veq_ring,route,-42.6,,0.6,0,0,,,passes 14690 1663 1133 33 5 5 0 in 1 h 34 min; timing on extracted parasitics in the ECO session
+veq_ring_eco,veq_ring,route,16.1,,8.1,0,0,,,ECO round: 70 nets routed again (69 changed and net4310 after DRT-1231); passes 176 9 6 2 2 0; 43 min in the router
