@@ -56,26 +56,35 @@ case. `.ci/run` calls it.
 
 ## Status
 
-Every level is routed to GDS at full size, and a full `signoff run` has run on
-each (commit f0819fe): all three are SIGNOFF FAIL, and every failing check
-stands in `signoff/pending` with its figure. The design is not signed off.
-Bench figures come from commit 9ebec8e and were confirmed after the last RTL
-change (422c996); routed figures come from the full runs of this commit.
+Both partitions were rebuilt from their clock-tree step, routed, repaired by
+the route ECO stage and signed off at commit 30cd0a7 (runs of 21:40): neither
+is signed off yet. Each now passes gatesim, equiv, rtl, grid, routing, lvs and
+drc, and fails only on the items that stand in `signoff/pending` with their
+figures and causes: IR drop against the partition's 0.5% share, hold in scan
+shift mode, clock-pin slew on a few detoured leaf nets, and slew. Those runs
+read FAIL because they also met pending rows that no longer fail, which have
+since been removed. The top is being built again on these partitions; its
+figures below are from the previous build (commit f0819fe) and are marked so.
+The design is not signed off. Bench figures come from commit 9ebec8e and were
+confirmed after every bench change since.
 
-![veq_top placed](runs/img/veq_top_placed.png)
+![veq_bank routed](runs/img/veq_bank_routed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
-| setup slack at SS, extracted | >= 0 | bank -3.8 ps, ring writer +8.4 ps, top +35.1 ps | full `signoff run` of each level |
-| hold slack at FF, extracted | >= 0 | bank -18.1 ps, ring writer -81.8 ps, top -122.6 ps (missed) | full `signoff run` of each level |
-| partition detailed route | 0 markers | bank 0, ring writer 0 | runs/partition_route.rst |
-| die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal, full run |
+| setup slack at SS, extracted | >= 0 | bank +34.4 ps, ring writer +22.6 ps; top +35.1 ps (previous build) | `signoff run` of each partition, 30cd0a7 |
+| hold slack, extracted, func mode | >= 0 | met in both partitions | same runs |
+| hold slack, extracted, shift mode | >= 0 | bank -16.2 ps, ring writer -22.0 ps (missed); top -122.6 ps (previous build) | same runs |
+| static IR drop, partition share | <= 0.5% | bank 1.42% VDD, 1.16% VSS; ring writer 1.04%, 1.07% (missed) | same runs |
+| clock-pin slew at TT | <= 60 ps | bank 269.9 ps, ring writer 530.9 ps on detoured leaf nets (missed) | same runs |
+| partition detailed route | 0 markers | bank 0, ring writer 0 after the ECO round | runs/partition_route.rst |
+| power at the workload | | bank 37.3 mW, ring writer 51.1 mW | same runs |
+| die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 519.7 ps on placement parasitics (not yet on the routed design) | doc/clocking.rst |
-| clock skew across both levels | <= 100 ps | 84.1 ps on placement parasitics (not yet on the routed design) | doc/clocking.rst |
-| hold buffers at global route | | bank 2,968 to 1,610, ring writer 3,522 to 2,183 | runs/partition_hold_buffers.rst |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | not yet measured on the routed design | |
+| clock skew across both levels | <= 100 ps | not yet measured on the routed design | |
 | mutants / coverage | signoff's bars | pass at every level | `make test` |
 
 ## RTL freeze
@@ -96,52 +105,64 @@ Cell counts against the estimates, from the flow's synthesis and placement:
 
 Closed:
 
-- Specification, interface note, review table, integration notes
-  (`doc/`), and the Murphi models (`make model`, both pass, and
-  `make -C model bad` shows eleven wrong rules caught).
+- Specification, interface note, review table with the clock plan review
+  (`doc/design_review.rst`), integration notes (`doc/`), and the Murphi
+  models (`make model`: the ordering model with the per-ID MSI fence on two
+  IDs and on one shared ID, and the pipeline model; `make -C model bad` shows
+  thirteen wrong rules caught).
 - RTL of every unit at full size, with all 31 SRAMs behind wrappers.
-- Testbench of twelve self-checking runs with the reference model, covering
-  every review finding and the models' scenarios; it passes at every level.
+- Testbench of twelve self-checking runs with the reference model; it passes
+  at every level, and on the partitions' final netlists from random and
+  all-ones starts (runs/gatesim.rst). `make bench-fails` shows its sync-order,
+  AW and W hold, response-accounting, write-cap and MSI-fence checks each
+  failing on a planted fault (seven cases in `tests/cases`).
 - Constraints by mode and level, the partition budget set
-  (`doc/budgets.rst`), and the flow through placement at every level, with
-  scan flops and clock gates in the placed netlists.
-- `make test` as described above.
-- The project's own checks: `make scan-shift` shifts a pattern through every
-  chain of every placed level (bank 2 chains of 2,190 and 2,191 flops, ring
-  writer 4 of 2,019 to 2,020, top 4 of 559 to 560) and `make xcheck` runs a
-  four-state Icarus simulation in which no control output is X or Z after
-  reset acts (682 cycles); each has a `-fails` target that shows it failing on
-  a bad input. `scripts/clock_latency.tcl` measures flat insertion delay and
-  skew, and `scripts/check_floorplan.tcl` the floorplan and scan targets.
+  (`doc/budgets.rst`), and the flow at every level from synthesis to GDS,
+  with a route ECO stage that keeps every unchanged net's wires
+  (runs/route_eco.rst).
+- The partitions' trees trimmed to within 35 ps of their latest leaf, the
+  clock routing rule on their upper levels, and the bottom row dropped so
+  that every cell reaches VSS (runs/partition_trees.rst).
+- `make test` as described above (2,880 s from a clean clone with both
+  partition routes running beside it).
+- The project's own checks, each with a `-fails` target: `make scan-shift`,
+  `make xcheck`, `make check-abstracts` (every partition wire obstructed in
+  the top's abstracts, pins open), `make clock-routes` (routed clock length
+  against estimate), and the flat timing, budget, sensor, utilization, SLVT,
+  keep-out and stack checks that `make signoff` runs.
 
 Open (each miss stands in `signoff/pending`):
 
-- Hold on extracted parasitics at every level, worst in the ring writer
-  behind a gated clock net that global routing took around a crowded region.
-  An ECO round on the routed database was tried and stopped: the router,
-  started on its own, routed every net again (runs/partition_route.rst).
-- The partitions' bottom-row VSS rail lies on the edge and has no M1 to M2
-  vias, which fails grid and ir; the top drops that row at its floorplan, the
-  partitions need the same.
-- Gate-level simulation, LVS, DRC at the top, electrical and clocks items,
-  and the record of figures (`--record`) are failing or not yet diagnosed.
-- The flat clock check, flat timing, port budgets, sensor timing and the
-  other project scripts (`make signoff` runs them) have run only on
-  stand-in inputs so far, not on the routed design; `make signoff` has not
-  been run end to end.
+- Partitions: IR drop at the register files against the 0.5% share, hold in
+  shift mode (the flow repairs hold with the functional constraints only),
+  clock-pin slew on leaf nets that routing took around the crowded stash and
+  MSI table (up to 4.9 times their estimate, `make clock-routes`), slew on a
+  few repaired nets, and `scan_out[3]` of the ring writer without a port
+  buffer.
+- The top: rebuilt on these partitions, with its own timing at SS and FF;
+  its sign-off run, the flat clock check, flat timing, port budgets at the
+  four bank placements, sensor figures and the other project checks on the
+  routed design have not run on this build yet. `make signoff` has not been
+  run end to end from a clean checkout; its steps were run by hand on the
+  stage results of this session.
+- Release 1.0 is not declared.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
 
-- The ordering Murphi model checks a weaker MSI rule than the RTL gives (it
-  holds no per-ID MSI fence) and uses two queues on two AXI IDs; it does not
-  model queues that share an ID (`doc/models.rst`).
-- The testbench's sync-order, valid-and-payload-hold and response-accounting
-  checks have not been seen to fail on a bad input. A timer limit above 1 is
-  never exercised, since token visits of one queue are 65,536 cycles apart,
-  and the timer's saturation at 63 is the one uncovered branch.
+- Three queues on two AXI IDs do not fit the model's five-minute bound; a
+  shared ID beside another ID's out-of-order responses is left to the
+  bench's ordering run, and model scenarios 12 and 13 have no directed bench
+  case (`doc/models.rst`).
+- A timer limit above 1 is never exercised, since token visits of one queue
+  are 65,536 cycles apart, and the timer's saturation at 63 is the one
+  uncovered branch.
 - Mutant survivors that no short test reached are listed in `runs/ci.rst`; one
   (a clock gate's test pin in bank 0) is answered by reasoning, not a proof.
-- The bank 2 `dsp_` paths sit 12 ps inside their 650 ps budget after two
-  rounds of repair in the top's flow, and one earlier run left them 15 ps over.
-- The partition clock trees are 255 to 372 ps deep at SS against the 250 ps
-  planned, and the flat clock check has not yet run on routed partitions.
+- The bank 2 `dsp_` paths sat 12 ps inside their 650 ps budget in the previous
+  build; not yet measured on this one.
+- The clock plan review's findings CK2 (the SS balance does not hold at FF
+  between wire and cells), CK3 (the top's gated registers untimed in shift in
+  OpenSTA) and CK5 (two splits of the 560 ps) are open
+  (`doc/design_review.rst`).
+- The bank's M5 supply straps end 0.023 um past its north edge, which faces
+  the top's die edge in both rows; the merged GDS's DRC decides.
