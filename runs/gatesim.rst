@@ -170,3 +170,14 @@ tail. It should stop at the first buffer whose output also feeds logic. The
 bank then needs to be rebuilt from the tree step, and equiv and rtl run again.
 The flow was not changed or run here, so the figures after the fix are still
 to come.
+
+Final netlists
+~~~~~~~~~~~~~~
+
+With the bench fix and the restitch fixed, the sign-off runs of both
+partitions on their routed databases (commit 30cd0a7, runs of 21:40) pass
+every gate-level run on the synthesized and the final netlist from the three
+random starts and all ones, and pass equiv and rtl (the bank 7 and 8 items,
+the ring writer 6 and 6). Their gatesim item fails only on the pending row
+that no longer applied, which is removed. The top has not yet been run on
+this build.
