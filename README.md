@@ -56,36 +56,45 @@ case. `.ci/run` calls it.
 
 ## Status
 
-Both partitions were rebuilt from their clock-tree step, routed, repaired by
-the route ECO stage and signed off at commit 30cd0a7 (runs of 21:40): neither
-is signed off yet. Each now passes gatesim, equiv, rtl, grid, routing, lvs and
-drc, and fails only on the items that stand in `signoff/pending` with their
-figures and causes: IR drop against the partition's 0.5% share, hold in scan
-shift mode, clock-pin slew on a few detoured leaf nets, and slew. Those runs
-read FAIL because they also met pending rows that no longer fail, which have
-since been removed. The top is being built again on these partitions; its
-figures below are from the previous build (commit f0819fe) and are marked so.
-The design is not signed off. Bench figures come from commit 9ebec8e and were
-confirmed after every bench change since.
+Every level was rebuilt in this session: both partitions from their
+clock-tree step (commit 30cd0a7, with the route ECO stage), and the top on
+their routed views with its own timing at SS and FF (commit 6af2d2d for the
+top's scripts; runs of 21:40 for the partitions and 22:25 for the top). The
+design is not signed off. Every level now passes gatesim, equiv, rtl, lvs,
+routing and grid. What fails stands in `signoff/pending` with its figure and
+cause: IR drop at every level, hold in scan shift mode in the partitions and
+-14.1 ps at FF in the top, clock-pin slew on leaf nets that routing detoured
+around crowded regions, slew (the top's unbuffered `scan_en` and ports), flat
+insertion delay and skew, and port budgets at some bank placements. No
+level gives SIGNOFF PASS, and release 1.0 is not declared. Bench figures come
+from commit 9ebec8e and were confirmed after every bench change since.
 
-![veq_bank routed](runs/img/veq_bank_routed.png)
+![veq_top routed: three banks in the north row; a bank, the sensor and the ring writer in the south row; the spine between them](runs/img/veq_top_routed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
-| setup slack at SS, extracted | >= 0 | bank +34.4 ps, ring writer +22.6 ps; top +35.1 ps (previous build) | `signoff run` of each partition, 30cd0a7 |
-| hold slack, extracted, func mode | >= 0 | met in both partitions | same runs |
-| hold slack, extracted, shift mode | >= 0 | bank -16.2 ps, ring writer -22.0 ps (missed); top -122.6 ps (previous build) | same runs |
-| static IR drop, partition share | <= 0.5% | bank 1.42% VDD, 1.16% VSS; ring writer 1.04%, 1.07% (missed) | same runs |
-| clock-pin slew at TT | <= 60 ps | bank 269.9 ps, ring writer 530.9 ps on detoured leaf nets (missed) | same runs |
-| partition detailed route | 0 markers | bank 0, ring writer 0 after the ECO round | runs/partition_route.rst |
-| power at the workload | | bank 37.3 mW, ring writer 51.1 mW | same runs |
+| setup slack at SS, extracted | >= 0 | bank +34.4 ps, ring writer +22.6 ps, top met | `signoff run` of each level |
+| hold slack, extracted | >= 0 | partitions met in func, -16.2 / -22.0 ps in shift; top -14.1 ps at FF (missed) | `signoff run` of each level |
+| flat timing, func | >= 0 | SS setup +17.8 ps, hold +13.7 ps; FF hold -14.1 ps (missed) | `make flat-timing` |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 634.3 ps at a detoured ring writer leaf; banks 566.9 ps (missed) | `make top-clock-latency`, SS |
+| clock skew across both levels | <= 100 ps | 186.6 ps (missed) | same |
+| static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank 1.42 / 1.16%, ring writer 1.04 / 1.07%, top 2.69 / 3.36% (missed) | `signoff run`, ir |
+| `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 127.5 ps (trim, FF) | `make sensor-timing` |
+| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
+| SLVT share | <= 28% | 0% of 105,369 cells | `make vt-share` |
+| utilization | | bank 57.1%, ring writer 56.8%, top 62.4% | `make utilization` |
+| partition detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 | runs/partition_route.rst |
+| power at the workload | | bank 37.3 mW, ring writer 51.1 mW | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | not yet measured on the routed design | |
-| clock skew across both levels | <= 100 ps | not yet measured on the routed design | |
-| mutants / coverage | signoff's bars | pass at every level | `make test` |
+| mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
+
+The top's sign-off run, the flat checks and the own checks were run by hand in
+the order that `make signoff` runs them, on this session's stage results. A
+`make signoff` from a clean checkout has not been run.
 
 ## RTL freeze
 
@@ -139,12 +148,14 @@ Open (each miss stands in `signoff/pending`):
   MSI table (up to 4.9 times their estimate, `make clock-routes`), slew on a
   few repaired nets, and `scan_out[3]` of the ring writer without a port
   buffer.
-- The top: rebuilt on these partitions, with its own timing at SS and FF;
-  its sign-off run, the flat clock check, flat timing, port budgets at the
-  four bank placements, sensor figures and the other project checks on the
-  routed design have not run on this build yet. `make signoff` has not been
-  run end to end from a clean checkout; its steps were run by hand on the
-  stage results of this session.
+- The top: `scan_en` needs a buffer tree and the ports need port buffers
+  (electrical), hold at FF, the reset synchronizer's removal in shift, IR
+  drop against its 2% share, and five clock pins over the slew limit.
+- Flat insertion delay and skew, which the detoured leaf nets dominate, and
+  port budgets that miss at banks 0 and 2 and at the ring writer.
+- `make check-abstracts` finds partition wires beside a pin inside its
+  opening; the top's DRC decides whether they meet a top wire.
+- `make signoff` has not been run end to end from a clean checkout.
 - Release 1.0 is not declared.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
