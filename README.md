@@ -58,7 +58,7 @@ case. `.ci/run` calls it.
 
 Every level was rebuilt in this session: both partitions from their
 clock-tree step (commit 30cd0a7, with the route ECO stage), and the top on
-their routed views with its own timing at SS and FF (commit 6af2d2d for the
+their routed views with its own timing at SS and FF (commit 4fde88f for the
 top's scripts; runs of 21:40 for the partitions and 22:25 for the top). The
 design is not signed off. Every level now passes gatesim, equiv, rtl, lvs,
 routing and grid. What fails stands in `signoff/pending` with its figure and
