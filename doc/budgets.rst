@@ -175,3 +175,725 @@ Timing repair in the partitions uses a hold margin of 8 ps. Flat timing
 across the levels reads hold inside a partition 4 to 6 ps worse than the
 partition alone, so the margin covers that and the 8 ps hold uncertainty is
 counted on top.
+
+Measured at the four placements
+-------------------------------
+
+The routed build of this session (the top's sign-off run of 22:25, parasitics
+extracted at each level) gives, from ``make port-budgets``, the top's side of
+each pin group against the set above. A negative margin is a miss, and each
+miss stands in the pending list under ``veq_top_port_budgets``. One set does
+not yet hold at every placement. Bank 2's ``dsp_`` paths, the longest from the
+dispatch register, arrive at 689.3 ps against their 650 ps budget at SS, 39.3 ps
+over, where the previous build left them 12 ps inside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Instance
+     - Pins
+     - Check
+     - Measured (ps)
+     - Budget (ps)
+     - Margin (ps)
+   * - SS
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - max
+     - 299.2
+     - 650
+     - 350.8
+   * - SS
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - min
+     - 63.2
+     - 30
+     - 33.2
+   * - SS
+     - ``u_bank0``
+     - ``ret_*`` out
+     - max
+     - 701.1
+     - 700
+     - -1.1
+   * - SS
+     - ``u_bank0``
+     - ``ret_*`` out
+     - min
+     - 192.4
+     - 0
+     - 192.4
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - max
+     - 163.9
+     - 400
+     - 236.1
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - min
+     - 70.1
+     - 30
+     - 40.1
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 130.2
+     - 650
+     - 519.8
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - 19.9
+     - 0
+     - 19.9
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 530.7
+     - 650
+     - 119.3
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 222.1
+     - 30
+     - 192.1
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 470.8
+     - 700
+     - 229.2
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - 42.0
+     - 0
+     - 42.0
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 201.7
+     - 400
+     - 198.3
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 107.7
+     - 30
+     - 77.7
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 203.2
+     - 650
+     - 446.8
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 85.7
+     - 0
+     - 85.7
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 689.3
+     - 650
+     - -39.3
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 306.6
+     - 30
+     - 276.6
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 326.5
+     - 700
+     - 373.5
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - -20.3
+     - 0
+     - -20.3
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 167.7
+     - 400
+     - 232.3
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - 72.1
+     - 30
+     - 42.1
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 371.3
+     - 650
+     - 278.7
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 232.6
+     - 0
+     - 232.6
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 292.8
+     - 650
+     - 357.2
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 47.1
+     - 30
+     - 17.1
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 629.1
+     - 700
+     - 70.9
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 195.2
+     - 0
+     - 195.2
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 145.3
+     - 400
+     - 254.7
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 52.1
+     - 30
+     - 22.1
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 121.1
+     - 650
+     - 528.9
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - min
+     - 11.2
+     - 0
+     - 11.2
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - max
+     - 236.2
+     - 400
+     - 163.8
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - min
+     - 70.7
+     - 30
+     - 40.7
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - max
+     - 338.2
+     - 650
+     - 311.8
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - min
+     - -47.5
+     - 0
+     - -47.5
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - max
+     - 340.2
+     - 650
+     - 309.8
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - min
+     - -44.5
+     - 0
+     - -44.5
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - max
+     - 184.5
+     - 650
+     - 465.5
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - min
+     - 66.0
+     - 0
+     - 66.0
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - max
+     - 522.6
+     - 490
+     - -32.6
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - min
+     - -21.9
+     - 0
+     - -21.9
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` out
+     - max
+     - 507.0
+     - 490
+     - -17.0
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` out
+     - min
+     - 27.8
+     - 0
+     - 27.8
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` in
+     - max
+     - 556.4
+     - 550
+     - -6.4
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` in
+     - min
+     - -19.6
+     - 0
+     - -19.6
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` out
+     - max
+     - 568.9
+     - 550
+     - -18.9
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` out
+     - min
+     - 27.8
+     - 0
+     - 27.8
+   * - SS
+     - ``u_ring``
+     - ``rst_n`` in
+     - max
+     - 173.2
+     - 400
+     - 226.8
+   * - SS
+     - ``u_ring``
+     - ``rst_n`` in
+     - min
+     - 78.4
+     - 30
+     - 48.4
+   * - FF
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - max
+     - 148.1
+     - 650
+     - 501.9
+   * - FF
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - min
+     - 11.6
+     - 30
+     - -18.4
+   * - FF
+     - ``u_bank0``
+     - ``ret_*`` out
+     - max
+     - 396.9
+     - 700
+     - 303.1
+   * - FF
+     - ``u_bank0``
+     - ``ret_*`` out
+     - min
+     - 107.9
+     - 0
+     - 107.9
+   * - FF
+     - ``u_bank0``
+     - ``rst_n`` in
+     - max
+     - 67.8
+     - 400
+     - 332.2
+   * - FF
+     - ``u_bank0``
+     - ``rst_n`` in
+     - min
+     - 15.1
+     - 30
+     - -14.9
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 94.6
+     - 650
+     - 555.4
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - 31.6
+     - 0
+     - 31.6
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 283.9
+     - 650
+     - 366.1
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 105.4
+     - 30
+     - 75.4
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 249.3
+     - 700
+     - 450.7
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - 15.0
+     - 0
+     - 15.0
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 88.6
+     - 400
+     - 311.4
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 37.4
+     - 30
+     - 7.4
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 116.3
+     - 650
+     - 533.7
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 50.9
+     - 0
+     - 50.9
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 355.2
+     - 650
+     - 294.8
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 156.1
+     - 30
+     - 126.1
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 194.7
+     - 700
+     - 505.3
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - -7.8
+     - 0
+     - -7.8
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 65.7
+     - 400
+     - 334.3
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - 13.3
+     - 30
+     - -16.7
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 212.1
+     - 650
+     - 437.9
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 141.6
+     - 0
+     - 141.6
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 142.3
+     - 650
+     - 507.7
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 4.5
+     - 30
+     - -25.5
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 346.9
+     - 700
+     - 353.1
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 109.4
+     - 0
+     - 109.4
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 58.2
+     - 400
+     - 341.8
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 7.6
+     - 30
+     - -22.4
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 88.6
+     - 650
+     - 561.4
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
+     - min
+     - 25.8
+     - 0
+     - 25.8
+   * - FF
+     - ``u_ring``
+     - ``ret_*`` in
+     - max
+     - 119.9
+     - 400
+     - 280.1
+   * - FF
+     - ``u_ring``
+     - ``ret_*`` in
+     - min
+     - 22.6
+     - 30
+     - -7.4
+   * - FF
+     - ``u_ring``
+     - ``crd_*`` out
+     - max
+     - 185.9
+     - 650
+     - 464.1
+   * - FF
+     - ``u_ring``
+     - ``crd_*`` out
+     - min
+     - -25.2
+     - 0
+     - -25.2
+   * - FF
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - max
+     - 200.3
+     - 650
+     - 449.7
+   * - FF
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - min
+     - -19.4
+     - 0
+     - -19.4
+   * - FF
+     - ``u_ring``
+     - ``init_done`` out
+     - max
+     - 118.0
+     - 650
+     - 532.0
+   * - FF
+     - ``u_ring``
+     - ``init_done`` out
+     - min
+     - 51.4
+     - 0
+     - 51.4
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` in
+     - max
+     - 490.5
+     - 490
+     - -0.5
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` in
+     - min
+     - -10.9
+     - 0
+     - -10.9
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` out
+     - max
+     - 470.3
+     - 490
+     - 19.7
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` out
+     - min
+     - 14.4
+     - 0
+     - 14.4
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` in
+     - max
+     - 538.3
+     - 550
+     - 11.7
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` in
+     - min
+     - -9.7
+     - 0
+     - -9.7
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` out
+     - max
+     - 530.2
+     - 550
+     - 19.8
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` out
+     - min
+     - 14.5
+     - 0
+     - 14.5
+   * - FF
+     - ``u_ring``
+     - ``rst_n`` in
+     - max
+     - 82.4
+     - 400
+     - 317.6
+   * - FF
+     - ``u_ring``
+     - ``rst_n`` in
+     - min
+     - 30.8
+     - 30
+     - 0.8
