@@ -30,3 +30,6 @@ veq_bank_eco,veq_bank,route,39.3,,8.2,0,0,,,ECO round: 57 nets routed again (56 
 veq_ring_grt3,veq_ring,grt,-85.7,-1037.8,8.1,0,,,,trees trimmed to 35 ps below the latest leaf; clock rule on upper tree levels; scan tail fixed; 425 hold buffers
 veq_ring_route3,veq_ring,route,-42.6,,0.6,0,0,,,passes 14690 1663 1133 33 5 5 0 in 1 h 34 min; timing on extracted parasitics in the ECO session
 veq_ring_eco,veq_ring,route,16.1,,8.1,0,0,,,ECO round: 70 nets routed again (69 changed and net4310 after DRT-1231); passes 176 9 6 2 2 0; 43 min in the router
+veq_top_cts3,veq_top,cts,11.7,0.0,8.9,,,,,on the routed partitions' views; SS and FF loaded; 2118 hold buffers; partitions' mean arrival 493.2 ps
+veq_top_route3,veq_top,route,32.0,,8.8,0,0,,,repair after global route (setup -12.3 hold -11.4 before, 134 hold buffers); passes 6198 1362 1005 22 2 2 6 0
+veq_top_signoff3,veq_top,final,69.7,,-14.1,0,168,99958,11511,sign-off run of 22:25: hold -14.1 ps at FF; removal -69.8 ps in shift; DRC M6.W.2 and V7.M7.EN.1; flat insertion 634.3 ps and skew 186.6 ps
