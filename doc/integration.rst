@@ -39,10 +39,22 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives. The first clock tree of the top
-misses both limits (884.3 ps of insertion delay and 361.3 ps of skew in the
-run Top clock tree on the partitions' clock trees), so the latency that the
-Liberty will carry is not known yet.
+latency that the block's Liberty gives. On the routed build of this session
+the flat insertion delay from the ``clk`` pin is 634.3 ps and the skew 186.6 ps
+at SS (``make top-clock-latency``), both over the specification's limits
+because of one detoured leaf net in the ring writer; the banks' registers
+arrive from 450.1 to 566.9 ps. These figures will move, so the chip should
+take the latency from the Liberty of the release it integrates.
+
+Views
+-----
+
+``make handoff`` collects in ``build/flow/handoff`` the top's GDS (with the
+partitions merged), LEF abstract, Liberty at SS, TT and FF, netlist, SPEF and
+SDC by mode, and the same views of each partition. None is committed. One set
+of extraction rules serves every corner, so one SPEF stands for all three. The
+SRAM and register-file views exist at the typical corner only, so every
+Liberty timing through them is an estimate.
 
 Reset
 -----
