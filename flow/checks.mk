@@ -249,15 +249,3 @@ clock-routes-fails:
 	! CLOCK_DB=build/flow/results/asap7/veq_bank/base/6_final.odb CLOCK_DETOUR_MAX=1.0 $(CLOCK_ROUTE_RUN) \
 	  > $(CHECKS_OUT)/clock_routes_fails.log 2>&1
 	grep -q "^FAIL .* clock nets detoured beyond 1.0" $(CHECKS_OUT)/clock_routes_fails.log
-
-# HOLD REPORT
-# The worst hold endpoints of each level by class, at FF in both modes, for the run records. It lists and does
-# not judge: flat-timing holds the slack.
-.PHONY: hold-classes
-hold-classes:
-	@mkdir -p $(CHECKS_OUT)/flat
-	@for mode in func shift; do \
-	  $(FLAT_DIRS) FLAT_MODE=$$mode FLAT_CORNER=FF $(FLAT_STA) scripts/hold_classes.tcl \
-	    > $(CHECKS_OUT)/flat/hold_classes_$$mode.log 2>&1; \
-	  grep -E "^(HOLD|LEVEL|FAIL|  )" $(CHECKS_OUT)/flat/hold_classes_$$mode.log; \
-	done
