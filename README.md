@@ -66,7 +66,11 @@ cause: IR drop at every level, hold in scan shift mode in the partitions and
 -14.1 ps at FF in the top, clock-pin slew on leaf nets that routing detoured
 around crowded regions, slew (the top's unbuffered `scan_en` and ports), flat
 insertion delay and skew, and port budgets at some bank placements. No
-level gives SIGNOFF PASS, and release 1.0 is not declared. Bench figures come
+level gives SIGNOFF PASS: both partitions read SIGNOFF OPEN (25 checks
+passed, runs of 22:38 after the stale rows were removed), and the top read
+SIGNOFF FAIL (21 passed) in a run that still met stale rows and lacked rows
+for its clocks, DRC and levels misses, which now stand in the pending list.
+Release 1.0 is not declared. Bench figures come
 from commit 9ebec8e and were confirmed after every bench change since.
 
 ![veq_top routed: three banks in the north row; a bank, the sensor and the ring writer in the south row; the spine between them](runs/img/veq_top_routed.png)
@@ -156,6 +160,9 @@ Open (each miss stands in `signoff/pending`):
 - `make check-abstracts` finds partition wires beside a pin inside its
   opening; the top's DRC decides whether they meet a top wire.
 - `make signoff` has not been run end to end from a clean checkout.
+- The worst hold endpoints of each level by class, which the closure work asks
+  for, are not listed: a first script crashed in sta on the flat design and
+  was dropped.
 - Release 1.0 is not declared.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
