@@ -136,8 +136,8 @@ Closed:
 - The partitions' trees trimmed to within 35 ps of their latest leaf, the
   clock routing rule on their upper levels, and the bottom row dropped so
   that every cell reaches VSS (runs/partition_trees.rst).
-- `make test` as described above (2,880 s from a clean clone with both
-  partition routes running beside it).
+- `make test` as described above (1,224 s from a clean clone of commit
+  f6e2649 with an empty HOME).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts` (every partition wire obstructed in
   the top's abstracts, pins open), `make clock-routes` (routed clock length
