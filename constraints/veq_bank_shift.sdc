@@ -41,10 +41,13 @@ set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # FUNCTIONAL PORTS
-# The top holds the partition's functional inputs and ignores its outputs while the chains shift.
-set held_inputs [get_ports {rst_n dsp_*}]
-set_input_delay {*}$outside -max 3000 $held_inputs
-set_input_delay {*}$outside -min 0 $held_inputs
+# The top ignores the partition's functional outputs while the chains shift. Its functional inputs are not held:
+# the dispatch register in the top's west strip is in a chain and shifts with it, so the dispatch bus changes on
+# every shift edge, and no earlier than that register's fastest clock-to-output (31 ps at FF), as in functional
+# mode. Test mode takes the reset from the rst_n port past the top's synchronizer, so rst_n keeps no such floor.
+set_input_delay {*}$outside -max 3000 [get_ports {rst_n dsp_*}]
+set_input_delay {*}$outside -min 30 [get_ports dsp_*]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 set ignored_outputs [get_ports {ret_* init_done}]
 set_output_delay {*}$outside -max 3000 $ignored_outputs
 set_output_delay {*}$outside -min 0 $ignored_outputs

@@ -1,3 +1,7 @@
+source $::env(VEQ_ROOT)/flow/common/clock_leaves.tcl
+set ::leaf_move_um 10
+move_leaf_buffers [ord::get_db_block]
+
 # REGISTER TREE LEAVES
 # A leaf is a net of the tree that clocks registers and is reached from the clk port through buffers alone, so
 # the leaves behind a clock gate are left out.

@@ -53,6 +53,9 @@ foreach inst [$block getInsts] {
 # pin), so setup is repaired by sizing and pin swaps only.
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+# Slew and capacitance first: placement repair buffered on estimates, and routing lengthened some of those nets
+# past the 320 ps limit at SS (23 pins of the bank in the run of 21:40), which nothing repaired after routing.
+repair_design
 repair_timing -setup -hold -sequence sizeup,swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
 report_worst_slack -max -digits 1

@@ -126,6 +126,24 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       puts "Scan chain $chain: net [$scan_out getName] keeps its logic loads as scan_tail_$chain"
     }
   }
+  # A port that would sit on the last register's output, beside that register's logic loads, gets a buffer of
+  # its own, as every switching port has one.
+  if {$tail eq $scan_out && [$scan_out getNet] eq $previous} {
+    set last [lindex $order end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_buffer_$chain]
+    $tail disconnect
+    if {[$previous getName] eq [$scan_out getName]} { $previous rename scan_tail_$chain }
+    set name [$scan_out getName]
+    if {[$block findNet $name] ne "NULL"} { set name scan_port_$chain }
+    set port_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $tail connect $port_net
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    puts "Scan chain $chain: [$scan_out getName] buffered by [$buffer getName]"
+  }
   set leaf_links 0
   for {set i 1} {$i < [llength $order]} {incr i} {
     if {[[[lindex $order $i] findITerm CLK] getNet] ne [[[lindex $order $i-1] findITerm CLK] getNet]} { incr leaf_links }
