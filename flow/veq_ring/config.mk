@@ -66,9 +66,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(VEQ_ROOT)/flow/common/clock_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # ECO
-# The round's router stopped on a pin without an access point beside a new hold buffer (DRT-1231,
-# u_aw.g_entry[8].stored[14] D), so that pin's net is routed again with the changed ones.
-export VEQ_ECO_NETS = net4310
+# Nets that the round's router stopped on with DRT-1231 (a pin without an access point) in an earlier run are
+# named here to be routed again with the changed ones; a new placement starts with none.
+export VEQ_ECO_NETS =
 
 # FINISH
 # The register files have no layout of their own.
