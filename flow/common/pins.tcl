@@ -51,7 +51,8 @@ proc veq_place_edge_pins {side layer_name from to names} {
     set strap_width [expr {round([dict get $strap width] * $dbu)}]
     set pair_width [expr {2 * $strap_width + round([dict get $strap spacing] * $dbu)}]
     set first [expr {$core_start + round([dict get $strap offset] * $dbu) - $strap_width / 2}]
-    set clearance [expr {2 * $pitch}]
+    # Two tracks from the pin's edge, not its centre, as the strap check measures it.
+    set clearance [expr {2 * $pitch + [$layer getWidth]}]
     for {set edge $first} {$edge < round($to * $dbu) + $strap_pitch} {incr edge $strap_pitch} {
       lappend blocked [list [expr {$edge - $clearance}] [expr {$edge + $pair_width + $clearance}]]
     }
