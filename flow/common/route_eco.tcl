@@ -146,19 +146,37 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} { dict set wires_before [$net getName] [wire_record $net] }
 }
 set router_log [file rootname $::env(VEQ_DRC_OUT)]_drt.log
+# The router can stop on a pin without an access point (DRT-1231) on a net beside the changed ones. Such a net
+# loses its wires too and the router starts again, up to three times; the stops are listed in the log.
 set start [clock seconds]
-if {[catch {
+set restarts 0
+while {[catch {
   tee -file $router_log [list detailed_route -output_drc $::env(VEQ_DRC_OUT) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
 } message]} {
   set log [open $router_log]
   set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $log]]
   close $log
-  if {[llength $lines]} {
-    error "detailed_route stopped on pins without access points, route again with their nets in\
-      VEQ_ECO_NETS:\n[join $lines \n]"
+  if {![llength $lines]} { error $message }
+  if {$restarts == 3} {
+    error "detailed_route stopped on pins without access points after $restarts restarts, route again with\
+      their nets in VEQ_ECO_NETS:\n[join $lines \n]"
   }
-  error $message
+  incr restarts
+  foreach line $lines {
+    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+      error "no pin read from the router's line: $line"
+    }
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { error "no instance $inst_name from the router's line: $line" }
+    set net [[$inst findITerm $pin_name] getNet]
+    if {$net eq "NULL"} { error "pin $inst_name/$pin_name has no net" }
+    puts "ECO: restart $restarts, [$net getName] routed again for $line"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    dict set changed [$net getName] $net
+    dict incr reasons access
+  }
 }
 set wall [expr {[clock seconds] - $start}]
 
