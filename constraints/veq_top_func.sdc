@@ -10,9 +10,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode holds scan shift and the reset bypass off.
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode holds scan shift and the reset bypass off. The implementation flow reads this file with VEQ_FLOW
+# set and leaves both inputs free, so that repair buffers scan_en to its 2,253 scan enables, which a constant
+# net never gets, and hold repair also sees the shift paths.
+if {![info exists ::env(VEQ_FLOW)]} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+}
 
 # DERATES
 set_timing_derate -early 0.95
@@ -60,6 +64,15 @@ set_input_delay {*}$outside -max 500 [get_ports sync_ready]
 set_input_delay {*}$outside -min 0 [get_ports sync_ready]
 set_output_delay {*}$outside -max 500 [get_ports {sync_valid sync_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {sync_valid sync_data*}]
+
+# SCAN AND TEST ENABLES
+# Bounded only in the implementation flow, where they are free. Both are static in every mode, so the bound
+# is the partitions' own 400 ps and only sizes the buffer trees.
+if {[info exists ::env(VEQ_FLOW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
+  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+}
 
 # SCAN PORTS
 # The chains carry no data in this mode. The ports sit on the west edge and the chains of bank 2 and the ring

@@ -7,11 +7,13 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # TOP GRID
-# Rails on M1 and M2 climb to sparse M5 straps, and those to the M8 and M9 mesh that the bumps feed.
+# Rails on M1 and M2 climb to M5 straps every 5.4 um, and those to the M8 and M9 mesh that the bumps feed. At
+# 10.8 um the spine's cells read up to 3.36% of drop on VSS against 2% (run of 22:25); signal routing used under
+# 3% of M5 and none of M7, so both strap sets are doubled.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
 set mesh_width 1.6
 set mesh_pitch 20.0
 set mesh_offset 4.0
@@ -21,16 +23,19 @@ foreach layer {M8 M9} {
 }
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
-# Cut pitches keep the stacked vias to the deck's spacing on V6 and V8.
-add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078}
+# Cut pitches keep the stacked vias to the deck's spacing on V6 and V8. A stack from M5 to the 1.6 um M8 strap
+# left M6 and M7 pads 1.6 um tall, and M6 may be no taller than 0.64 um (M6.W.2, 138 markers at every such
+# crossing, with 30 of V7.M7.EN.1 beside them), so a stack has four rows of cuts.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # PARTITIONS
-# Each partition brings VDD and VSS out on M6. M7 straps over it join them to the M8 mesh.
+# Each partition brings VDD and VSS out on M6. M7 straps over it, every 5.12 um, join them to the M8 mesh; at
+# 10.24 um a partition's cells read 2.69% of drop on VDD at the top (u_ring, run of 22:25).
 # The halo is kept on the channel sides only. On the spine sides a 1 um halo stopped the M5 straps short of the
 # first rail above the south row, whose cells then read a static drop of 3.2% on VDD.
 define_pdn_grid -macro -cells {veq_bank veq_ring} -name partitions -voltage_domains CORE -halo {1 0 1 0}
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 10.24 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.12 -offset 2.0 -nets {VDD VSS}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid partitions -layers {M7 M8}
 

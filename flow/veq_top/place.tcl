@@ -51,6 +51,11 @@ while {$removed} {
     }
   }
 }
+
+# PORT BUFFERS
+# Every switching port gets a buffer of its own beside it, so that its load and the wire behind it are the
+# die's and not the outside's; the clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZATION

@@ -1,4 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
+# The functional constraints leave scan_en and test_mode free for the flow (constraints/veq_top_func.sdc).
+set ::env(VEQ_FLOW) 1
 set lib_dir $platform/lib/NLDM
 set top_build $::env(TOP_BUILD)
 set abstract_dir $::env(TOP_ABSTRACTS)
