@@ -129,11 +129,32 @@ check-floorplan-fails: $(TOP_BUILD)/routed_global.odb
 	grep -q "^FAIL settings_sensor" $(TOP_BUILD)/check_fails.log
 	grep -q "^FAIL settings_channel" $(TOP_BUILD)/check_fails.log
 
-.PHONY: top-final top-views
+.PHONY: top-final top-views top-eco
+
+# ROUTE ECO
+# One round of slew, setup and hold repair on the routed top with its extracted parasitics at SS and FF, in
+# functional mode and then for hold in shift mode, with only the changed nets routed again
+# (flow/common/route_eco.tcl). The fill is taken out for the round and put back by the final stage.
+TOP_LIBS = $(foreach vt,R L,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+  asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
+  views/droop_sensor_$(2).lib $(TOP_ABSTRACTS)/veq_bank_$(2).lib $(TOP_ABSTRACTS)/veq_ring_$(2).lib
+$(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/common/route_eco.tcl flow/veq_top/eco_route.tcl flow/veq_top/eco_bounds.tcl \
+  constraints/veq_top_func.sdc constraints/veq_top_shift.sdc
+	VEQ_FLOW=1 VEQ_ODB_IN=$(TOP_BUILD)/route.odb VEQ_ODB_OUT=$(TOP_BUILD)/eco_new.odb VEQ_DRC_OUT=$(TOP_BUILD)/eco_drc.rpt \
+	  VEQ_SDC=constraints/veq_top_func.sdc VEQ_HOLD_SDC=constraints/veq_top_shift.sdc \
+	  DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*' OR_SEED=7 PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIB_FILES='$(call TOP_LIBS,SS,ss)' FAST_LIB_FILES='$(call TOP_LIBS,FF,ff)' \
+	  FASTROUTE_TCL=/dev/null VEQ_ECO_ROUTE_TCL=flow/veq_top/eco_route.tcl VEQ_ECO_BOUNDS_TCL=flow/veq_top/eco_bounds.tcl \
+	  SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=10 DETAILED_ROUTE_END_ITERATION=10 \
+	  $(TOP_OPENROAD) flow/common/route_eco.tcl > $(TOP_BUILD)/eco.log 2>&1
+	mv $(TOP_BUILD)/eco_new.odb $@
+
+top-eco: $(TOP_BUILD)/eco.odb
 
 # FINAL STAGE
 # Fill, database, DEF, netlist and parasitics of the routed top, then its constraints by mode on that database.
-$(TOP_BUILD)/final.odb: $(TOP_BUILD)/route.odb flow/veq_top/final.tcl flow/veq_top/views.tcl constraints/veq_top_func.sdc \
+$(TOP_BUILD)/final.odb: $(TOP_BUILD)/eco.odb flow/veq_top/final.tcl flow/veq_top/views.tcl constraints/veq_top_func.sdc \
   constraints/veq_top_shift.sdc
 	$(TOP_OPENROAD) flow/veq_top/final.tcl > $(TOP_BUILD)/final.log 2>&1 || { rm -f $@; exit 1; }
 	for mode in func shift; do \

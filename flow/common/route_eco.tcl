@@ -52,14 +52,36 @@ foreach inst [$block getInsts] {
 # database the buffering and unbuffering moves of setup repair stop with RSZ-0074 (a global route that misses a
 # pin), so setup is repaired by sizing and pin swaps only.
 source $::env(FASTROUTE_TCL)
+if {[info exists ::env(VEQ_ECO_ROUTE_TCL)]} { source $::env(VEQ_ECO_ROUTE_TCL) }
 global_route -start_incremental
 # Slew and capacitance first: placement repair buffered on estimates, and routing lengthened some of those nets
 # past the 320 ps limit at SS (23 pins of the bank in the run of 21:40), which nothing repaired after routing.
+# VEQ_ECO_BOUNDS_TCL adds bounds for the repair only, such as the top's share of a partition's port budget, and
+# leaves in ::eco_bounds_undo the command that takes them off again.
+if {[info exists ::env(VEQ_ECO_BOUNDS_TCL)]} { source $::env(VEQ_ECO_BOUNDS_TCL) }
 repair_design
 repair_timing -setup -hold -sequence sizeup,swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
+if {[info exists ::eco_bounds_undo]} { eval $::eco_bounds_undo }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+# VEQ_HOLD_SDC names constraints of another mode whose hold checks the round repairs as well, after which the
+# main constraints are read again.
+if {[info exists ::env(VEQ_HOLD_SDC)] && $::env(VEQ_HOLD_SDC) ne ""} {
+  read_sdc $::env(VEQ_HOLD_SDC)
+  report_worst_slack -min -digits 1
+  report_checks -path_delay min -group_path_count 5 -format end -digits 1
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  report_worst_slack -min -digits 1
+  # The other mode's case analysis on the scan and test enables stays until it is taken off; the main
+  # constraints leave both free in the flow.
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]]} { unset_case_analysis [get_ports $port] }
+  }
+  read_sdc $::env(VEQ_SDC)
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
 
 # LEGALIZATION
 # Only new and resized cells may move.

@@ -1,9 +1,9 @@
 source flow/veq_top/setup.tcl
 
-read_db $top_build/route.odb
+read_db $top_build/eco.odb
 
 # FILL
-# The route step fills every row before global route, so this pass finds gaps only where cells were added since.
+# The route ECO takes the fill out for its repair, so every row is filled again here.
 set fill {}
 foreach vt {R L} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 FILLERxp5} {
