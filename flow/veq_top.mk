@@ -75,7 +75,7 @@ top-congestion: $(TOP_BUILD)/routed_global.odb
 	python3 flow/veq_top/congestion_image.py $(TOP_BUILD)/congestion.csv $(TOP_BUILD)/veq_top_congestion.png
 
 # CLOCK TREE
-$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/routed_global.odb flow/veq_top/cts.tcl flow/veq_top/trunk.tcl flow/common/clock_trim.tcl constraints/veq_top_func.sdc
+$(TOP_BUILD)/cts.odb: $(TOP_BUILD)/routed_global.odb flow/veq_top/cts.tcl flow/veq_top/trunk.tcl flow/common/clock_trim.tcl flow/common/clock_leaves.tcl constraints/veq_top_func.sdc
 	$(TOP_OPENROAD) flow/veq_top/cts.tcl > $(TOP_BUILD)/cts.log 2>&1
 
 top-cts: $(TOP_BUILD)/cts.odb

@@ -33,6 +33,13 @@ clock_tree_synthesis -clk_nets [join $clock_nets] -root_buf BUFx12f_ASAP7_75t_L 
 # sns_ref_clk runs about 300 um from its west-edge port to the sensor, which a BUFx2 port driver leaves at
 # about 660 ps of slew at SS against the pin's 320 ps limit, so its wire gets buffers.
 repair_clock_nets -max_wire_length 130
+
+# LEAF BUFFERS
+# As in the partitions, each leaf buffer far from its registers is moved to them (flow/common/clock_leaves.tcl).
+# The routed top of the run of 22:25 had 110 ps of clock slew at TT against 60 on five registers of u_response.
+source flow/common/clock_leaves.tcl
+set ::leaf_move_um 10
+move_leaf_buffers $block
 detailed_placement -max_displacement {2000 200}
 
 # BALANCE
