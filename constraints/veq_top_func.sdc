@@ -66,12 +66,12 @@ set_output_delay {*}$outside -max 500 [get_ports {sync_valid sync_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {sync_valid sync_data*}]
 
 # SCAN AND TEST ENABLES
-# Bounded only in the implementation flow, where they are free. Both are static in every mode, so the bound
-# is the partitions' own 400 ps and only sizes the buffer trees.
+# In the implementation flow only, where both are free. Sign-off holds both constant in every mode (case
+# analysis here and in constraints/veq_top_shift.sdc), so no path starts at them there, and the flow times none
+# either; repair still buffers them against the slew, capacitance and fanout limits from this driver.
 if {[info exists ::env(VEQ_FLOW)]} {
   set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]
-  set_input_delay {*}$outside -min 0 [get_ports {scan_en test_mode}]
+  set_false_path -from [get_ports {scan_en test_mode}]
 }
 
 # SCAN PORTS
