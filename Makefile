@@ -54,7 +54,7 @@ $(call stage,$(1),place,gplace,,PLACEMENT,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 $(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
   do-4_1_cts do-4_cts)
-$(call stage,$(1),grt,cts,flow/common/clock_route.tcl,ROUTE,do-5_1_grt)
+$(call stage,$(1),grt,cts,flow/common/clock_route.tcl flow/common/fastroute.tcl,ROUTE,do-5_1_grt)
 $(call stage,$(1),route,grt,,ROUTE,,\
   $$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk do-5_2_route && \
   cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb)

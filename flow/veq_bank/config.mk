@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 8
 
 # ROUTE
+export FASTROUTE_TCL        = $(VEQ_ROOT)/flow/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VEQ_ROOT)/flow/common/clock_route.tcl
 # Detailed routing settles after about five passes, and its stubborn-tile passes then take 8 to 17 minutes each
 # on the last markers beside the strap via stacks. Passes 0 to 6 cleared them, so it stops there.

@@ -62,6 +62,7 @@ export SETUP_SLACK_MARGIN     = 10
 export HOLD_SLACK_MARGIN      = 8
 
 # ROUTE
+export FASTROUTE_TCL        = $(VEQ_ROOT)/flow/common/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(VEQ_ROOT)/flow/common/clock_route.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
