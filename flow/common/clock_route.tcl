@@ -1,3 +1,8 @@
+# LAYER CAPACITY
+# The floorplan stage reads FASTROUTE_TCL, but the global route stage works from what it set when the floorplan
+# was made, so the design's layer settings are read again here.
+source $::env(FASTROUTE_TCL)
+
 # CLOCK ROUTING RULE
 # The upper levels of each tree, every clock net that drives buffers or clock gates, take double spacing on M4
 # to M6. The leaf nets keep the default rule: with the rule on every clock net, global routing of the bank took
