@@ -108,6 +108,18 @@ flat-timing:
 	cat $(CHECKS_OUT)/flat/summary.txt; exit $$status
 
 # The first case leaves out the ring writer's files, the second gives it a SPEF that ends after its first net.
+# Worst hold endpoints of the flat design by level and class, with launch and capture clock arrivals, at FF in
+# both modes (a listing for the closure records, not a check).
+HOLD_PATHS ?= 300
+.PHONY: hold-classes
+hold-classes:
+	@mkdir -p $(CHECKS_OUT)/hold
+	@for mode in func shift; do \
+	  $(FLAT_DIRS) FLAT_MODE=$$mode FLAT_CORNER=FF HOLD_PATHS=$(HOLD_PATHS) HOLD_REPORT=$(CHECKS_OUT)/hold/$${mode}_FF.rpt \
+	    $(FLAT_STA) scripts/hold_paths.tcl > $(CHECKS_OUT)/hold/$${mode}_FF.log 2>&1 || exit 1; \
+	done
+	python3 scripts/hold_classes.py 20 1 $(CHECKS_OUT)/hold/func_FF.rpt $(CHECKS_OUT)/hold/shift_FF.rpt
+
 flat-timing-fails:
 	@mkdir -p $(CHECKS_OUT)/flat_case/ring/layout $(CHECKS_OUT)/flat_case/ring/parasitics
 	! $(FLAT_DIRS) FLAT_RING_DIR=$(CHECKS_OUT)/flat_case/missing FLAT_MODE=func FLAT_CORNER=SS FLAT_PATHS=1 \
