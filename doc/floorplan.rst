@@ -169,11 +169,27 @@ partitions' chains pass through their own pins to ``scan_in`` and
 Power
 -----
 
-M1 and M2 rails climb to M5 straps every 10.8 um, and these to an M8 and M9
+M1 and M2 rails climb to M5 straps every 5.4 um, and these to an M8 and M9
 mesh at a 20 um pitch (VDD straps on M9 at x = 4 + 20k um, VSS at
-x = 7.2 + 20k um). M7 straps over each partition join its M6 supply pins to
-the M8 mesh. ``VDD_SNS`` is a net of its own that reaches only the sensor,
-through M6 straps over the macro.
+x = 7.2 + 20k um). Each M5 to M8 stack has four rows of cuts, so that its M6
+and M7 pads stay under M6's maximum height of 0.64 um (M6.W.2). M7 straps
+every 5.12 um over each partition join its M6 supply pins to the M8 mesh.
+``VDD_SNS`` is a net of its own that reaches only the sensor, through M6
+straps over the macro.
+
+Inside each partition, M1 and M2 rails climb to M5 straps every 2.7 um, which
+meet the M6 straps (every 2.7 um, the partition's supply pins) above them.
+Each SRAM and register file has M5 straps of its own every 2.16 um over its M4
+supply bars. The pitches were halved from 5.4 um after the routed bank read
+1.42% of drop against its share of 0.5%, worst at the register files, whose
+current came down the one or two M5 straps that crossed each, and in the rows
+above the last M6 strap pair. An analysis of the routed bank with only its
+grid rebuilt (the signoff command's IR script on the new grid, same placement
+and power) gave 0.48% with these pitches, 0.61% with M5 left at 5.4 um and
+0.72% with only the macro straps added. The denser grid takes M3 and M4 tracks
+beside every strap's via stack, so global routing in the partitions keeps back
+a sixth of each layer's capacity in place of the platform's quarter
+(``flow/common/fastroute.tcl``).
 
 The bumps stand on a grid of 50 um in x from x = 25 um and 56 um in y from
 y = 27.5 um, 36 sites, each with a VDD and a VSS pad of 16 um. The analysis
