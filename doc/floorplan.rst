@@ -185,8 +185,9 @@ supply bars. The pitches were halved from 5.4 um after the routed bank read
 current came down the one or two M5 straps that crossed each, and in the rows
 above the last M6 strap pair. An analysis of the routed bank with only its
 grid rebuilt (the signoff command's IR script on the new grid, same placement
-and power) gave 0.48% with these pitches, 0.61% with M5 left at 5.4 um and
-0.72% with only the macro straps added. The denser grid takes M3 and M4 tracks
+and power) gave 0.48% with these pitches, 0.61% with M5 left at 5.4 um (macro
+straps every 1.08 um) and 0.72% with only the macro straps added (runs,
+partition grid). The denser grid takes M3 and M4 tracks
 beside every strap's via stack, so global routing in the partitions keeps back
 a sixth of each layer's capacity in place of the platform's quarter
 (``flow/common/fastroute.tcl``).
