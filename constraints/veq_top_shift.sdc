@@ -52,6 +52,13 @@ set ignored_outputs [get_ports {ing_ready rsp_valid rsp_data* axi_awvalid axi_aw
 set_output_delay {*}$outside -max 2000 $ignored_outputs
 set_output_delay {*}$outside -min 0 $ignored_outputs
 
+# RESET SYNCHRONIZER
+# Test mode takes rst_n around the synchronizer (veq_top_reset: reset_sync_n = test_mode ? rst_n : sync_second),
+# and sync_first drives only sync_second, so in this mode neither flop's state reaches any register. Their
+# removal and hold checks against rst_n, which the tester holds while it shifts, are not wanted here; in
+# functional mode the synchronizer takes the release in either cycle (constraints/veq_top_func.sdc).
+set_false_path -hold -from [get_ports rst_n] -to [get_cells u_reset.sync_*]
+
 # SENSOR CROSSING
 # As in functional mode, the code holds for a reference period after code_toggle and is captured two cycles
 # after the synchronized toggle, so one clk period of the functional clock bounds code and code_toggle.
