@@ -4,35 +4,20 @@
 source $::env(FASTROUTE_TCL)
 
 # CLOCK ROUTING RULE
-# The upper levels of each tree, every clock net that drives buffers or clock gates, take double spacing on M4
-# to M6. The leaf nets keep the default rule: with the rule on every clock net, global routing of the bank took
-# its leaf nets around the crowded stash and stretched the register clock arrivals from 337-373 ps on the tree
-# step's estimate to 379-760 ps, where the upper levels alone gave 357-429 ps, as no rule did.
+# No clock net takes a non-default rule. With double spacing on M4 to M6 on every clock net, global routing of
+# the bank took its leaf nets around the crowded stash (register clock arrivals 379 to 760 ps against 337 to 373
+# on the tree step's estimate), and once the grid's M5 and M6 straps were every 2.7 um, the rule on the upper
+# nets alone did the same to them: the bank's s2_clk branch net took 283 um of guides with the rule against 148
+# um without it, the clk root net 139 against 97 um, and after repair a global-route arrival of 448 ps at an s2
+# register left -195 ps of hold that repair could not mend. A rule that an earlier route left on a net is
+# taken off.
 set block [ord::get_db_block]
-set rule [$block findNonDefaultRule veq_clock]
-if {$rule eq "NULL"} {
-  create_ndr -name veq_clock -spacing {M4 0.048 M5 0.048 M6 0.064}
-  set rule [$block findNonDefaultRule veq_clock]
-}
-set upper 0
-set leaves 0
+set cleared 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set leaf 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] ne "INPUT"} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [string match SDF* [$master getName]] || [string match DFF* [$master getName]]} {
-      set leaf 1
-      break
-    }
-  }
-  if {$leaf} {
+  if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL
-    incr leaves
-  } else {
-    $net setNonDefaultRule $rule
-    incr upper
+    incr cleared
   }
 }
-puts "Clock routing rule on $upper upper nets, default rule on $leaves leaf nets"
+puts "Clock routing rule taken off $cleared nets"
