@@ -113,12 +113,29 @@ trims and leaves the leaf means at 302.0 to 355.0 ps, on the same parasitics
 (``runs/partition_trees.rst``). The top's trunk takes the new mean from the
 partition's view session as before.
 
-The clock nets that drive buffers or clock gates get double spacing on M4 to
-M6 before global routing (``flow/common/clock_route.tcl``). The leaf nets keep
-the default rule, since with the rule on every clock net global routing took
-the bank's stash leaves around the crowded stash and stretched the register
-arrivals to 379 to 760 ps on its parasitics. The top's trunk is routed as an
-ordinary clock net (Routing, below).
+Before the trims, each leaf buffer that stands more than 10 um from the
+median of its registers' clock pins is moved to that median
+(``flow/common/clock_leaves.tcl``), and the net above it takes the distance.
+The tree builder places a level's buffers about the branch point of the level
+above, so that in the ring writer the leaf buffer of ``u_msi.g_entry[11]``
+stood 33 um west of all of its registers, across the write buffer files, and
+routing took that net 270 um around them against an estimate of 55 um, with
+530 ps of slew on the registers' clock pins. The step moves 158 leaf buffers
+in the bank and 160 in the ring writer (about 20 um each, runs of this
+closure round); the top's tree takes the same step.
+
+No clock net takes a non-default rule (``flow/common/clock_route.tcl``).
+Double spacing on every clock net took the bank's stash leaves around the
+crowded stash and stretched the register arrivals to 379 to 760 ps on the
+global route's parasitics. Kept on the upper nets alone, it did the same to
+those once the partitions' M5 and M6 straps were every 2.7 um: the bank's
+``s2_clk`` branch net took 283 um of global-route guides with the rule
+against 148 um without it, and an ``s2`` register's arrival of 448 ps left
+-195 ps of hold that repair could not mend. Without the rule the bank's worst
+hold before repair at global route is -21.6 ps and the ring writer's
+-10.9 ps. The clock nets therefore have no extra spacing against coupling; no
+check here measures crosstalk. The top's trunk is routed as an ordinary clock
+net (Routing, below).
 
 Port position
 -------------
