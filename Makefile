@@ -108,7 +108,7 @@ route_eco = VEQ_FLOW=1 VEQ_ODB_IN=$(call results,$(1))/5_2_route_drt.odb VEQ_ODB
   VEQ_DRC_OUT=$(BUILD)/reports/asap7/$(1)/base/5_route_drc_eco.rpt VEQ_SDC=constraints/$(1)_func.sdc \
   DONT_USE_CELLS='$(DONT_USE)' OR_SEED=$(OR_SEED) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(foreach v,SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION VEQ_ECO_NETS,$(v)='$(call orfs_var,$(1),$(v))') \
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION VEQ_ECO_NETS VEQ_ECO_SETUP_MARGIN,$(v)='$(call orfs_var,$(1),$(v))') \
   openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco.log 2>&1
 
 # $(1) design, $(2) database in its results, $(3) parasitics: placement or a SPEF in its results

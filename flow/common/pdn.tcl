@@ -28,7 +28,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 # The SRAM and register file supplies are M4 bars across each macro. The core's M5 straps crossed a register
 # file 8.4 um wide once or twice, and its whole current came down that one via column, so each macro has M5
 # straps of its own at 2.16 um, joined to the M6 straps above.
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 2.0 2.0 2.0} -default
+# The halo keeps the core's straps 2 um from a macro's pin edges only. Above and below a macro it cut the M5
+# straps short of the first rail, which then had no via over the macro's width: 24 cells of the bank on the VSS
+# rail at y = 39.96 um, under the register files, read up to 4.9 mV (0.70%, run of the 2.7 um grid's build).
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 R180 MX MY} -halo {2.0 0.0} -default
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}

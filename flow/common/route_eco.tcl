@@ -60,7 +60,13 @@ global_route -start_incremental
 # leaves in ::eco_bounds_undo the command that takes them off again.
 if {[info exists ::env(VEQ_ECO_BOUNDS_TCL)]} { source $::env(VEQ_ECO_BOUNDS_TCL) }
 repair_design
-repair_timing -setup -hold -sequence sizeup,swap -setup_margin $::env(SETUP_SLACK_MARGIN) \
+# VEQ_ECO_SETUP_MARGIN, where set, takes the place of SETUP_SLACK_MARGIN here: the changed nets are timed on
+# estimates, and routing them took back up to 22 ps of setup in the ring writer's round.
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+if {[info exists ::env(VEQ_ECO_SETUP_MARGIN)] && $::env(VEQ_ECO_SETUP_MARGIN) ne ""} {
+  set setup_margin $::env(VEQ_ECO_SETUP_MARGIN)
+}
+repair_timing -setup -hold -sequence sizeup,swap -setup_margin $setup_margin \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::eco_bounds_undo]} { eval $::eco_bounds_undo }
 report_worst_slack -max -digits 1

@@ -72,6 +72,9 @@ export DETAILED_ROUTE_END_ITERATION = 6
 # Nets that the round's router stopped on with DRT-1231 (a pin without an access point) in an earlier run are
 # named here to be routed again with the changed ones; a new placement starts with none.
 export VEQ_ECO_NETS =
+# The ring writer's round of the 2.7 um grid's build repaired setup to +10.1 ps on its estimates and read
+# -12.1 ps once the changed nets were routed and extracted, so the round aims 30 ps above zero.
+export VEQ_ECO_SETUP_MARGIN = 30
 
 # FINISH
 # The register files have no layout of their own.
