@@ -2,7 +2,7 @@ Partitions on the 2.7 um grid
 =============================
 
 Both partitions rebuilt from their floorplans at seven threads each, side by
-side (commit 77181cf with the fixes up to commit 1f6b0b1's clock rule): the
+side (commit 2f300a7): the
 grid at 2.7 um with macro straps (``runs/partition_grid.rst``), leaf clock
 buffers moved to their registers, the ring writer's ``scan_out[3]`` on a
 buffer of its own, slew repair in the route ECO, the shift floors on the
