@@ -84,6 +84,10 @@ if {[info exists ::env(VEQ_HOLD_SDC)] && $::env(VEQ_HOLD_SDC) ne ""} {
   foreach port {scan_en test_mode} {
     if {[llength [get_ports -quiet $port]]} { unset_case_analysis [get_ports $port] }
   }
+  # So do its port delays where the main constraints set none (the top's rst_n kept shift's 2 ns, and the
+  # round's last report read -2,343 ps from it).
+  unset_input_delay [all_inputs]
+  unset_output_delay [all_outputs]
   read_sdc $::env(VEQ_SDC)
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
