@@ -28,7 +28,10 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 10
+# Hold is repaired 30 ps above zero: with 10 ps here the extracted route of the build of commit 2f300a7 read
+# -7.5 ps at FF on 58 endpoints, and the ECO round that then put hold buffers into the routed top left 121
+# markers in the crowded rows west of the spine.
+repair_timing -hold -hold_margin 30
 detailed_placement -max_displacement {2000 200}
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $top_build/route_congestion_repair.rpt
