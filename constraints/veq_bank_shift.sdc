@@ -44,10 +44,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The top ignores the partition's functional outputs while the chains shift. Its functional inputs are not held:
 # the dispatch register in the top's west strip is in a chain and shifts with it, so the dispatch bus changes on
 # every shift edge, and no earlier than that register's fastest clock-to-output (31 ps at FF), as in functional
-# mode. Test mode takes the reset from the rst_n port past the top's synchronizer, so rst_n keeps no such floor.
+# mode. So does rst_n: test mode takes the top's rst_n port past its synchronizer, but each partition's reset
+# still comes from a register of the top's reset tree (veq_top_reset, bank_reset_q), which is in a chain too.
 set_input_delay {*}$outside -max 3000 [get_ports {rst_n dsp_*}]
-set_input_delay {*}$outside -min 30 [get_ports dsp_*]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -min 30 [get_ports {rst_n dsp_*}]
 set ignored_outputs [get_ports {ret_* init_done}]
 set_output_delay {*}$outside -max 3000 $ignored_outputs
 set_output_delay {*}$outside -min 0 $ignored_outputs

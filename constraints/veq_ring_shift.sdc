@@ -43,12 +43,13 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # FUNCTIONAL PORTS
 # The top and the tester ignore the outputs while the chains shift. The return bus is not held: the return
 # station register beside the north edge is in a chain and shifts with it, so the bus changes on every shift
-# edge, and no earlier than that register's fastest clock-to-output (31 ps at FF), as in functional mode. The
-# tester holds the AXI and sync inputs, and test mode takes the reset from the rst_n port past the top's
-# synchronizer.
-set held_inputs [get_ports {rst_n axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* sync_ready}]
-set_input_delay {*}$outside -max 3000 [get_ports ret_*]
-set_input_delay {*}$outside -min 30 [get_ports ret_*]
+# edge, and no earlier than that register's fastest clock-to-output (31 ps at FF), as in functional mode. So
+# does rst_n: test mode takes the top's rst_n port past its synchronizer, but the partition's reset still comes
+# from a register of the top's reset tree (veq_top_reset, ring_reset_q), which is in a chain too. The tester
+# holds the AXI and sync inputs.
+set held_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp* sync_ready}]
+set_input_delay {*}$outside -max 3000 [get_ports {rst_n ret_*}]
+set_input_delay {*}$outside -min 30 [get_ports {rst_n ret_*}]
 set_input_delay {*}$outside -max 3000 $held_inputs
 set_input_delay {*}$outside -min 0 $held_inputs
 set ignored_outputs [get_ports {crd_* rrsp_* init_done axi_awvalid axi_awid* axi_awaddr* axi_awsize* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready sync_valid sync_data*}]

@@ -72,18 +72,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# In shift mode the functional inputs have the floor of the registers that drive them at the top, which shift
-# too; the scan ports and the reset have none.
+# In shift mode the functional inputs and the reset have the floor of the registers that drive them at the top,
+# which shift too; the scan ports have none.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "clk"

@@ -96,18 +96,13 @@ output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
-# In shift mode the return bus has the floor of the return station register, which shifts too; the scan ports,
-# the reset and the inputs that the tester holds have none.
+# In shift mode the return bus and the reset have the floor of the top's registers that drive them, which shift
+# too; the scan ports and the inputs that the tester holds have none.
 [[timing.port]]
 name = "scan_*"
 modes = ["shift"]
 input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
-
-[[timing.port]]
-name = "rst_n"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
 
 [[timing.port]]
 name = "axi_*"
