@@ -1,18 +1,18 @@
 name,figure,value
 veq_bank,bench_latency_cycles,14
 veq_bank,bench_records_per_cycle,0.9961
-veq_bank,cell_area_um2,2714.65
+veq_bank,cell_area_um2,2690.29
 veq_bank,core_area_um2,11304.9
 veq_bank,die_area_um2,11304.9
 veq_bank,excepted_endpoints,0
 veq_bank,exceptions,4
-veq_bank,hold_slack_ns,-0.016179
+veq_bank,hold_slack_ns,0.007727
 veq_bank,period_ns,1.111
-veq_bank,power_mw,37.277
-veq_bank,setup_slack_ns,0.034394
+veq_bank,power_mw,37.2812
+veq_bank,setup_slack_ns,0.063739
 veq_bank,synth_cells,10950
 veq_bank,timed_endpoints,19377
-veq_bank,wire_length_um,177698
+veq_bank,wire_length_um,168735
 veq_ring,bench_latency_cycles,14
 veq_ring,bench_records_per_cycle,0.9961
 veq_ring,cell_area_um2,5640.03
