@@ -15,18 +15,18 @@ veq_bank,timed_endpoints,19377
 veq_bank,wire_length_um,168735
 veq_ring,bench_latency_cycles,14
 veq_ring,bench_records_per_cycle,0.9961
-veq_ring,cell_area_um2,5640.03
+veq_ring,cell_area_um2,5565.91
 veq_ring,core_area_um2,15030.8
 veq_ring,die_area_um2,15030.8
 veq_ring,excepted_endpoints,0
 veq_ring,exceptions,4
-veq_ring,hold_slack_ns,-0.022033
+veq_ring,hold_slack_ns,0.007525
 veq_ring,period_ns,1.111
-veq_ring,power_mw,51.092
-veq_ring,setup_slack_ns,0.022623
+veq_ring,power_mw,51.0353
+veq_ring,setup_slack_ns,-0.012147
 veq_ring,synth_cells,33205
 veq_ring,timed_endpoints,34760
-veq_ring,wire_length_um,278699
+veq_ring,wire_length_um,271645
 veq_top,bench_latency_cycles,14
 veq_top,bench_records_per_cycle,0.9961
 veq_top,cell_area_um2,1688.38

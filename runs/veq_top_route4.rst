@@ -1,0 +1,98 @@
+Top on the partitions of the 2.7 um grid
+========================================
+
+The top rebuilt on the routed views of the partitions' build of commit
+2f300a7 (``runs/partition_rebuild.rst``), with the top flow of commit a027bc9
+up to its route, six threads (``make TOP_ON=routed``). New in this build:
+``scan_en`` and ``test_mode`` free in the flow (no path starts at them, as in
+sign-off, where both are constant), so that repair builds ``scan_en``'s tree;
+a BUFx2 at every switching port (``buffer_ports``: 318 inputs, 463 outputs);
+leaf buffers moved to their registers (2 at the top); M5 straps every 5.4 um,
+partition M7 straps every 5.12 um and four rows of cuts in each M5 to M8
+stack.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - placement
+     - setup -13.0 ps on placement parasitics, +3.2 ps after repair on the
+       global route; dispatch arrivals 131.8 to 479.8 ps (bank 2), against
+       the 650 ps budget
+   * - tree
+     - partitions' mean arrival 510.8 ps; the top's leaf nets balanced to
+       497.7 to 518.5 ps; setup +16.3 ps, hold +7.6 ps (placement parasitics)
+   * - route
+     - repair on the global route: setup -1.2 to +2.5 ps, hold -1.6 to +10.0
+       ps (margin 10), 76 hold buffers; markers 6,208 1,251 858 27 5 5 0 in
+       22 min 46 s
+   * - ECO round (commit a6d2b4e)
+     - extracted before: setup +20.3 ps, hold -7.5 ps at FF (58 endpoints);
+       70 + 3 hold buffers (func, then shift); 146 nets to route again; the
+       router stopped at its third pass on a pin without an access point
+       (``u_ingress.ingress_data[216]`` SE, net2557), the script took that
+       net's wires off and started it again, and the markers went 287 242
+       231 121 121 121 121 121 121 121 121: M2 and M3 shorts and end-of-line
+       spacing beside the new hold buffers west of the spine (x 49 to 115 um,
+       y 100 to 121 um)
+   * - final (``TOP_ECO=0``, commit dba7a99)
+     - the route without the ECO round, 0 markers
+
+A first ECO round of the same route (commit ff8ca2c) held a dispatch bound
+of 630 ps from the clock source, which with the tree built read every dispatch
+path 219 ps short; it resized 1,847 cells, rerouted 1,993 nets, stopped on the
+same pin and stood at 1,843 markers after six passes of its restart, and was
+stopped. The bound now counts from each bank's mean register arrival
+(commit 3fda50b).
+
+Sign-off run (04:20)
+--------------------
+
+SIGNOFF FAIL, 23 checks passed. Electrical, clocks and DRC passed and failed
+only on their stale pending rows (since removed); DRC has no M6.W.2 or
+V7.M7.EN.1 marker now. Open: ``slack`` (hold -7.5 ps at FF in both modes,
+``u_flow.sync_done_q`` to ``u_response.g_slot[5].word_q[48]`` SI, 13
+endpoints), ``ir`` (VDD within 2%; VSS 2.73% at place7270, 197.8 and
+124.7 um, from 3.36%) and ``levels``; ``record`` failed as the run was not
+recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - veq_top
+   * - setup at SS, hold at FF
+     - +28.7 ps, -7.5 ps
+   * - clock latency, skew, slew at TT (top level)
+     - 466.8 ps, 42.0 ps, 30.8 ps
+   * - power at the workload, all levels
+     - 209.2 mW
+   * - placed cells, utilization
+     - 12,586, 62.7%
+   * - detailed route markers, DRC
+     - 0, pass
+
+Flat timing (make flat-timing)
+------------------------------
+
+::
+
+   FLAT func SS setup WNS -18.2 ps TNS -19.5 ps, 2 failing endpoints
+   FLAT func SS hold WNS 11.7 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT func FF setup WNS 255.8 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT func FF hold WNS -7.5 ps TNS -177.1 ps, 72 failing endpoints
+   FLAT shift SS setup WNS 565.3 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT shift SS hold WNS 11.7 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT shift FF setup WNS 819.7 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT shift FF hold WNS -7.5 ps TNS -177.1 ps, 72 failing endpoints
+   CROSSING func SS setup -18.2 ps u_ring to top: u_ring/u_count.pending[71]$_SDFF_PN0_/QN -> scan_out[6]
+   CROSSING func FF hold 8.7 ps u_ring to top: u_ring/u_pipe.rrsp_data[57]$_SDFF_PP0_/QN -> u_response.rrsp_data_q[57]$_DFF_P_/D
+
+The functional setup miss is a scan chain's tail in functional mode, from the
+ring writer to the west edge's ``scan_out[6]`` against the top's 300 ps
+outside; the top alone, on the ring writer's view, read +28.7 ps. The
+reset synchronizer's removal in shift mode no longer fails.

@@ -56,22 +56,33 @@ case. `.ci/run` calls it.
 
 ## Status
 
-Every level was rebuilt in this session: both partitions from their
-clock-tree step (commit 30cd0a7, with the route ECO stage), and the top on
-their routed views with its own timing at SS and FF (commit 4fde88f for the
-top's scripts; runs of 21:40 for the partitions and 22:25 for the top). The
-design is not signed off. Every level now passes gatesim, equiv, rtl, lvs,
-routing and grid. What fails stands in `signoff/pending` with its figure and
-cause: IR drop at every level, hold in scan shift mode in the partitions and
--14.1 ps at FF in the top, clock-pin slew on leaf nets that routing detoured
-around crowded regions, slew (the top's unbuffered `scan_en` and ports), flat
-insertion delay and skew, and port budgets at some bank placements. No
-level gives SIGNOFF PASS: both partitions read SIGNOFF OPEN (25 checks
-passed, runs of 22:38 after the stale rows were removed), and the top read
-SIGNOFF FAIL (21 passed) in a run that still met stale rows and lacked rows
-for its clocks, DRC and levels misses, which now stand in the pending list.
-Release 1.0 is not declared. Bench figures come
-from commit 9ebec8e and were confirmed after every bench change since.
+The design is not signed off. Both partitions were rebuilt from their
+floorplans on a denser supply grid, with their leaf clock buffers moved to
+their registers and no routing rule on clock nets (build of commit 2f300a7,
+`runs/partition_rebuild.rst`), and the top was rebuilt on their routed views
+with port buffers, a `scan_en` buffer tree and doubled M5 and M7 straps (top
+flow of commit a027bc9 up to its route; final stage of commit dba7a99 with
+`TOP_ECO=0`, since the ECO round's reroute stayed at 121 markers;
+`runs/veq_top_route4.rst`). Sign-off runs: bank 04:38
+and ring writer 04:38 (recorded), top 04:20.
+
+- `veq_bank`: SIGNOFF OPEN, 27 checks passed; open only `ir` (VSS 0.70%
+  against the 0.5% share, on one rail under the register files).
+- `veq_ring`: SIGNOFF OPEN, 27 checks passed; open only `slack` (setup
+  -12.1 ps at SS on 9 endpoints).
+- `veq_top`: SIGNOFF FAIL, 23 checks passed; open `slack` (hold -7.5 ps at
+  FF on 13 endpoints), `ir` (VSS 2.73% against 2%) and `levels`; the other
+  failures were pending rows that no longer fail (electrical, clocks, DRC),
+  since taken out, and `record` (the top's run was not recorded).
+
+Commit 598f9f8 and later hold the fixes for the two partition misses (the
+macro grid's halo, and a route ECO that aims 30 ps above zero for setup). A
+build of them in a separate folder passed the bank's `ir` (signoff run with
+`--only ir`) and gave the ring writer +24.9 ps of setup after its ECO round;
+its full run then missed hold by 1.0 ps at SS (`ret_data[110]`) and by
+6.4 ps at FF in shift from `rst_n`, whose shift floor the constraints now
+state. Those builds have no top yet. Bench figures come from commit 9ebec8e
+and were confirmed after every bench change since.
 
 ![veq_top routed: three banks in the north row; a bank, the sensor and the ring writer in the south row; the spine between them](runs/img/veq_top_routed.png)
 
@@ -79,26 +90,25 @@ from commit 9ebec8e and were confirmed after every bench change since.
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
-| setup slack at SS, extracted | >= 0 | bank +34.4 ps, ring writer +22.6 ps, top met | `signoff run` of each level |
-| hold slack, extracted | >= 0 | partitions met in func, -16.2 / -22.0 ps in shift; top -14.1 ps at FF (missed) | `signoff run` of each level |
-| flat timing, func | >= 0 | SS setup +17.8 ps, hold +13.7 ps; FF hold -14.1 ps (missed) | `make flat-timing` |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 634.3 ps at a detoured ring writer leaf; banks 566.9 ps (missed) | `make top-clock-latency`, SS |
-| clock skew across both levels | <= 100 ps | 186.6 ps (missed) | same |
-| static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank 1.42 / 1.16%, ring writer 1.04 / 1.07%, top 2.69 / 3.36% (missed) | `signoff run`, ir |
-| `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` |
-| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 127.5 ps (trim, FF) | `make sensor-timing` |
+| setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +28.7 ps | `signoff run`, bank and ring writer 04:38, top 04:20 |
+| hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top -7.5 ps at FF (missed, 13 endpoints) | same |
+| clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 30.8 ps | same, clocks |
+| flat timing, both modes, SS and FF | >= 0 | see runs/veq_top_route4.rst | `make flat-timing` |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | see runs/veq_top_route4.rst | `make top-clock-latency` on the routed levels |
+| static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank VDD within, VSS 0.70% (missed); ring writer 0.47%; top VDD within, VSS 2.73% (missed) | `signoff run`, ir |
+| `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only (run of 22:25; stack unchanged, `make vdd-sns-stack` passes on this build) | top `signoff run`, ir |
 | sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
-| SLVT share | <= 28% | 0% of 105,369 cells | `make vt-share` |
-| utilization | | bank 57.1%, ring writer 56.8%, top 62.4% | `make utilization` |
-| partition detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 | runs/partition_route.rst |
-| power at the workload | | bank 37.3 mW, ring writer 51.1 mW | `signoff run`, power |
+| SLVT share | <= 28% | 0% of 104,451 cells | `make vt-share` |
+| utilization | | bank 56.9%, ring writer 56.3%, top 62.5% | `make utilization` |
+| detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 (route without the ECO round) | runs/partition_rebuild.rst, runs/veq_top_route4.rst |
+| power at the workload | | bank 37.3 mW, ring writer 51.0 mW, top 209.2 mW in all | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
 | mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
 
-The top's sign-off run, the flat checks and the own checks were run by hand in
-the order that `make signoff` runs them, on this session's stage results. A
-`make signoff` from a clean checkout has not been run.
+The sign-off runs and the project's checks were run by hand, in the order
+that `make signoff` runs them, on this session's stage results. A `make
+signoff` from a clean checkout has not been run.
 
 ## RTL freeze
 
@@ -133,9 +143,14 @@ Closed:
   (`doc/budgets.rst`), and the flow at every level from synthesis to GDS,
   with a route ECO stage that keeps every unchanged net's wires
   (runs/route_eco.rst).
-- The partitions' trees trimmed to within 35 ps of their latest leaf, the
-  clock routing rule on their upper levels, and the bottom row dropped so
-  that every cell reaches VSS (runs/partition_trees.rst).
+- The partitions' trees trimmed to within 35 ps of their latest leaf, leaf
+  buffers moved to their registers, no routing rule on clock nets, the
+  bottom row dropped so that every cell reaches VSS, and a supply grid at
+  2.7 um with macro straps (runs/partition_trees.rst,
+  runs/partition_grid.rst, runs/partition_rebuild.rst). Partition
+  electrical, clocks and shift-mode hold now pass, and so do the top's
+  electrical (port buffers, `scan_en` tree), clocks and DRC (four rows of
+  cuts in the M5 to M8 stacks).
 - `make test` as described above (1,224 s from a clean clone of commit
   f6e2649 with an empty HOME).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
@@ -146,23 +161,27 @@ Closed:
 
 Open (each miss stands in `signoff/pending`):
 
-- Partitions: IR drop at the register files against the 0.5% share, hold in
-  shift mode (the flow repairs hold with the functional constraints only),
-  clock-pin slew on leaf nets that routing took around the crowded stash and
-  MSI table (up to 4.9 times their estimate, `make clock-routes`), slew on a
-  few repaired nets, and `scan_out[3]` of the ring writer without a port
-  buffer.
-- The top: `scan_en` needs a buffer tree and the ports need port buffers
-  (electrical), hold at FF, the reset synchronizer's removal in shift, IR
-  drop against its 2% share, and five clock pins over the slew limit.
-- Flat insertion delay and skew, which the detoured leaf nets dominate, and
-  port budgets that miss at banks 0 and 2 and at the ring writer.
+- `veq_bank` IR: VSS 0.70% on one rail under the register files, which the
+  macro grid's halo left without vias; fixed in commit 598f9f8 and passed in
+  a build of it, not yet in the landed build.
+- `veq_ring` setup: -12.1 ps at SS; the ECO round now aims at +30 ps and
+  gave +24.9 ps in the later build, whose sign-off run then missed hold by
+  1.0 ps at SS.
+- `veq_top` hold: -7.5 ps at FF on 13 endpoints. The route now repairs hold
+  30 ps above zero (commit 417fa66); a route of that, in a separate folder,
+  finished with 0 markers and has not had its sign-off run.
+- `veq_top` IR: VSS 2.73% against 2% in the spine, 30 um from the nearest
+  VSS bumps; bump plan and mesh not revisited.
+- `veq_top` levels: the partitions are not PASS.
+- The top's ECO round (`TOP_ECO=1`, the default) rerouted 146 nets with 121
+  markers left after ten passes, after a restart on a pin without an access
+  point; the landed top was taken without it.
 - `make check-abstracts` finds partition wires beside a pin inside its
-  opening; the top's DRC decides whether they meet a top wire.
+  opening; the top's DRC and LVS pass on the merged GDS.
+- `make clock-routes` finds one bank leaf net at 1.53 times its estimate.
+- Flat timing, flat insertion delay and skew, port budgets and the hold
+  listing by class on this build: see runs/veq_top_route4.rst.
 - `make signoff` has not been run end to end from a clean checkout.
-- The worst hold endpoints of each level by class, which the closure work asks
-  for, are not listed: a first script crashed in sta on the flat design and
-  was dropped.
 - Release 1.0 is not declared.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
@@ -176,8 +195,6 @@ Known weaknesses, found by reasoning or by probes and not yet answered:
   uncovered branch.
 - Mutant survivors that no short test reached are listed in `runs/ci.rst`; one
   (a clock gate's test pin in bank 0) is answered by reasoning, not a proof.
-- The bank 2 `dsp_` paths sat 12 ps inside their 650 ps budget in the previous
-  build; not yet measured on this one.
 - The clock plan review's findings CK2 (the SS balance does not hold at FF
   between wire and cells), CK3 (the top's gated registers untimed in shift in
   OpenSTA) and CK5 (two splits of the 560 ps) are open
