@@ -96,3 +96,30 @@ The functional setup miss is a scan chain's tail in functional mode, from the
 ring writer to the west edge's ``scan_out[6]`` against the top's 300 ps
 outside; the top alone, on the ring writer's view, read +28.7 ps. The
 reset synchronizer's removal in shift mode no longer fails.
+
+Flat clock and budgets
+----------------------
+
+``make top-clock-latency`` with ``LATENCY_DIR`` on the sign-off runs' final
+netlists and SS parasitics::
+
+   LEVEL top        2240 pins, mean 505.8 ps, from 472.1 to 517.8 ps
+   LEVEL u_bank0    4391 pins, mean 496.5 ps, from 470.2 to 570.9 ps, clk pin 211.6 ps, mean 284.9 ps inside
+   LEVEL u_bank2    4391 pins, mean 522.5 ps, from 496.2 to 597.0 ps, clk pin 237.8 ps, mean 284.7 ps inside
+   LEVEL u_ring     8091 pins, mean 475.3 ps, from 450.8 to 525.0 ps, clk pin 174.5 ps, mean 300.8 ps inside
+   LATENCY 597.0 ps at u_bank2/u_stash.g_entry[7].fields[8]$_DFF_P_/CLK (limit 560)
+   SKEW 146.2 ps, earliest 450.8 ps at u_ring/u_pipe.buffer_data[160]$_DFF_P_/CLK (limit 100)
+
+On the tree step's placement parasitics the same check reads 539.0 ps and
+68.1 ps and passes: the routed trunk reaches bank 2 26 ps after banks 0, 1
+and 3 and the ring writer 37 ps before them, against 13 ps and -27 ps on the
+estimate.
+
+``make port-budgets`` (SS and FF, flat)::
+
+   BUDGET SS u_bank2 dsp_* in   max  685.1 ps of  650, margin  -35.1 at u_bank2/dsp_data[104]
+   BUDGET SS u_bank0 ret_* out  max  707.9 ps of  700, margin   -7.9 at u_bank0/ret_valid
+   BUDGET SS u_ring rrsp_* out  min  -65.5 ps of    0, margin  -65.5 at u_ring/rrsp_data[4]
+   BUDGET FF u_bank2 rst_n in   min   -9.7 ps of   30, margin  -39.7 at u_bank2/rst_n
+   BUDGET FF u_bank3 dsp_* in   min    9.7 ps of   30, margin  -20.3 at u_bank3/dsp_valid
+   BUDGET FF u_ring axi_* in   max  507.0 ps of  490, margin  -17.0 at u_ring/axi_awready

@@ -93,8 +93,9 @@ and were confirmed after every bench change since.
 | setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +28.7 ps | `signoff run`, bank and ring writer 04:38, top 04:20 |
 | hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top -7.5 ps at FF (missed, 13 endpoints) | same |
 | clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 30.8 ps | same, clocks |
-| flat timing, both modes, SS and FF | >= 0 | see runs/veq_top_route4.rst | `make flat-timing` |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | see runs/veq_top_route4.rst | `make top-clock-latency` on the routed levels |
+| flat timing, both modes, SS and FF | >= 0 | func SS setup -18.2 ps (a chain tail to `scan_out[6]`, missed); FF hold -7.5 ps (missed); SS hold +11.7 ps; shift SS passes | `make flat-timing`, this build |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 597.0 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
+| clock skew across both levels | <= 100 ps | 146.2 ps (missed; 68.1 on the tree step's parasitics) | same |
 | static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank VDD within, VSS 0.70% (missed); ring writer 0.47%; top VDD within, VSS 2.73% (missed) | `signoff run`, ir |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only (run of 22:25; stack unchanged, `make vdd-sns-stack` passes on this build) | top `signoff run`, ir |
 | sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
@@ -179,8 +180,9 @@ Open (each miss stands in `signoff/pending`):
 - `make check-abstracts` finds partition wires beside a pin inside its
   opening; the top's DRC and LVS pass on the merged GDS.
 - `make clock-routes` finds one bank leaf net at 1.53 times its estimate.
-- Flat timing, flat insertion delay and skew, port budgets and the hold
-  listing by class on this build: see runs/veq_top_route4.rst.
+- Flat timing (functional setup on a chain tail, FF hold), flat insertion
+  delay and skew (bank 2's trunk arrival and each bank's own spread), and
+  port budgets (bank 2 `dsp_` 35.1 ps over at SS, min budgets at FF).
 - `make signoff` has not been run end to end from a clean checkout.
 - Release 1.0 is not declared.
 
