@@ -98,6 +98,7 @@ and were confirmed after every bench change since.
 | clock skew across both levels | <= 100 ps | 146.2 ps (missed; 68.1 on the tree step's parasitics) | same |
 | static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank VDD within, VSS 0.70% (missed); ring writer 0.47%; top VDD within, VSS 2.73% (missed) | `signoff run`, ir |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only (run of 22:25; stack unchanged, `make vdd-sns-stack` passes on this build) | top `signoff run`, ir |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 91.4 ps (trim, FF); code and toggle within their bound | `make sensor-timing`, this build |
 | sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
 | SLVT share | <= 28% | 0% of 104,451 cells | `make vt-share` |
 | utilization | | bank 56.9%, ring writer 56.3%, top 62.5% | `make utilization` |
