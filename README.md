@@ -184,6 +184,10 @@ Open (each miss stands in `signoff/pending`):
 - Flat timing (functional setup on a chain tail, FF hold), flat insertion
   delay and skew (bank 2's trunk arrival and each bank's own spread), and
   port budgets (bank 2 `dsp_` 35.1 ps over at SS, min budgets at FF).
+- The hold listing by level and class (`make hold-classes`,
+  runs/hold_classes.txt) lists the top's worst endpoints at -6.4 ps, where
+  `make flat-timing` reads -7.5 ps; why its path selection misses the worst
+  one is not yet known.
 - `make signoff` has not been run end to end from a clean checkout.
 - Release 1.0 is not declared.
 
