@@ -39,11 +39,13 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives. On the routed build of this session
-the flat insertion delay from the ``clk`` pin is 634.3 ps and the skew 186.6 ps
-at SS (``make top-clock-latency``), both over the specification's limits
-because of one detoured leaf net in the ring writer; the banks' registers
-arrive from 450.1 to 566.9 ps. These figures will move, so the chip should
+latency that the block's Liberty gives. On the routed build of commit 2f300a7
+the flat insertion delay from the ``clk`` pin is 597.0 ps and the skew
+146.2 ps at SS (``make top-clock-latency`` on the sign-off runs' parasitics),
+both over the specification's limits: bank 2's clock pin is reached about
+26 ps after the other banks', and each bank's own registers spread over
+about 100 ps (470.2 to 570.9 ps at bank 0); the ring writer's registers
+arrive from 450.8 to 525.0 ps. These figures will move, so the chip should
 take the latency from the Liberty of the release it integrates.
 
 Views
