@@ -153,8 +153,8 @@ Closed:
   electrical, clocks and shift-mode hold now pass, and so do the top's
   electrical (port buffers, `scan_en` tree), clocks and DRC (four rows of
   cuts in the M5 to M8 stacks).
-- `make test` as described above (1,224 s from a clean clone of commit
-  f6e2649 with an empty HOME).
+- `make test` as described above (1,338 s from a clean clone of commit
+  b7a14b4 with an empty HOME, `.ci/run`).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts` (every partition wire obstructed in
   the top's abstracts, pins open), `make clock-routes` (routed clock length
