@@ -29,16 +29,16 @@ veq_ring,timed_endpoints,34760
 veq_ring,wire_length_um,271645
 veq_top,bench_latency_cycles,14
 veq_top,bench_records_per_cycle,0.9961
-veq_top,cell_area_um2,1688.38
+veq_top,cell_area_um2,2009.18
 veq_top,core_area_um2,99958.1
 veq_top,die_area_um2,99958.1
-veq_top,excepted_endpoints,58
-veq_top,exceptions,10
-veq_top,hold_slack_ns,-0.069804
+veq_top,excepted_endpoints,60
+veq_top,exceptions,11
+veq_top,hold_slack_ns,0.001643
 veq_top,max_delays_ns,1.111
 veq_top,period_ns,1.111
-veq_top,power_mw,209.131
-veq_top,setup_slack_ns,0.069673
+veq_top,power_mw,209.421
+veq_top,setup_slack_ns,0.012859
 veq_top,synth_cells,6101
 veq_top,timed_endpoints,13035
-veq_top,wire_length_um,292534
+veq_top,wire_length_um,299506
