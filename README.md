@@ -61,19 +61,21 @@ floorplans on a denser supply grid, with their leaf clock buffers moved to
 their registers and no routing rule on clock nets (build of commit 2f300a7,
 `runs/partition_rebuild.rst`), and the top was rebuilt on their routed views
 with port buffers, a `scan_en` buffer tree and doubled M5 and M7 straps (top
-flow of commit a027bc9 up to its route; final stage of commit dba7a99 with
-`TOP_ECO=0`, since the ECO round's reroute stayed at 121 markers;
-`runs/veq_top_route4.rst`). Sign-off runs: bank 04:38
-and ring writer 04:38 (recorded), top 04:20.
+flow of commit a027bc9 up to its tree; route of commit 417fa66, which repairs
+hold 30 ps above zero, and final stage with `TOP_ECO=0`, since the ECO
+round's reroute of the first route stayed at 121 markers;
+`runs/veq_top_route4.rst`). Sign-off runs, all recorded: bank and ring
+writer 04:38, top 05:16.
 
 - `veq_bank`: SIGNOFF OPEN, 27 checks passed; open only `ir` (VSS 0.70%
   against the 0.5% share, on one rail under the register files).
 - `veq_ring`: SIGNOFF OPEN, 27 checks passed; open only `slack` (setup
   -12.1 ps at SS on 9 endpoints).
-- `veq_top`: SIGNOFF FAIL, 23 checks passed; open `slack` (hold -7.5 ps at
-  FF on 13 endpoints), `ir` (VSS 2.73% against 2%) and `levels`; the other
-  failures were pending rows that no longer fail (electrical, clocks, DRC),
-  since taken out, and `record` (the top's run was not recorded).
+- `veq_top`: SIGNOFF FAIL, 26 checks passed; open `ir` (VSS 2.73% against
+  2%) and `levels` (the partitions are OPEN); its one failure was the pending
+  row for hold, which no longer fails and has been taken out. The first top
+  of this build, routed with hold repaired at 10 ps, read hold -7.5 ps at FF
+  (run of 04:20).
 
 Commit 598f9f8 and later hold the fixes for the two partition misses (the
 macro grid's halo, and a route ECO that aims 30 ps above zero for setup). A
@@ -90,8 +92,8 @@ and were confirmed after every bench change since.
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
-| setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +28.7 ps | `signoff run`, bank and ring writer 04:38, top 04:20 |
-| hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top -7.5 ps at FF (missed, 13 endpoints) | same |
+| setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +12.9 ps | `signoff run`, bank and ring writer 04:38, top 05:16 |
+| hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top +1.6 ps | same |
 | clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 30.8 ps | same, clocks |
 | flat timing, both modes, SS and FF | >= 0 | func SS setup -18.2 ps (a chain tail to `scan_out[6]`, missed); FF hold -7.5 ps (missed); SS hold +11.7 ps; shift SS passes | `make flat-timing`, this build |
 | insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 597.0 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
@@ -102,8 +104,8 @@ and were confirmed after every bench change since.
 | sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
 | SLVT share | <= 28% | 0% of 104,451 cells | `make vt-share` |
 | utilization | | bank 56.9%, ring writer 56.3%, top 62.5% | `make utilization` |
-| detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 (route without the ECO round) | runs/partition_rebuild.rst, runs/veq_top_route4.rst |
-| power at the workload | | bank 37.3 mW, ring writer 51.0 mW, top 209.2 mW in all | `signoff run`, power |
+| detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 (route with hold at 30 ps, no ECO round) | runs/partition_rebuild.rst, runs/veq_top_route4.rst |
+| power at the workload | | bank 37.3 mW, ring writer 51.0 mW, top 209.4 mW in all | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
 | mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
@@ -169,9 +171,6 @@ Open (each miss stands in `signoff/pending`):
 - `veq_ring` setup: -12.1 ps at SS; the ECO round now aims at +30 ps and
   gave +24.9 ps in the later build, whose sign-off run then missed hold by
   1.0 ps at SS.
-- `veq_top` hold: -7.5 ps at FF on 13 endpoints. The route now repairs hold
-  30 ps above zero (commit 417fa66); a route of that, in a separate folder,
-  finished with 0 markers and has not had its sign-off run.
 - `veq_top` IR: VSS 2.73% against 2% in the spine, 30 um from the nearest
   VSS bumps; bump plan and mesh not revisited.
 - `veq_top` levels: the partitions are not PASS.
