@@ -123,3 +123,19 @@ estimate.
    BUDGET FF u_bank2 rst_n in   min   -9.7 ps of   30, margin  -39.7 at u_bank2/rst_n
    BUDGET FF u_bank3 dsp_* in   min    9.7 ps of   30, margin  -20.3 at u_bank3/dsp_valid
    BUDGET FF u_ring axi_* in   max  507.0 ps of  490, margin  -17.0 at u_ring/axi_awready
+
+Route with hold at 30 ps (the landed top)
+-----------------------------------------
+
+The same tree database, routed again with the route step of commit 417fa66,
+which repairs hold 30 ps above zero on the global route's parasitics
+(``make TOP_ON=routed TOP_ECO=0``, eight threads, in a separate folder and
+then put in place of the first): 2,241 hold buffers, setup +1.5 ps and hold
++29.0 ps on the global route; markers 6,402 1,336 1,039 35 1 1 0 in
+23 min 15 s.
+
+Its sign-off run (05:16, recorded) passed 26 checks, electrical, clocks,
+DRC, LVS and routing among them, with setup +12.9 ps at SS and hold +1.6 ps;
+its one failure was the pending row for hold, which no longer fails and was
+taken out. Open: ``ir`` (VSS 2.73% at the same place7270) and ``levels``.
+A second run with the row removed was started at 05:53.
