@@ -139,3 +139,20 @@ DRC, LVS and routing among them, with setup +12.9 ps at SS and hold +1.6 ps;
 its one failure was the pending row for hold, which no longer fails and was
 taken out. Open: ``ir`` (VSS 2.73% at the same place7270) and ``levels``.
 A second run with the row removed was started at 05:53.
+
+The project's checks on this top (partitions' runs of 04:38, the top's of
+05:16, copied aside for the flat ones)::
+
+   FLAT func SS setup WNS -21.4 ps TNS -22.6 ps, 2 failing endpoints
+   FLAT func SS hold WNS 27.9 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT func FF hold WNS 1.6 ps TNS 0.0 ps, 0 failing endpoints
+   FLAT shift SS setup WNS 554.2 ps; hold WNS 27.9 ps
+   FLAT shift FF setup WNS 814.7 ps; hold WNS 1.6 ps
+   LATENCY 596.2 ps at u_bank2/u_stash.g_entry[7].fields[8]$_DFF_P_/CLK (limit 560)
+   SKEW 145.6 ps, earliest 450.6 ps at u_ring/u_pipe.buffer_data[160]$_DFF_P_/CLK (limit 100)
+   BUDGET SS u_bank2 dsp_* in   max  690.0 ps of  650, margin  -40.0 at u_bank2/dsp_data[120]
+   BUDGET SS u_ring axi_* in   max  554.9 ps of  490, margin  -64.9 at u_ring/axi_awready
+   SENSOR FF trim hold slack 92.9 ps (library 25.0 ps); PASS sensor interface at SS and at FF
+   PASS veq_top: 27840 scan flops in 16 chains; XCHECK PASS no X or Z on the control outputs
+   PASS keep-out, VDD_SNS stack, SLVT 0 of 106,616 cells, utilization (top 62.7%)
+   FAIL clock-routes: one bank leaf net at 1.53; FAIL check-abstracts (pin openings)

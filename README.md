@@ -95,15 +95,15 @@ and were confirmed after every bench change since.
 | setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +12.9 ps | `signoff run`, bank and ring writer 04:38, top 05:16 |
 | hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top +1.6 ps | same |
 | clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 30.8 ps | same, clocks |
-| flat timing, both modes, SS and FF | >= 0 | func SS setup -18.2 ps (a chain tail to `scan_out[6]`, missed); FF hold -7.5 ps (missed); SS hold +11.7 ps; shift SS passes | `make flat-timing`, this build |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 597.0 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
-| clock skew across both levels | <= 100 ps | 146.2 ps (missed; 68.1 on the tree step's parasitics) | same |
+| flat timing, both modes, SS and FF | >= 0 | func SS setup -21.4 ps (a chain tail to `scan_out[6]`, missed); hold met in both modes at SS and FF (least +1.6 ps at FF); shift met | `make flat-timing`, this build |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 596.2 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
+| clock skew across both levels | <= 100 ps | 145.6 ps (missed; 68.1 on the tree step's parasitics) | same |
 | static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank VDD within, VSS 0.70% (missed); ring writer 0.47%; top VDD within, VSS 2.73% (missed) | `signoff run`, ir |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only (run of 22:25; stack unchanged, `make vdd-sns-stack` passes on this build) | top `signoff run`, ir |
-| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 91.4 ps (trim, FF); code and toggle within their bound | `make sensor-timing`, this build |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 92.9 ps (trim, FF); code and toggle within their bound | `make sensor-timing`, this build |
 | sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
-| SLVT share | <= 28% | 0% of 104,451 cells | `make vt-share` |
-| utilization | | bank 56.9%, ring writer 56.3%, top 62.5% | `make utilization` |
+| SLVT share | <= 28% | 0% of 106,616 cells | `make vt-share` |
+| utilization | | bank 56.9%, ring writer 56.3%, top 62.7% | `make utilization` |
 | detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 (route with hold at 30 ps, no ECO round) | runs/partition_rebuild.rst, runs/veq_top_route4.rst |
 | power at the workload | | bank 37.3 mW, ring writer 51.0 mW, top 209.4 mW in all | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
@@ -180,9 +180,10 @@ Open (each miss stands in `signoff/pending`):
 - `make check-abstracts` finds partition wires beside a pin inside its
   opening; the top's DRC and LVS pass on the merged GDS.
 - `make clock-routes` finds one bank leaf net at 1.53 times its estimate.
-- Flat timing (functional setup on a chain tail, FF hold), flat insertion
-  delay and skew (bank 2's trunk arrival and each bank's own spread), and
-  port budgets (bank 2 `dsp_` 35.1 ps over at SS, min budgets at FF).
+- Flat timing (functional setup -21.4 ps on a chain tail to `scan_out[6]`),
+  flat insertion delay and skew (596.2 and 145.6 ps: bank 2's trunk arrival
+  and each bank's own spread), and port budgets (bank 2 `dsp_` 40.0 ps over
+  at SS, the ring writer's AXI and sync ports, min budgets).
 - The hold listing by level and class (`make hold-classes`,
   runs/hold_classes.txt) lists the top's worst endpoints at -6.4 ps, where
   `make flat-timing` reads -7.5 ps; why its path selection misses the worst
