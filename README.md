@@ -185,10 +185,10 @@ Open (each miss stands in `signoff/pending`):
   and each bank's own spread), and port budgets (bank 2 `dsp_` 40.0 ps over
   at SS, the ring writer's AXI and sync ports, min budgets).
 - The hold listing by level and class (`make hold-classes`,
-  runs/hold_classes.txt, on the first top of this build, run of 04:20) lists
-  the top's worst endpoints at -6.4 ps, where `make flat-timing` read
-  -7.5 ps on the same design; why its path selection misses the worst one is
-  not yet known. It has not been run on the landed top.
+  runs/hold_classes.txt) lists the landed top's worst endpoint at +1.6 ps,
+  as flat timing does. On the first top of this build it listed -6.4 ps where
+  flat timing read -7.5 ps; why its path selection missed that endpoint is
+  not yet known.
 - `make signoff` has not been run end to end from a clean checkout.
 - Release 1.0 is not declared.
 
