@@ -179,13 +179,16 @@ counted on top.
 Measured at the four placements
 -------------------------------
 
-The routed build of this session (the top's sign-off run of 22:25, parasitics
-extracted at each level) gives, from ``make port-budgets``, the top's side of
-each pin group against the set above. A negative margin is a miss, and each
-miss stands in the pending list under ``veq_top_port_budgets``. One set does
-not yet hold at every placement. Bank 2's ``dsp_`` paths, the longest from the
-dispatch register, arrive at 689.3 ps against their 650 ps budget at SS, 39.3 ps
-over, where the previous build left them 12 ps inside.
+The landed build (partitions of commit 2f300a7, the top routed with hold at
+30 ps, its sign-off run of 05:16, parasitics extracted at each level) gives,
+from ``make port-budgets``, the top's side of each pin group against the set
+above; ``scripts/budget_table.py`` writes the table from the check's output.
+A negative margin is a miss, and each miss stands in the pending list under
+``veq_top_port_budgets``. One set does not yet hold at every placement. Bank
+2's ``dsp_`` paths, the longest from the dispatch register, arrive at
+690.0 ps against their 650 ps budget at SS, 40.0 ps over (689.3 ps in the
+build before, and 12 ps inside in the one before that), and the top's hold
+buffers took the ring writer's AXI and sync inputs 44 to 65 ps past theirs.
 
 .. list-table::
    :header-rows: 1
@@ -201,107 +204,107 @@ over, where the previous build left them 12 ps inside.
      - ``u_bank0``
      - ``dsp_*`` in
      - max
-     - 299.2
+     - 308.5
      - 650
-     - 350.8
+     - 341.5
    * - SS
      - ``u_bank0``
      - ``dsp_*`` in
      - min
-     - 63.2
+     - 89.5
      - 30
-     - 33.2
+     - 59.5
    * - SS
      - ``u_bank0``
      - ``ret_*`` out
      - max
-     - 701.1
+     - 697.3
      - 700
-     - -1.1
+     - 2.7
    * - SS
      - ``u_bank0``
      - ``ret_*`` out
      - min
-     - 192.4
+     - 183.2
      - 0
-     - 192.4
+     - 183.2
    * - SS
      - ``u_bank0``
      - ``rst_n`` in
      - max
-     - 163.9
+     - 176.9
      - 400
-     - 236.1
+     - 223.1
    * - SS
      - ``u_bank0``
      - ``rst_n`` in
      - min
-     - 70.1
+     - 80.6
      - 30
-     - 40.1
+     - 50.6
    * - SS
      - ``u_bank0``
      - ``init_done`` out
      - max
-     - 130.2
+     - 104.6
      - 650
-     - 519.8
+     - 545.4
    * - SS
      - ``u_bank0``
      - ``init_done`` out
      - min
-     - 19.9
+     - -9.9
      - 0
-     - 19.9
+     - -9.9
    * - SS
      - ``u_bank1``
      - ``dsp_*`` in
      - max
-     - 530.7
+     - 591.0
      - 650
-     - 119.3
+     - 59.0
    * - SS
      - ``u_bank1``
      - ``dsp_*`` in
      - min
-     - 222.1
+     - 204.4
      - 30
-     - 192.1
+     - 174.4
    * - SS
      - ``u_bank1``
      - ``ret_*`` out
      - max
-     - 470.8
+     - 479.4
      - 700
-     - 229.2
+     - 220.6
    * - SS
      - ``u_bank1``
      - ``ret_*`` out
      - min
-     - 42.0
+     - 41.9
      - 0
-     - 42.0
+     - 41.9
    * - SS
      - ``u_bank1``
      - ``rst_n`` in
      - max
-     - 201.7
+     - 224.9
      - 400
-     - 198.3
+     - 175.1
    * - SS
      - ``u_bank1``
      - ``rst_n`` in
      - min
-     - 107.7
+     - 130.8
      - 30
-     - 77.7
+     - 100.8
    * - SS
      - ``u_bank1``
      - ``init_done`` out
      - max
-     - 203.2
+     - 227.3
      - 650
-     - 446.8
+     - 422.7
    * - SS
      - ``u_bank1``
      - ``init_done`` out
@@ -313,587 +316,587 @@ over, where the previous build left them 12 ps inside.
      - ``u_bank2``
      - ``dsp_*`` in
      - max
-     - 689.3
+     - 690.0
      - 650
-     - -39.3
+     - -40.0
    * - SS
      - ``u_bank2``
      - ``dsp_*`` in
      - min
-     - 306.6
+     - 324.5
      - 30
-     - 276.6
+     - 294.5
    * - SS
      - ``u_bank2``
      - ``ret_*`` out
      - max
-     - 326.5
+     - 333.9
      - 700
-     - 373.5
+     - 366.1
    * - SS
      - ``u_bank2``
      - ``ret_*`` out
      - min
-     - -20.3
+     - 2.0
      - 0
-     - -20.3
+     - 2.0
    * - SS
      - ``u_bank2``
      - ``rst_n`` in
      - max
-     - 167.7
+     - 145.0
      - 400
-     - 232.3
+     - 255.0
    * - SS
      - ``u_bank2``
      - ``rst_n`` in
      - min
-     - 72.1
+     - 48.0
      - 30
-     - 42.1
+     - 18.0
    * - SS
      - ``u_bank2``
      - ``init_done`` out
      - max
-     - 371.3
+     - 393.2
      - 650
-     - 278.7
+     - 256.8
    * - SS
      - ``u_bank2``
      - ``init_done`` out
      - min
-     - 232.6
+     - 234.0
      - 0
-     - 232.6
+     - 234.0
    * - SS
      - ``u_bank3``
      - ``dsp_*`` in
      - max
-     - 292.8
+     - 301.9
      - 650
-     - 357.2
+     - 348.1
    * - SS
      - ``u_bank3``
      - ``dsp_*`` in
      - min
-     - 47.1
+     - 68.7
      - 30
-     - 17.1
+     - 38.7
    * - SS
      - ``u_bank3``
      - ``ret_*`` out
      - max
-     - 629.1
+     - 643.6
      - 700
-     - 70.9
+     - 56.4
    * - SS
      - ``u_bank3``
      - ``ret_*`` out
      - min
-     - 195.2
+     - 184.0
      - 0
-     - 195.2
+     - 184.0
    * - SS
      - ``u_bank3``
      - ``rst_n`` in
      - max
-     - 145.3
+     - 164.1
      - 400
-     - 254.7
+     - 235.9
    * - SS
      - ``u_bank3``
      - ``rst_n`` in
      - min
-     - 52.1
+     - 66.2
      - 30
-     - 22.1
+     - 36.2
    * - SS
      - ``u_bank3``
      - ``init_done`` out
      - max
-     - 121.1
+     - 101.7
      - 650
-     - 528.9
+     - 548.3
    * - SS
      - ``u_bank3``
      - ``init_done`` out
      - min
-     - 11.2
+     - -12.6
      - 0
-     - 11.2
+     - -12.6
    * - SS
      - ``u_ring``
      - ``ret_*`` in
      - max
-     - 236.2
+     - 295.1
      - 400
-     - 163.8
+     - 104.9
    * - SS
      - ``u_ring``
      - ``ret_*`` in
      - min
-     - 70.7
+     - 72.9
      - 30
-     - 40.7
+     - 42.9
    * - SS
      - ``u_ring``
      - ``crd_*`` out
      - max
-     - 338.2
+     - 256.0
      - 650
-     - 311.8
+     - 394.0
    * - SS
      - ``u_ring``
      - ``crd_*`` out
      - min
-     - -47.5
+     - 102.7
      - 0
-     - -47.5
+     - 102.7
    * - SS
      - ``u_ring``
      - ``rrsp_*`` out
      - max
-     - 340.2
+     - 204.1
      - 650
-     - 309.8
+     - 445.9
    * - SS
      - ``u_ring``
      - ``rrsp_*`` out
      - min
-     - -44.5
+     - -77.3
      - 0
-     - -44.5
+     - -77.3
    * - SS
      - ``u_ring``
      - ``init_done`` out
      - max
-     - 184.5
+     - 189.4
      - 650
-     - 465.5
+     - 460.6
    * - SS
      - ``u_ring``
      - ``init_done`` out
      - min
-     - 66.0
+     - 52.8
      - 0
-     - 66.0
+     - 52.8
    * - SS
      - ``u_ring``
      - ``axi_*`` in
      - max
-     - 522.6
+     - 554.9
      - 490
-     - -32.6
+     - -64.9
    * - SS
      - ``u_ring``
      - ``axi_*`` in
      - min
-     - -21.9
+     - 6.1
      - 0
-     - -21.9
+     - 6.1
    * - SS
      - ``u_ring``
      - ``axi_*`` out
      - max
-     - 507.0
+     - 528.0
      - 490
-     - -17.0
+     - -38.0
    * - SS
      - ``u_ring``
      - ``axi_*`` out
      - min
-     - 27.8
+     - 57.3
      - 0
-     - 27.8
+     - 57.3
    * - SS
      - ``u_ring``
      - ``sync_*`` in
      - max
-     - 556.4
+     - 594.3
      - 550
-     - -6.4
+     - -44.3
    * - SS
      - ``u_ring``
      - ``sync_*`` in
      - min
-     - -19.6
+     - 9.2
      - 0
-     - -19.6
+     - 9.2
    * - SS
      - ``u_ring``
      - ``sync_*`` out
      - max
-     - 568.9
+     - 560.7
      - 550
-     - -18.9
+     - -10.7
    * - SS
      - ``u_ring``
      - ``sync_*`` out
      - min
-     - 27.8
+     - 57.2
      - 0
-     - 27.8
+     - 57.2
    * - SS
      - ``u_ring``
      - ``rst_n`` in
      - max
-     - 173.2
+     - 182.4
      - 400
-     - 226.8
+     - 217.6
    * - SS
      - ``u_ring``
      - ``rst_n`` in
      - min
-     - 78.4
+     - 84.4
      - 30
-     - 48.4
+     - 54.4
    * - FF
      - ``u_bank0``
      - ``dsp_*`` in
      - max
-     - 148.1
+     - 158.7
      - 650
-     - 501.9
+     - 491.3
    * - FF
      - ``u_bank0``
      - ``dsp_*`` in
      - min
-     - 11.6
+     - 33.0
      - 30
-     - -18.4
+     - 3.0
    * - FF
      - ``u_bank0``
      - ``ret_*`` out
      - max
-     - 396.9
+     - 377.2
      - 700
-     - 303.1
+     - 322.8
    * - FF
      - ``u_bank0``
      - ``ret_*`` out
      - min
-     - 107.9
+     - 111.5
      - 0
-     - 107.9
+     - 111.5
    * - FF
      - ``u_bank0``
      - ``rst_n`` in
      - max
-     - 67.8
+     - 78.5
      - 400
-     - 332.2
+     - 321.5
    * - FF
      - ``u_bank0``
      - ``rst_n`` in
+     - min
+     - 24.2
+     - 30
+     - -5.8
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 79.5
+     - 650
+     - 570.5
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - 16.7
+     - 0
+     - 16.7
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 313.3
+     - 650
+     - 336.7
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 108.8
+     - 30
+     - 78.8
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 265.7
+     - 700
+     - 434.3
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - 22.5
+     - 0
+     - 22.5
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 99.3
+     - 400
+     - 300.7
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 45.1
+     - 30
+     - 15.1
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 129.3
+     - 650
+     - 520.7
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 57.0
+     - 0
+     - 57.0
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 365.5
+     - 650
+     - 284.5
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 163.4
+     - 30
+     - 133.4
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 211.4
+     - 700
+     - 488.6
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - 10.9
+     - 0
+     - 10.9
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 50.0
+     - 400
+     - 350.0
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - -1.8
+     - 30
+     - -31.8
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 227.3
+     - 650
+     - 422.7
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 151.1
+     - 0
+     - 151.1
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 150.8
+     - 650
+     - 499.2
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 20.4
+     - 30
+     - -9.6
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 355.7
+     - 700
+     - 344.3
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 111.7
+     - 0
+     - 111.7
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 73.8
+     - 400
+     - 326.2
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 19.3
+     - 30
+     - -10.7
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 77.8
+     - 650
+     - 572.2
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
      - min
      - 15.1
-     - 30
-     - -14.9
-   * - FF
-     - ``u_bank0``
-     - ``init_done`` out
-     - max
-     - 94.6
-     - 650
-     - 555.4
-   * - FF
-     - ``u_bank0``
-     - ``init_done`` out
-     - min
-     - 31.6
      - 0
-     - 31.6
-   * - FF
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - max
-     - 283.9
-     - 650
-     - 366.1
-   * - FF
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - min
-     - 105.4
-     - 30
-     - 75.4
-   * - FF
-     - ``u_bank1``
-     - ``ret_*`` out
-     - max
-     - 249.3
-     - 700
-     - 450.7
-   * - FF
-     - ``u_bank1``
-     - ``ret_*`` out
-     - min
-     - 15.0
-     - 0
-     - 15.0
-   * - FF
-     - ``u_bank1``
-     - ``rst_n`` in
-     - max
-     - 88.6
-     - 400
-     - 311.4
-   * - FF
-     - ``u_bank1``
-     - ``rst_n`` in
-     - min
-     - 37.4
-     - 30
-     - 7.4
-   * - FF
-     - ``u_bank1``
-     - ``init_done`` out
-     - max
-     - 116.3
-     - 650
-     - 533.7
-   * - FF
-     - ``u_bank1``
-     - ``init_done`` out
-     - min
-     - 50.9
-     - 0
-     - 50.9
-   * - FF
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - max
-     - 355.2
-     - 650
-     - 294.8
-   * - FF
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - min
-     - 156.1
-     - 30
-     - 126.1
-   * - FF
-     - ``u_bank2``
-     - ``ret_*`` out
-     - max
-     - 194.7
-     - 700
-     - 505.3
-   * - FF
-     - ``u_bank2``
-     - ``ret_*`` out
-     - min
-     - -7.8
-     - 0
-     - -7.8
-   * - FF
-     - ``u_bank2``
-     - ``rst_n`` in
-     - max
-     - 65.7
-     - 400
-     - 334.3
-   * - FF
-     - ``u_bank2``
-     - ``rst_n`` in
-     - min
-     - 13.3
-     - 30
-     - -16.7
-   * - FF
-     - ``u_bank2``
-     - ``init_done`` out
-     - max
-     - 212.1
-     - 650
-     - 437.9
-   * - FF
-     - ``u_bank2``
-     - ``init_done`` out
-     - min
-     - 141.6
-     - 0
-     - 141.6
-   * - FF
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - max
-     - 142.3
-     - 650
-     - 507.7
-   * - FF
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - min
-     - 4.5
-     - 30
-     - -25.5
-   * - FF
-     - ``u_bank3``
-     - ``ret_*`` out
-     - max
-     - 346.9
-     - 700
-     - 353.1
-   * - FF
-     - ``u_bank3``
-     - ``ret_*`` out
-     - min
-     - 109.4
-     - 0
-     - 109.4
-   * - FF
-     - ``u_bank3``
-     - ``rst_n`` in
-     - max
-     - 58.2
-     - 400
-     - 341.8
-   * - FF
-     - ``u_bank3``
-     - ``rst_n`` in
-     - min
-     - 7.6
-     - 30
-     - -22.4
-   * - FF
-     - ``u_bank3``
-     - ``init_done`` out
-     - max
-     - 88.6
-     - 650
-     - 561.4
-   * - FF
-     - ``u_bank3``
-     - ``init_done`` out
-     - min
-     - 25.8
-     - 0
-     - 25.8
+     - 15.1
    * - FF
      - ``u_ring``
      - ``ret_*`` in
      - max
-     - 119.9
+     - 129.2
      - 400
-     - 280.1
+     - 270.8
    * - FF
      - ``u_ring``
      - ``ret_*`` in
      - min
-     - 22.6
+     - 25.4
      - 30
-     - -7.4
+     - -4.6
    * - FF
      - ``u_ring``
      - ``crd_*`` out
      - max
-     - 185.9
+     - 139.5
      - 650
-     - 464.1
+     - 510.5
    * - FF
      - ``u_ring``
      - ``crd_*`` out
      - min
-     - -25.2
+     - 58.1
      - 0
-     - -25.2
+     - 58.1
    * - FF
      - ``u_ring``
      - ``rrsp_*`` out
      - max
-     - 200.3
+     - 121.4
      - 650
-     - 449.7
+     - 528.6
    * - FF
      - ``u_ring``
      - ``rrsp_*`` out
      - min
-     - -19.4
+     - -26.8
      - 0
-     - -19.4
+     - -26.8
    * - FF
      - ``u_ring``
      - ``init_done`` out
      - max
-     - 118.0
+     - 123.4
      - 650
-     - 532.0
+     - 526.6
    * - FF
      - ``u_ring``
      - ``init_done`` out
      - min
-     - 51.4
+     - 53.1
      - 0
-     - 51.4
+     - 53.1
    * - FF
      - ``u_ring``
      - ``axi_*`` in
      - max
-     - 490.5
+     - 507.1
      - 490
-     - -0.5
+     - -17.1
    * - FF
      - ``u_ring``
      - ``axi_*`` in
      - min
-     - -10.9
+     - 3.5
      - 0
-     - -10.9
+     - 3.5
    * - FF
      - ``u_ring``
      - ``axi_*`` out
      - max
-     - 470.3
+     - 478.9
      - 490
-     - 19.7
+     - 11.1
    * - FF
      - ``u_ring``
      - ``axi_*`` out
      - min
-     - 14.4
+     - 27.0
      - 0
-     - 14.4
+     - 27.0
    * - FF
      - ``u_ring``
      - ``sync_*`` in
      - max
-     - 538.3
+     - 555.7
      - 550
-     - 11.7
+     - -5.7
    * - FF
      - ``u_ring``
      - ``sync_*`` in
      - min
-     - -9.7
+     - 4.9
      - 0
-     - -9.7
+     - 4.9
    * - FF
      - ``u_ring``
      - ``sync_*`` out
      - max
-     - 530.2
+     - 532.8
      - 550
-     - 19.8
+     - 17.2
    * - FF
      - ``u_ring``
      - ``sync_*`` out
      - min
-     - 14.5
+     - 26.8
      - 0
-     - 14.5
+     - 26.8
    * - FF
      - ``u_ring``
      - ``rst_n`` in
      - max
-     - 82.4
+     - 81.5
      - 400
-     - 317.6
+     - 318.5
    * - FF
      - ``u_ring``
      - ``rst_n`` in
      - min
-     - 30.8
+     - 29.3
      - 30
-     - 0.8
+     - -0.7
