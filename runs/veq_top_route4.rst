@@ -138,7 +138,8 @@ Its sign-off run (05:16, recorded) passed 26 checks, electrical, clocks,
 DRC, LVS and routing among them, with setup +12.9 ps at SS and hold +1.6 ps;
 its one failure was the pending row for hold, which no longer fails and was
 taken out. Open: ``ir`` (VSS 2.73% at the same place7270) and ``levels``.
-A second run with the row removed was started at 05:53.
+A second run with the row removed (05:53, recorded) reads SIGNOFF OPEN, 27
+checks passed, open ``ir`` and ``levels``.
 
 The project's checks on this top (partitions' runs of 04:38, the top's of
 05:16, copied aside for the flat ones)::

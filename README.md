@@ -65,17 +65,17 @@ flow of commit a027bc9 up to its tree; route of commit 417fa66, which repairs
 hold 30 ps above zero, and final stage with `TOP_ECO=0`, since the ECO
 round's reroute of the first route stayed at 121 markers;
 `runs/veq_top_route4.rst`). Sign-off runs, all recorded: bank and ring
-writer 04:38, top 05:16.
+writer 04:38, top 05:16 and 05:53.
 
 - `veq_bank`: SIGNOFF OPEN, 27 checks passed; open only `ir` (VSS 0.70%
   against the 0.5% share, on one rail under the register files).
 - `veq_ring`: SIGNOFF OPEN, 27 checks passed; open only `slack` (setup
   -12.1 ps at SS on 9 endpoints).
-- `veq_top`: SIGNOFF FAIL, 26 checks passed; open `ir` (VSS 2.73% against
-  2%) and `levels` (the partitions are OPEN); its one failure was the pending
-  row for hold, which no longer fails and has been taken out. The first top
-  of this build, routed with hold repaired at 10 ps, read hold -7.5 ps at FF
-  (run of 04:20).
+- `veq_top`: SIGNOFF OPEN, 27 checks passed (run of 05:53, recorded); open
+  `ir` (VSS 2.73% against 2%) and `levels` (the partitions are OPEN). Its
+  run of 05:16 failed only on the pending row for hold, which no longer
+  fails and was taken out. The first top of this build, routed with hold
+  repaired at 10 ps, read hold -7.5 ps at FF (run of 04:20).
 
 Commit 598f9f8 and later hold the fixes for the two partition misses (the
 macro grid's halo, and a route ECO that aims 30 ps above zero for setup). A
