@@ -94,7 +94,7 @@ and were confirmed after every bench change since.
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
 | setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +12.9 ps | `signoff run`, bank and ring writer 04:38, top 05:16 |
 | hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top +1.6 ps | same |
-| clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 30.8 ps | same, clocks |
+| clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 31.6 ps | same, clocks |
 | flat timing, both modes, SS and FF | >= 0 | func SS setup -21.4 ps (a chain tail to `scan_out[6]`, missed); hold met in both modes at SS and FF (least +1.6 ps at FF); shift met | `make flat-timing`, this build |
 | insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 596.2 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
 | clock skew across both levels | <= 100 ps | 145.6 ps (missed; 68.1 on the tree step's parasitics) | same |
