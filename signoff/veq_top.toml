@@ -56,54 +56,61 @@ name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 # POWER
-# Bump sites every 50 um in x from 25 um and every 56 um in y from 27.5 um, each with a VDD and a VSS pad of
-# 16 um. Each pad feeds its net at three points 6 um apart on the M9 strap under it (VDD straps at x = 4 + 20k,
-# VSS at x = 7.2 + 20k). VDD_SNS comes only from its own 16 um pad centred on the sensor, at three points on
-# each of its two M9 straps under that pad (x = 271.744 and 274.944), where the M8 straps of its stack cross.
+# Written by scripts/bump_plan.py. Pads of 16 um every 40 um along a row and every 26 um across rows, the nets
+# alternating along a row and from row to row, each pad on an M9 strap of its own net, which it feeds at three
+# points 6 um apart. VDD_SNS comes only from its own pad centred on the sensor, at the two crossings of its
+# M9 and M8 straps under that pad.
 [power]
 sources.VDD = [
-  ["M9", 24.0, 21.5], ["M9", 24.0, 27.5], ["M9", 24.0, 33.5], ["M9", 24.0, 77.5], ["M9", 24.0, 83.5], ["M9", 24.0, 89.5],
-  ["M9", 24.0, 133.5], ["M9", 24.0, 139.5], ["M9", 24.0, 145.5], ["M9", 24.0, 189.5], ["M9", 24.0, 195.5], ["M9", 24.0, 201.5],
-  ["M9", 84.0, 21.5], ["M9", 84.0, 27.5], ["M9", 84.0, 33.5], ["M9", 84.0, 77.5], ["M9", 84.0, 83.5], ["M9", 84.0, 89.5],
-  ["M9", 84.0, 133.5], ["M9", 84.0, 139.5], ["M9", 84.0, 145.5], ["M9", 84.0, 189.5], ["M9", 84.0, 195.5], ["M9", 84.0, 201.5],
-  ["M9", 124.0, 21.5], ["M9", 124.0, 27.5], ["M9", 124.0, 33.5], ["M9", 124.0, 77.5], ["M9", 124.0, 83.5], ["M9", 124.0, 89.5],
-  ["M9", 124.0, 133.5], ["M9", 124.0, 139.5], ["M9", 124.0, 145.5], ["M9", 124.0, 189.5], ["M9", 124.0, 195.5], ["M9", 124.0, 201.5],
-  ["M9", 184.0, 21.5], ["M9", 184.0, 27.5], ["M9", 184.0, 33.5], ["M9", 184.0, 77.5], ["M9", 184.0, 83.5], ["M9", 184.0, 89.5],
-  ["M9", 184.0, 133.5], ["M9", 184.0, 139.5], ["M9", 184.0, 145.5], ["M9", 184.0, 189.5], ["M9", 184.0, 195.5], ["M9", 184.0, 201.5],
-  ["M9", 224.0, 21.5], ["M9", 224.0, 27.5], ["M9", 224.0, 33.5], ["M9", 224.0, 77.5], ["M9", 224.0, 83.5], ["M9", 224.0, 89.5],
-  ["M9", 224.0, 133.5], ["M9", 224.0, 139.5], ["M9", 224.0, 145.5], ["M9", 224.0, 189.5], ["M9", 224.0, 195.5], ["M9", 224.0, 201.5],
-  ["M9", 284.0, 21.5], ["M9", 284.0, 27.5], ["M9", 284.0, 33.5], ["M9", 284.0, 77.5], ["M9", 284.0, 83.5], ["M9", 284.0, 89.5],
-  ["M9", 284.0, 133.5], ["M9", 284.0, 139.5], ["M9", 284.0, 145.5], ["M9", 284.0, 189.5], ["M9", 284.0, 195.5], ["M9", 284.0, 201.5],
-  ["M9", 324.0, 21.5], ["M9", 324.0, 27.5], ["M9", 324.0, 33.5], ["M9", 324.0, 77.5], ["M9", 324.0, 83.5], ["M9", 324.0, 89.5],
-  ["M9", 324.0, 133.5], ["M9", 324.0, 139.5], ["M9", 324.0, 145.5], ["M9", 324.0, 189.5], ["M9", 324.0, 195.5], ["M9", 324.0, 201.5],
-  ["M9", 384.0, 21.5], ["M9", 384.0, 27.5], ["M9", 384.0, 33.5], ["M9", 384.0, 77.5], ["M9", 384.0, 83.5], ["M9", 384.0, 89.5],
-  ["M9", 384.0, 133.5], ["M9", 384.0, 139.5], ["M9", 384.0, 145.5], ["M9", 384.0, 189.5], ["M9", 384.0, 195.5], ["M9", 384.0, 201.5],
-  ["M9", 424.0, 21.5], ["M9", 424.0, 27.5], ["M9", 424.0, 33.5], ["M9", 424.0, 77.5], ["M9", 424.0, 83.5], ["M9", 424.0, 89.5],
-  ["M9", 424.0, 133.5], ["M9", 424.0, 139.5], ["M9", 424.0, 145.5], ["M9", 424.0, 189.5], ["M9", 424.0, 195.5], ["M9", 424.0, 201.5],
+  ["M9", 24.000, 7.500], ["M9", 24.000, 13.500], ["M9", 24.000, 19.500], ["M9", 104.000, 7.500], ["M9", 104.000, 13.500], ["M9", 104.000, 19.500],
+  ["M9", 184.000, 7.500], ["M9", 184.000, 13.500], ["M9", 184.000, 19.500], ["M9", 264.000, 7.500], ["M9", 264.000, 13.500], ["M9", 264.000, 19.500],
+  ["M9", 344.000, 7.500], ["M9", 344.000, 13.500], ["M9", 344.000, 19.500], ["M9", 424.000, 7.500], ["M9", 424.000, 13.500], ["M9", 424.000, 19.500],
+  ["M9", 64.000, 33.500], ["M9", 64.000, 39.500], ["M9", 64.000, 45.500], ["M9", 144.000, 33.500], ["M9", 144.000, 39.500], ["M9", 144.000, 45.500],
+  ["M9", 224.000, 33.500], ["M9", 224.000, 39.500], ["M9", 224.000, 45.500], ["M9", 304.000, 33.500], ["M9", 304.000, 39.500], ["M9", 304.000, 45.500],
+  ["M9", 384.000, 33.500], ["M9", 384.000, 39.500], ["M9", 384.000, 45.500], ["M9", 24.000, 59.500], ["M9", 24.000, 65.500], ["M9", 24.000, 71.500],
+  ["M9", 104.000, 59.500], ["M9", 104.000, 65.500], ["M9", 104.000, 71.500], ["M9", 184.000, 59.500], ["M9", 184.000, 65.500], ["M9", 184.000, 71.500],
+  ["M9", 344.000, 59.500], ["M9", 344.000, 65.500], ["M9", 344.000, 71.500], ["M9", 424.000, 59.500], ["M9", 424.000, 65.500], ["M9", 424.000, 71.500],
+  ["M9", 64.000, 85.500], ["M9", 64.000, 91.500], ["M9", 64.000, 97.500], ["M9", 144.000, 85.500], ["M9", 144.000, 91.500], ["M9", 144.000, 97.500],
+  ["M9", 224.000, 85.500], ["M9", 224.000, 91.500], ["M9", 224.000, 97.500], ["M9", 304.000, 85.500], ["M9", 304.000, 91.500], ["M9", 304.000, 97.500],
+  ["M9", 384.000, 85.500], ["M9", 384.000, 91.500], ["M9", 384.000, 97.500], ["M9", 24.000, 111.500], ["M9", 24.000, 117.500], ["M9", 24.000, 123.500],
+  ["M9", 104.000, 111.500], ["M9", 104.000, 117.500], ["M9", 104.000, 123.500], ["M9", 184.000, 111.500], ["M9", 184.000, 117.500], ["M9", 184.000, 123.500],
+  ["M9", 264.000, 111.500], ["M9", 264.000, 117.500], ["M9", 264.000, 123.500], ["M9", 344.000, 111.500], ["M9", 344.000, 117.500], ["M9", 344.000, 123.500],
+  ["M9", 424.000, 111.500], ["M9", 424.000, 117.500], ["M9", 424.000, 123.500], ["M9", 64.000, 137.500], ["M9", 64.000, 143.500], ["M9", 64.000, 149.500],
+  ["M9", 144.000, 137.500], ["M9", 144.000, 143.500], ["M9", 144.000, 149.500], ["M9", 224.000, 137.500], ["M9", 224.000, 143.500], ["M9", 224.000, 149.500],
+  ["M9", 304.000, 137.500], ["M9", 304.000, 143.500], ["M9", 304.000, 149.500], ["M9", 384.000, 137.500], ["M9", 384.000, 143.500], ["M9", 384.000, 149.500],
+  ["M9", 24.000, 163.500], ["M9", 24.000, 169.500], ["M9", 24.000, 175.500], ["M9", 104.000, 163.500], ["M9", 104.000, 169.500], ["M9", 104.000, 175.500],
+  ["M9", 184.000, 163.500], ["M9", 184.000, 169.500], ["M9", 184.000, 175.500], ["M9", 264.000, 163.500], ["M9", 264.000, 169.500], ["M9", 264.000, 175.500],
+  ["M9", 344.000, 163.500], ["M9", 344.000, 169.500], ["M9", 344.000, 175.500], ["M9", 424.000, 163.500], ["M9", 424.000, 169.500], ["M9", 424.000, 175.500],
+  ["M9", 64.000, 189.500], ["M9", 64.000, 195.500], ["M9", 64.000, 201.500], ["M9", 144.000, 189.500], ["M9", 144.000, 195.500], ["M9", 144.000, 201.500],
+  ["M9", 224.000, 189.500], ["M9", 224.000, 195.500], ["M9", 224.000, 201.500], ["M9", 304.000, 189.500], ["M9", 304.000, 195.500], ["M9", 304.000, 201.500],
+  ["M9", 384.000, 189.500], ["M9", 384.000, 195.500], ["M9", 384.000, 201.500],
 ]
 sources.VSS = [
-  ["M9", 27.2, 21.5], ["M9", 27.2, 27.5], ["M9", 27.2, 33.5], ["M9", 27.2, 77.5], ["M9", 27.2, 83.5], ["M9", 27.2, 89.5],
-  ["M9", 27.2, 133.5], ["M9", 27.2, 139.5], ["M9", 27.2, 145.5], ["M9", 27.2, 189.5], ["M9", 27.2, 195.5], ["M9", 27.2, 201.5],
-  ["M9", 67.2, 21.5], ["M9", 67.2, 27.5], ["M9", 67.2, 33.5], ["M9", 67.2, 77.5], ["M9", 67.2, 83.5], ["M9", 67.2, 89.5],
-  ["M9", 67.2, 133.5], ["M9", 67.2, 139.5], ["M9", 67.2, 145.5], ["M9", 67.2, 189.5], ["M9", 67.2, 195.5], ["M9", 67.2, 201.5],
-  ["M9", 127.2, 21.5], ["M9", 127.2, 27.5], ["M9", 127.2, 33.5], ["M9", 127.2, 77.5], ["M9", 127.2, 83.5], ["M9", 127.2, 89.5],
-  ["M9", 127.2, 133.5], ["M9", 127.2, 139.5], ["M9", 127.2, 145.5], ["M9", 127.2, 189.5], ["M9", 127.2, 195.5], ["M9", 127.2, 201.5],
-  ["M9", 167.2, 21.5], ["M9", 167.2, 27.5], ["M9", 167.2, 33.5], ["M9", 167.2, 77.5], ["M9", 167.2, 83.5], ["M9", 167.2, 89.5],
-  ["M9", 167.2, 133.5], ["M9", 167.2, 139.5], ["M9", 167.2, 145.5], ["M9", 167.2, 189.5], ["M9", 167.2, 195.5], ["M9", 167.2, 201.5],
-  ["M9", 227.2, 21.5], ["M9", 227.2, 27.5], ["M9", 227.2, 33.5], ["M9", 227.2, 77.5], ["M9", 227.2, 83.5], ["M9", 227.2, 89.5],
-  ["M9", 227.2, 133.5], ["M9", 227.2, 139.5], ["M9", 227.2, 145.5], ["M9", 227.2, 189.5], ["M9", 227.2, 195.5], ["M9", 227.2, 201.5],
-  ["M9", 267.2, 21.5], ["M9", 267.2, 27.5], ["M9", 267.2, 33.5], ["M9", 267.2, 77.5], ["M9", 267.2, 83.5], ["M9", 267.2, 89.5],
-  ["M9", 267.2, 133.5], ["M9", 267.2, 139.5], ["M9", 267.2, 145.5], ["M9", 267.2, 189.5], ["M9", 267.2, 195.5], ["M9", 267.2, 201.5],
-  ["M9", 327.2, 21.5], ["M9", 327.2, 27.5], ["M9", 327.2, 33.5], ["M9", 327.2, 77.5], ["M9", 327.2, 83.5], ["M9", 327.2, 89.5],
-  ["M9", 327.2, 133.5], ["M9", 327.2, 139.5], ["M9", 327.2, 145.5], ["M9", 327.2, 189.5], ["M9", 327.2, 195.5], ["M9", 327.2, 201.5],
-  ["M9", 367.2, 21.5], ["M9", 367.2, 27.5], ["M9", 367.2, 33.5], ["M9", 367.2, 77.5], ["M9", 367.2, 83.5], ["M9", 367.2, 89.5],
-  ["M9", 367.2, 133.5], ["M9", 367.2, 139.5], ["M9", 367.2, 145.5], ["M9", 367.2, 189.5], ["M9", 367.2, 195.5], ["M9", 367.2, 201.5],
-  ["M9", 427.2, 21.5], ["M9", 427.2, 27.5], ["M9", 427.2, 33.5], ["M9", 427.2, 77.5], ["M9", 427.2, 83.5], ["M9", 427.2, 89.5],
-  ["M9", 427.2, 133.5], ["M9", 427.2, 139.5], ["M9", 427.2, 145.5], ["M9", 427.2, 189.5], ["M9", 427.2, 195.5], ["M9", 427.2, 201.5],
+  ["M9", 68.000, 7.500], ["M9", 68.000, 13.500], ["M9", 68.000, 19.500], ["M9", 148.000, 7.500], ["M9", 148.000, 13.500], ["M9", 148.000, 19.500],
+  ["M9", 228.000, 7.500], ["M9", 228.000, 13.500], ["M9", 228.000, 19.500], ["M9", 308.000, 7.500], ["M9", 308.000, 13.500], ["M9", 308.000, 19.500],
+  ["M9", 388.000, 7.500], ["M9", 388.000, 13.500], ["M9", 388.000, 19.500], ["M9", 28.000, 33.500], ["M9", 28.000, 39.500], ["M9", 28.000, 45.500],
+  ["M9", 108.000, 33.500], ["M9", 108.000, 39.500], ["M9", 108.000, 45.500], ["M9", 188.000, 33.500], ["M9", 188.000, 39.500], ["M9", 188.000, 45.500],
+  ["M9", 348.000, 33.500], ["M9", 348.000, 39.500], ["M9", 348.000, 45.500], ["M9", 428.000, 33.500], ["M9", 428.000, 39.500], ["M9", 428.000, 45.500],
+  ["M9", 68.000, 59.500], ["M9", 68.000, 65.500], ["M9", 68.000, 71.500], ["M9", 148.000, 59.500], ["M9", 148.000, 65.500], ["M9", 148.000, 71.500],
+  ["M9", 228.000, 59.500], ["M9", 228.000, 65.500], ["M9", 228.000, 71.500], ["M9", 308.000, 59.500], ["M9", 308.000, 65.500], ["M9", 308.000, 71.500],
+  ["M9", 388.000, 59.500], ["M9", 388.000, 65.500], ["M9", 388.000, 71.500], ["M9", 28.000, 85.500], ["M9", 28.000, 91.500], ["M9", 28.000, 97.500],
+  ["M9", 108.000, 85.500], ["M9", 108.000, 91.500], ["M9", 108.000, 97.500], ["M9", 188.000, 85.500], ["M9", 188.000, 91.500], ["M9", 188.000, 97.500],
+  ["M9", 268.000, 85.500], ["M9", 268.000, 91.500], ["M9", 268.000, 97.500], ["M9", 348.000, 85.500], ["M9", 348.000, 91.500], ["M9", 348.000, 97.500],
+  ["M9", 428.000, 85.500], ["M9", 428.000, 91.500], ["M9", 428.000, 97.500], ["M9", 68.000, 111.500], ["M9", 68.000, 117.500], ["M9", 68.000, 123.500],
+  ["M9", 148.000, 111.500], ["M9", 148.000, 117.500], ["M9", 148.000, 123.500], ["M9", 228.000, 111.500], ["M9", 228.000, 117.500], ["M9", 228.000, 123.500],
+  ["M9", 308.000, 111.500], ["M9", 308.000, 117.500], ["M9", 308.000, 123.500], ["M9", 388.000, 111.500], ["M9", 388.000, 117.500], ["M9", 388.000, 123.500],
+  ["M9", 28.000, 137.500], ["M9", 28.000, 143.500], ["M9", 28.000, 149.500], ["M9", 108.000, 137.500], ["M9", 108.000, 143.500], ["M9", 108.000, 149.500],
+  ["M9", 188.000, 137.500], ["M9", 188.000, 143.500], ["M9", 188.000, 149.500], ["M9", 268.000, 137.500], ["M9", 268.000, 143.500], ["M9", 268.000, 149.500],
+  ["M9", 348.000, 137.500], ["M9", 348.000, 143.500], ["M9", 348.000, 149.500], ["M9", 428.000, 137.500], ["M9", 428.000, 143.500], ["M9", 428.000, 149.500],
+  ["M9", 68.000, 163.500], ["M9", 68.000, 169.500], ["M9", 68.000, 175.500], ["M9", 148.000, 163.500], ["M9", 148.000, 169.500], ["M9", 148.000, 175.500],
+  ["M9", 228.000, 163.500], ["M9", 228.000, 169.500], ["M9", 228.000, 175.500], ["M9", 308.000, 163.500], ["M9", 308.000, 169.500], ["M9", 308.000, 175.500],
+  ["M9", 388.000, 163.500], ["M9", 388.000, 169.500], ["M9", 388.000, 175.500], ["M9", 28.000, 189.500], ["M9", 28.000, 195.500], ["M9", 28.000, 201.500],
+  ["M9", 108.000, 189.500], ["M9", 108.000, 195.500], ["M9", 108.000, 201.500], ["M9", 188.000, 189.500], ["M9", 188.000, 195.500], ["M9", 188.000, 201.500],
+  ["M9", 268.000, 189.500], ["M9", 268.000, 195.500], ["M9", 268.000, 201.500], ["M9", 348.000, 189.500], ["M9", 348.000, 195.500], ["M9", 348.000, 201.500],
+  ["M9", 428.000, 189.500], ["M9", 428.000, 195.500], ["M9", 428.000, 201.500],
 ]
 sources.VDD_SNS = [
-  ["M9", 271.744, 52.4], ["M9", 271.744, 55.6], ["M9", 271.744, 58.8],
-  ["M9", 274.944, 52.4], ["M9", 274.944, 55.6], ["M9", 274.944, 58.8],
+  ["M9", 273.844, 54.000], ["M9", 273.844, 58.000],
 ]
 
 # PORT BUDGETS

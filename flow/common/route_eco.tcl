@@ -6,7 +6,6 @@ read_db $::env(VEQ_ODB_IN)
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 set ::clock_tree_built 1
-read_sdc $::env(VEQ_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 remove_fillers
 
@@ -21,6 +20,10 @@ exec openroad -no_init -exit << [join [list \
   "extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules" \
   "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
 foreach corner {slow fast} { read_spef -corner $corner $spef }
+# The constraints come after the parasitics, as in sign-off. Their port budgets count from the register whose
+# clock arrival is nearest the mean; read before the parasitics, they took a register of the ring writer that the
+# extracted tree clocks 16 ps later at SS, and the round read hold on ret_data 16 ps better than sign-off did.
+read_sdc $::env(VEQ_SDC)
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

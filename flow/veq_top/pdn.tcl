@@ -7,14 +7,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_SNS
 
 # TOP GRID
-# Rails on M1 and M2 climb to M5 straps every 5.4 um, and those to the M8 and M9 mesh that the bumps feed. At
-# 10.8 um the spine's cells read up to 3.36% of drop on VSS against 2% (run of 22:25); signal routing used under
-# 3% of M5 and none of M7, so both strap sets are doubled.
+# Rails on M1 and M2 climb to M5 straps every 2.7 um, and those to the M8 and M9 mesh that the bumps feed. The
+# spine's cells read 3.36% of drop on VSS against 2% with M5 at 10.8 um and 1.6 um mesh straps, and 2.73% with
+# M5 at 5.4 um; the same analysis on that routed top with M5 at 2.7 um read 2.24%, and with 2.0 um mesh straps
+# as well 1.48% (runs, veq_top supply grid). Signal routing used under 3% of M5, and 2.0 um is the widest
+# strap that the deck allows on M8 and M9.
 define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
-set mesh_width 1.6
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 2.0 -nets {VDD VSS}
+set mesh_width 2.0
 set mesh_pitch 20.0
 set mesh_offset 4.0
 foreach layer {M8 M9} {

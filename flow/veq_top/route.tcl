@@ -24,6 +24,10 @@ global_route -congestion_iterations 30 -congestion_report_file $top_build/route_
 # setup and hold are repaired again at both corners before the detailed route. Only the nets that the repair
 # changes are routed again.
 estimate_parasitics -global_routing
+# The port budgets count from the register nearest the mean clock arrival, so the constraints are read again
+# once the routed estimates decide which register that is.
+read_sdc constraints/veq_top_func.sdc
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
