@@ -169,11 +169,15 @@ partitions' chains pass through their own pins to ``scan_in`` and
 Power
 -----
 
-M1 and M2 rails climb to M5 straps every 5.4 um, and these to an M8 and M9
-mesh at a 20 um pitch (VDD straps on M9 at x = 4 + 20k um, VSS at
-x = 7.2 + 20k um). Each M5 to M8 stack has four rows of cuts, so that its M6
-and M7 pads stay under M6's maximum height of 0.64 um (M6.W.2). M7 straps
+M1 and M2 rails climb to M5 straps every 2.7 um, and these to an M8 and M9
+mesh of 2.0 um straps at a 20 um pitch (VDD straps on M9 at x = 4 + 20k um,
+VSS at x = 8 + 20k um). Each M5 to M8 stack has four rows of cuts, so that its
+M6 and M7 pads stay under M6's maximum height of 0.64 um (M6.W.2). M7 straps
 every 5.12 um over each partition join its M6 supply pins to the M8 mesh.
+The routed top of the partitions of commit 2f300a7 read 2.73% of drop on VSS
+in its spine with M5 at 5.4 um and 1.6 um mesh straps. With only its grid
+rebuilt to the present one and the present bump plan, the same analysis read
+1.61% on VSS and 1.58% on VDD (runs, veq_top supply grid).
 ``VDD_SNS`` is a net of its own that reaches only the sensor, through M6
 straps over the macro.
 
@@ -192,17 +196,19 @@ beside every strap's via stack, so global routing in the partitions keeps back
 a sixth of each layer's capacity in place of the platform's quarter
 (``flow/common/fastroute.tcl``).
 
-The bumps stand on a grid of 50 um in x from x = 25 um and 56 um in y from
-y = 27.5 um, 36 sites, each with a VDD and a VSS pad of 16 um. The analysis
-feeds each net at three points 6 um apart on the M9 strap of that net nearest
-the site, which are the points under the pad. ``VDD_SNS`` is fed only from a
-16 um pad of its own, centred on the sensor. Under that pad two ``VDD_SNS``
-straps on M9 cross three on M8, which lie in the widest gap of the mesh over
+The bump pads are 16 um squares every 40 um along a row and every 26 um across
+rows, from (24, 13.5) um, eight rows of VDD and VSS alternating along each row
+and from row to row. Each pad sits on an M9 strap of its own net and is fed at
+three points 6 um apart on it. ``scripts/bump_plan.py`` places the pads, drops
+those within 8 um of the ``VDD_SNS`` pad and writes the sources of
+``signoff/veq_top.toml``. ``VDD_SNS`` is fed only from a
+16 um pad of its own, centred on the sensor. Under that pad one ``VDD_SNS``
+strap on M9 crosses two on M8, which lie in the widest gap of the mesh over
 the sensor and 2.4 um clear of it, so the mesh above the sensor stays whole.
 Three M7 straps over the sensor's M5 ``VDD_SNS`` pins take the supply down
 through five M6 straps to the pins, and three M7 ``VSS`` straps join the
 sensor's ``VSS`` pins to the mesh on M8. Nothing of the stack is below M5, so
-the keep-out is kept. The analysis feeds ``VDD_SNS`` at the six points where
+the keep-out is kept. The analysis feeds ``VDD_SNS`` at the two points where
 its M8 and M9 straps cross. ``scripts/vdd_sns_stack.tcl`` lists the
 ``VDD_SNS`` shapes of a database by layer and fails when a layer or a level of
 vias from M5 to M9 is missing, as it does with
