@@ -191,6 +191,14 @@ $(TOP_BUILD)/final.gds: $(TOP_BUILD)/final.odb $(TOP_PARTITION_GDS) scripts/merg
 
 top-final: $(TOP_BUILD)/final.gds
 
+# ROUTED PICTURE
+# Partitions, the sensor and its keep-out, the spine and the port groups, labelled, on layers M3 to M6.
+.PHONY: top-image-routed
+top-image-routed: $(TOP_BUILD)/final.gds
+	@mkdir -p runs/img
+	VEQ_LAYOUT=$(TOP_BUILD)/final.gds VEQ_PNG=runs/img/veq_top_routed.png QT_QPA_PLATFORM=offscreen \
+	  klayout -zz -r flow/veq_top/routed_image.py > $(TOP_BUILD)/routed_image.log 2>&1
+
 # HAND-OFF VIEWS
 # LEF abstract and Liberty at each corner, one corner a session, with the GDS, netlist, SPEF and SDC by mode.
 HANDOFF ?= build/flow/handoff
