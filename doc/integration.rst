@@ -183,12 +183,26 @@ of cells and of M1 to M4 routing.
 * Sensor codes leave only in configuration responses (interface note,
   Sensor). No sensor signal reaches a block port.
 
+Power
+-----
+
+The chip feeds the block from bump pads on M9, which the block's mesh of
+2.0 um M8 and M9 straps every 20 um takes down to its cells and partitions.
+The pads are 16 um squares every 40 um along a row and every 26 um across
+rows, eight rows from (24, 13.5) um in the block's frame, with VDD and VSS
+alternating along each row and from row to row, so that each pad sits over
+an M9 strap of its own net. ``scripts/bump_plan.py --pads`` lists the 86 pads
+with their nets. One more 16 um pad, centred on the sensor at
+(268.288, 55.9) um, carries ``VDD_SNS`` alone. The pads within 8 um of it
+are left out of the plan. The static drop limits of the specification (2.5%
+on VDD and VSS at the cells, 2.0% on ``VDD_SNS``) hold only with every pad
+of the plan connected.
+
 Hand-off views
 --------------
 
-The Makefile will build these views from a clean checkout, under ``build/``.
-None of them exists before the flow has routed the block, and the top has
-been taken only through placement and a first clock tree.
+``make handoff`` builds these views from the final databases of a clean
+checkout, under ``build/flow/handoff``, once the flow has routed every level.
 
 .. list-table::
    :header-rows: 1
