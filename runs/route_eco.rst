@@ -159,3 +159,39 @@ exceeds many times. The round was run again with that bound.
 
 The router's first pass takes most of the time, since it visits every tile
 of the partition however few nets changed: about 15 minutes of the 37 here.
+
+Constraints after parasitics
+----------------------------
+
+The ring writer's build of commit 598f9f8 left its round at setup +24.9 ps
+and hold +3.5 ps on the round's own timing, and its sign-off run then read
+hold -1.0 ps at SS on ``ret_data[110]`` (run in a separate folder). The round
+had read the constraints before the parasitics. Their port budgets count
+from the register whose clock arrival is nearest the mean, and the helper
+chose it on a tree without wire parasitics. The same path timed in two
+sessions on that build's final database, both corners loaded:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - Reference register
+     - Arrival at ``u_pipe.buffer_data[110]/D``
+     - Hold slack at SS
+   * - constraints, then parasitics
+     - ``u_msi.g_entry[9].stored[16]``
+     - 411.5 ps
+     - +16.1 ps
+   * - parasitics, then constraints
+     - ``u_pipe.r2_payload[5]``
+     - 395.8 ps
+     - +0.4 ps
+
+Sign-off reads the parasitics first and took a register of the same arrival
+(313.3 ps against 314.7 ps), so the round now reads its constraints after
+the parasitics, as sign-off does. The top's route step reads them again once
+its global route's estimates are set. The ring writer's round on the same
+routed database then saw hold +0.5 ps before repair (+1.5 ps before),
+repaired it to +8.0 ps and ended at setup +21.7 ps and hold +3.5 ps, with no
+marker. Its sign-off run passed slack in both modes at every corner (run in
+a separate folder, 07:20); the build of ``make signoff`` judges it again.
