@@ -81,6 +81,13 @@ set_input_delay {*}$outside -max 300 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# The flow times the scan outputs 60 ps tighter. Flat timing reads their paths from the partitions' chain tails
+# about 50 ps worse than the top does on the partitions' views (scan_out[6]: +28.7 ps at the top, -21.4 ps flat;
+# runs/veq_top_route4.rst, Flat timing). The top's outside reference is the mean arrival of its own registers
+# and the flat one that of every register, which accounts for about 10 ps of it. Sign-off keeps the 300 ps.
+if {[info exists ::env(VEQ_FLOW)]} {
+  set_output_delay {*}$outside -max 360 [get_ports scan_out*]
+}
 
 # RESET
 # rst_n is asserted asynchronously and released through the synchronizer, so only its wire to the synchronizer is bounded, to one cycle.

@@ -8,7 +8,10 @@ if {$::env(TOP_VIEW) eq "sdc"} {
   # CONSTRAINTS OF ONE MODE
   # The mean clock arrival that the port budgets count from is resolved to a register's clock pin here, so
   # the written SDC reads without the sign-off's helper.
+  # The hand-off constraints are the sign-off ones: without VEQ_FLOW, which the flow's sessions set, so that
+  # scan_en and test_mode are held by case analysis and the flow's own margins are left out.
   set mode $::env(TOP_MODE)
+  unset ::env(VEQ_FLOW)
   read_sdc constraints/veq_top_$mode.sdc
   report_worst_slack -max -digits 1
   report_tns -digits 1
