@@ -218,7 +218,8 @@ top-views: $(HANDOFF)/veq_top.gds
 
 # PARTITION HAND-OFF VIEWS
 # Each partition's final GDS, netlist and parasitics, the top's abstract of it (every wire obstructed, pins
-# open) and its Liberty at SS, TT and FF as the top's abstract step wrote them, and its SDC by mode. One
+# open) and its Liberty at SS, TT and FF as the top's abstract step wrote them, and its SDC by mode, with the
+# outside reference resolved to a register (flow/common/handoff_sdc.tcl). One
 # extraction rule set serves every corner, so one SPEF stands for all three.
 .PHONY: handoff
 handoff: top-views
@@ -229,5 +230,13 @@ handoff: top-views
 	  cp $$results/6_final.spef $(HANDOFF)/$$partition/$$partition.spef; \
 	  cp $(TOP_ABSTRACTS)/$$partition.lef $(HANDOFF)/$$partition/$$partition.lef; \
 	  for corner in $(TOP_CORNERS); do cp $(TOP_ABSTRACTS)/$${partition}_$$corner.lib $(HANDOFF)/$$partition/; done; \
-	  for mode in func shift; do cp constraints/$${partition}_$$mode.sdc $(HANDOFF)/$$partition/; done; \
 	done
+	$(call handoff_sdc,veq_bank)
+	$(call handoff_sdc,veq_ring)
+
+# $(1) partition
+handoff_sdc = results=build/flow/results/asap7/$(1)/base; for mode in func shift; do \
+  SLOW_LIB_FILES="$(call orfs_var,$(1),SLOW_LIB_FILES)" PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+  VEQ_ODB=$$results/6_final.odb VEQ_SPEF=$$results/6_final.spef VEQ_SDC=constraints/$(1)_$$mode.sdc \
+  VEQ_SDC_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc openroad -no_init -exit flow/common/handoff_sdc.tcl \
+    > $(HANDOFF)/$(1)/sdc_$$mode.log 2>&1 || exit 1; done
