@@ -58,7 +58,7 @@ $(call stage,$(1),grt,cts,flow/common/clock_route.tcl flow/common/fastroute.tcl,
 $(call stage,$(1),route,grt,,ROUTE,,\
   $$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk do-5_2_route && \
   cp $(call results,$(1))/5_2_route.odb $(call results,$(1))/5_2_route_drt.odb)
-$(call stage,$(1),eco,route,flow/common/route_eco.tcl constraints/$(1)_func.sdc,ROUTE ECO,,\
+$(call stage,$(1),eco,route,flow/common/route_eco.tcl flow/common/clock_trim.tcl constraints/$(1)_func.sdc,ROUTE ECO,,\
   $$(call route_eco,$(1)))
 $(call stage,$(1),final,eco,,FINISH,\
   do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds)

@@ -57,6 +57,44 @@ foreach inst [$block getInsts] {
 source $::env(FASTROUTE_TCL)
 if {[info exists ::env(VEQ_ECO_ROUTE_TCL)]} { source $::env(VEQ_ECO_ROUTE_TCL) }
 global_route -start_incremental
+
+# CLOCK PIN SLEW
+# Sign-off bounds the slew at every clock pin to 60 ps at TT. The tree builder gave one leaf of the bank's
+# u_stash.g_entry[3] registers up to 54 um from its buffer, and five of them read 74.7 ps at SS and 68.8 ps at TT
+# once routed. Each buffer-driven clock net with a register clock pin over 60 ps at SS, which reads about 1.1 times
+# TT on such wires, gets a copy of its buffer among those pins, fed from the same net, so that they keep their depth in the
+# tree. Timing repair below sees the new arrivals.
+source [file join [file dirname [info script]] clock_trim.tcl]
+set slew_limit 60.0
+set ::trim_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf_buffer [$driver getInst]
+  if {![string match BUF* [[$leaf_buffer getMaster] getName]]} continue
+  set slow {}
+  foreach iterm [input_loads $net] {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    if {[get_property $pin is_register_clock] && [get_property $pin slew_max] > $slew_limit} {
+      lappend slow $iterm
+    }
+  }
+  if {![llength $slow]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $slow {
+    lassign [centre $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set output [clock_buffer slew_[incr ::trim_count] [[$leaf_buffer getMaster] getName] \
+    [expr {$sum_x / [llength $slow]}] [expr {$sum_y / [llength $slow]}] $parent]
+  move_loads $slow $output
+  puts "CLOCK SLEW [llength $slow] pins of [$net getName] moved to [$output getName], fed from [$parent getName]"
+}
+puts "CLOCK SLEW $::trim_count leaf buffers copied"
 # Slew and capacitance first: placement repair buffered on estimates, and routing lengthened some of those nets
 # past the 320 ps limit at SS (23 pins of the bank in the run of 21:40), which nothing repaired after routing.
 # VEQ_ECO_BOUNDS_TCL adds bounds for the repair only, such as the top's share of a partition's port budget, and
