@@ -139,10 +139,11 @@ TOP_LIBS = $(foreach vt,R L,$(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,a
   asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
   asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)) \
   views/droop_sensor_$(2).lib $(TOP_ABSTRACTS)/veq_bank_$(2).lib $(TOP_ABSTRACTS)/veq_ring_$(2).lib
-# TOP_ECO = 1 adds the round. The round of the build of commit 2f300a7 routed its 146 nets with 121 markers left
-# after ten passes (M2 and M3 shorts beside new hold buffers west of the spine), while the route that repairs
-# hold 30 ps above zero met setup and hold at sign-off without it, so the final stage takes the route as it is.
-TOP_ECO ?= 0
+# TOP_ECO = 0 leaves the round out. The route repairs hold 30 ps above zero on its global route, and once extracted
+# a single scan input (u_response.g_slot[1].word_q[49]/SI) still read -2.0 ps at FF, with no other endpoint
+# under +10 ps, so the round has little to repair. The round of the build of commit 2f300a7, which extracted in
+# the routing session, left 121 markers round 146 rerouted nets.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 $(TOP_BUILD)/eco.odb: $(TOP_BUILD)/route.odb flow/common/route_eco.tcl flow/veq_top/eco_route.tcl flow/veq_top/eco_bounds.tcl \
   constraints/veq_top_func.sdc constraints/veq_top_shift.sdc
