@@ -52,7 +52,7 @@ $(call stage,$(1),gplace,floorplan,flow/common/scan_stitch.tcl,PLACEMENT,\
   do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 $(call stage,$(1),place,gplace,,PLACEMENT,\
   do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
-$(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
+$(call stage,$(1),cts,place,flow/common/clock_prepare.tcl flow/common/clock.tcl flow/common/clock_trim.tcl flow/common/clock_leaves.tcl flow/common/scan_order.tcl constraints/$(1)_func.sdc,CLOCK,\
   do-4_1_cts do-4_cts)
 $(call stage,$(1),grt,cts,flow/common/clock_route.tcl flow/common/fastroute.tcl,ROUTE,do-5_1_grt)
 $(call stage,$(1),route,grt,,ROUTE,,\

@@ -92,6 +92,48 @@ set spread 35.0
 set ::trim_count 0
 source $::env(VEQ_ROOT)/flow/common/clock_trim.tcl
 estimate_parasitics -placement
+
+# DELAY BUFFERS OF THE TREE BUILDER
+# The tree builder delays the register tree with a chain of delay buffers to meet the clock gates' branches, and
+# overshoots in the bank: the free registers came 20 to 30 ps after the gated ones' mean on this estimate, and so
+# set the target of the trims below. Each delay buffer is taken out in turn, its loads moved to its input net, and
+# stays out only where the latest leaf then comes more than the trim tolerance sooner. Once one branch is no
+# longer the latest, another can be, so the buffers are tried again until none comes out. A design takes the
+# step by setting VEQ_DELAY_BUFFERS_OUT to 1.
+set delay_buffers {}
+if {[info exists ::env(VEQ_DELAY_BUFFERS_OUT)] && $::env(VEQ_DELAY_BUFFERS_OUT)} {
+  foreach inst [$block getInsts] {
+    if {[string match delaybuf_* [$inst getName]]} { lappend delay_buffers $inst }
+  }
+}
+set count [llength $delay_buffers]
+set latest [latest_leaf $clock_net]
+set removed -1
+while {$removed} {
+  set removed 0
+  set kept {}
+  foreach inst $delay_buffers {
+    set output [[$inst findITerm Y] getNet]
+    set loads [input_loads $output]
+    move_loads $loads [[$inst findITerm A] getNet]
+    estimate_parasitics -placement
+    set now [latest_leaf $clock_net]
+    if {$latest - $now > $::trim_tolerance} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      set latest $now
+      incr removed
+    } else {
+      move_loads $loads $output
+      lappend kept $inst
+    }
+  }
+  set delay_buffers $kept
+}
+estimate_parasitics -placement
+puts [format "DELAY BUFFERS %d of %d taken out, latest leaf %.1f ps" [expr {$count - [llength $delay_buffers]}] $count \
+  $latest]
+
 set roots {}
 foreach iterm [input_loads $clock_net] {
   set output [[$iterm getInst] getFirstOutput]
