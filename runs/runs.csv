@@ -33,3 +33,7 @@ veq_ring_eco,veq_ring,route,16.1,,8.1,0,0,,,ECO round: 70 nets routed again (69 
 veq_top_cts3,veq_top,cts,11.7,0.0,8.9,,,,,on the routed partitions' views; SS and FF loaded; 2118 hold buffers; partitions' mean arrival 493.2 ps
 veq_top_route3,veq_top,route,32.0,,8.8,0,0,,,repair after global route (setup -12.3 hold -11.4 before, 134 hold buffers); passes 6198 1362 1005 22 2 2 6 0
 veq_top_signoff3,veq_top,final,69.7,,-14.1,0,168,99958,11511,sign-off run of 22:25: hold -14.1 ps at FF; removal -69.8 ps in shift; DRC M6.W.2 and V7.M7.EN.1; flat insertion 634.3 ps and skew 186.6 ps
+make_signoff_bank,veq_bank,final,42.8,0.0,7.6,0,0,11305,,make signoff of 08:02 (runs/make_signoff.rst); second sign-off run after the route ECO's clock leaf copy; SIGNOFF PASS
+make_signoff_ring,veq_ring,final,26.7,0.0,3.5,0,0,15031,,make signoff of 08:02; first sign-off run; SIGNOFF PASS
+make_signoff_top,veq_top,final,20.8,0.0,6.3,0,0,99958,14698,make signoff of 08:02; second sign-off run after the ECO round (one hold buffer); SIGNOFF PASS; flat timing clean
+bank_gate_copies_c,veq_bank,route,55.7,,3.9,0,10,,,clock gate copies and delay buffer removal (runs/bank_clock_spread.rst); routed spread 50.1 ps; stopped at 10 markers in its ECO round

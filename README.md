@@ -10,7 +10,10 @@ and thermal sensor. The block is built in ASAP7 at 900 MHz as a top
 (`veq_top`) with four copies of a hardened lookup bank (`veq_bank`), a hardened
 ring writer (`veq_ring`) and the sensor macro (`droop_sensor`), with 31 SRAMs.
 
-The design is not signed off. See "Status" below.
+Every level gives SIGNOFF PASS on the build of commit 110b610, and the
+flat timing is clean, but the design is not yet signed off: the port budget,
+abstract and clock route checks miss, and the run was not one pass. See
+"Status" below.
 
 ## Documents
 
@@ -56,63 +59,50 @@ case. `.ci/run` calls it.
 
 ## Status
 
-The design is not signed off. Both partitions were rebuilt from their
-floorplans on a denser supply grid, with their leaf clock buffers moved to
-their registers and no routing rule on clock nets (build of commit 2f300a7,
-`runs/partition_rebuild.rst`), and the top was rebuilt on their routed views
-with port buffers, a `scan_en` buffer tree and doubled M5 and M7 straps (top
-flow of commit a027bc9 up to its tree; route of commit 417fa66, which repairs
-hold 30 ps above zero, and final stage with `TOP_ECO=0`, since the ECO
-round's reroute of the first route stayed at 121 markers;
-`runs/veq_top_route4.rst`). Sign-off runs, all recorded: bank and ring
-writer 04:38, top 05:16 and 05:53.
+All figures below come from one build: `make signoff` in a clean clone,
+started at commit 7ec1bf2 at 08:02 and moved forward to commit 110b610, with
+the sign-off runs recorded in `runs/signoff.csv` (`runs/make_signoff.rst`).
+The partitions' stages up to routing have the same inputs at every one of
+those commits. The bank's first sign-off run failed `clocks` (five clock
+pins at 68.8 ps against 60 ps at TT) and the top's failed `slack` (hold
+-2.0 ps at FF on one scan input); each was fixed by its route ECO
+(commits a248b0d and 110b610) in the same build, and each level's second run
+passed. The checks of `make signoff` ran again on the final top.
 
-- `veq_bank`: SIGNOFF OPEN, 27 checks passed; open only `ir` (VSS 0.70%
-  against the 0.5% share, on one rail under the register files).
-- `veq_ring`: SIGNOFF OPEN, 27 checks passed; open only `slack` (setup
-  -12.1 ps at SS on 9 endpoints).
-- `veq_top`: SIGNOFF OPEN, 27 checks passed (run of 05:53, recorded); open
-  `ir` (VSS 2.73% against 2%) and `levels` (the partitions are OPEN). Its
-  run of 05:16 failed only on the pending row for hold, which no longer
-  fails and was taken out. The first top of this build, routed with hold
-  repaired at 10 ps, read hold -7.5 ps at FF (run of 04:20).
+- `veq_bank`: SIGNOFF PASS, 27 checks passed.
+- `veq_ring`: SIGNOFF PASS, 27 checks passed.
+- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them.
+- The project's checks pass except `make port-budgets`, `make
+  check-abstracts` and `make clock-routes` (pending list).
 
-Commit 598f9f8 and later hold the fixes for the two partition misses (the
-macro grid's halo, and a route ECO that aims 30 ps above zero for setup). A
-build of them in a separate folder passed the bank's `ir` (signoff run with
-`--only ir`) and gave the ring writer +24.9 ps of setup after its ECO round;
-its full run then missed hold by 1.0 ps at SS (`ret_data[110]`) and by
-6.4 ps at FF in shift from `rst_n`, whose shift floor the constraints now
-state. Those builds have no top yet. Bench figures come from commit 9ebec8e
-and were confirmed after every bench change since.
-
-![veq_top routed: three banks in the north row; a bank, the sensor and the ring writer in the south row; the spine between them](runs/img/veq_top_routed.png)
+![veq_top routed: three banks in the north row; a bank, the sensor and its keep-out and the ring writer in the south row; the spine between them, port groups on the west and east edges](runs/img/veq_top_routed.png)
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| records per cycle | >= 0.99 | 0.9961 | bench `test=workload` |
-| latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | bench `test=workload` |
-| setup slack at SS, extracted | >= 0 | bank +63.7 ps, ring writer -12.1 ps (missed, 9 endpoints), top +12.9 ps | `signoff run`, bank and ring writer 04:38, top 05:16 |
-| hold slack, extracted, both modes | >= 0 | bank +7.7 ps, ring writer +7.5 ps, top +1.6 ps | same |
-| clock-pin slew at TT | <= 60 ps | bank 46.1, ring writer 57.8, top 31.6 ps | same, clocks |
-| flat timing, both modes, SS and FF | >= 0 | func SS setup -21.4 ps (a chain tail to `scan_out[6]`, missed); hold met in both modes at SS and FF (least +1.6 ps at FF); shift met | `make flat-timing`, this build |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 596.2 ps at bank 2 (missed; 539.0 on the tree step's parasitics) | `make top-clock-latency` on the routed levels' SPEF, SS |
-| clock skew across both levels | <= 100 ps | 145.6 ps (missed; 68.1 on the tree step's parasitics) | same |
-| static IR drop | VDD, VSS <= 2.5% in all, shares 0.5% partition, 2% top | bank VDD within, VSS 0.70% (missed); ring writer 0.47%; top VDD within, VSS 2.73% (missed) | `signoff run`, ir |
-| `VDD_SNS` drop | <= 2% at 1 mW | 0.13%, fed from its own bump only (run of 22:25; stack unchanged, `make vdd-sns-stack` passes on this build) | top `signoff run`, ir |
-| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 92.9 ps (trim, FF); code and toggle within their bound | `make sensor-timing`, this build |
-| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes | `make keepout` |
-| SLVT share | <= 28% | 0% of 106,616 cells | `make vt-share` |
-| utilization | | bank 56.9%, ring writer 56.3%, top 62.7% | `make utilization` |
-| detailed route | 0 markers | bank 0, ring writer 0 after the ECO round; top 0 (route with hold at 30 ps, no ECO round) | runs/partition_rebuild.rst, runs/veq_top_route4.rst |
-| power at the workload | | bank 37.3 mW, ring writer 51.0 mW, top 209.4 mW in all | `signoff run`, power |
+| records per cycle | >= 0.99 | 0.9961 | bench `test=workload`, every level's sign-off run |
+| latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | same |
+| setup slack at SS, extracted | >= 0 | bank +42.8 ps, ring writer +26.7 ps, top +20.8 ps | `signoff run`, `make signoff` of 08:02 |
+| hold slack, extracted, both modes, SS and FF | >= 0 | bank +7.6 ps, ring writer +3.5 ps, top +6.3 ps | same |
+| clock-pin slew at TT | <= 60 ps | top 26.2 ps; partitions within (clocks passes) | same |
+| flat timing, both modes, SS and FF | >= 0 | func SS setup +17.5 ps, func FF hold +5.9 ps, shift SS hold +22.2 ps, shift FF hold +5.9 ps | `make flat-timing`, same build |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 546.4 ps at bank 2 | `make top-clock-latency`, same build, SS |
+| clock skew across both levels | <= 100 ps | 72.2 ps | same |
+| static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.46% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir |
+| `VDD_SNS` drop | <= 2% at 1 mW | 0.15%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` passes |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 133.0 ps (enable, FF); code and toggle within their bound | `make sensor-timing`, same build |
+| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,385 routed nets | `make keepout`, same build |
+| SLVT share | <= 28% | 0% of 106,416 cells | `make vt-share`, same build |
+| one budget set at all four bank placements | every port within its budget | missed: bank 2 `dsp_` 681.3 ps against 650, the ring writer's AXI and sync ports, minimum budgets at FF | `make port-budgets`, same build |
+| utilization | | bank 56.9%, ring writer 56.4%, top 62.7% | `make utilization`, same build |
+| detailed route | 0 markers | bank, ring writer and top 0 after their ECO rounds | runs/make_signoff.rst |
+| power at the workload | | bank 37.27 mW, ring writer 51.10 mW, top 209.48 mW in all (VDD 208.48 mW, `VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
 | mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
 
-The sign-off runs and the project's checks were run by hand, in the order
-that `make signoff` runs them, on this session's stage results. A `make
-signoff` from a clean checkout has not been run.
+The top's power counts each partition with its own run's figure and the
+sensor at 1 mW; the top's own cells take 8.3 mW. SRAM and sensor power are
+the stated figures, so power and IR drop are estimates.
 
 ## RTL freeze
 
@@ -146,51 +136,43 @@ Closed:
 - Constraints by mode and level, the partition budget set
   (`doc/budgets.rst`), and the flow at every level from synthesis to GDS,
   with a route ECO stage that keeps every unchanged net's wires
-  (runs/route_eco.rst).
-- The partitions' trees trimmed to within 35 ps of their latest leaf, leaf
-  buffers moved to their registers, no routing rule on clock nets, the
-  bottom row dropped so that every cell reaches VSS, and a supply grid at
-  2.7 um with macro straps (runs/partition_trees.rst,
-  runs/partition_grid.rst, runs/partition_rebuild.rst). Partition
-  electrical, clocks and shift-mode hold now pass, and so do the top's
-  electrical (port buffers, `scan_en` tree), clocks and DRC (four rows of
-  cuts in the M5 to M8 stacks).
-- `make test` as described above (1,338 s from a clean clone of commit
-  b7a14b4 with an empty HOME, `.ci/run`).
+  (runs/route_eco.rst) and copies a clock leaf buffer where a register clock
+  pin is over 60 ps at SS.
+- SIGNOFF PASS at every level, flat timing in both modes at SS and FF, flat
+  insertion delay and skew, the sensor's interface, keep-out and `VDD_SNS`
+  figures, scan shift through every chain, the four-state check, SLVT share
+  and utilization, all on the build of `runs/make_signoff.rst`.
+- `make test` as described above (943 s from a clean clone of commit
+  a7612ce with an empty HOME, `.ci/run`).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
-  `make xcheck`, `make check-abstracts` (every partition wire obstructed in
-  the top's abstracts, pins open), `make clock-routes` (routed clock length
-  against estimate), and the flat timing, budget, sensor, utilization, SLVT,
-  keep-out and stack checks that `make signoff` runs.
+  `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
+  timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
+  `make signoff` runs.
+- Hand-off views: `make handoff` (after `make signoff`) writes the GDS (the
+  top's with the partitions merged), LEF, Liberty at SS, TT and FF, netlist,
+  SPEF and SDC by mode of the top and of each partition to
+  `build/flow/handoff`; none is committed.
 
 Open (each miss stands in `signoff/pending`):
 
-- `veq_bank` IR: VSS 0.70% on one rail under the register files, which the
-  macro grid's halo left without vias; fixed in commit 598f9f8 and passed in
-  a build of it, not yet in the landed build.
-- `veq_ring` setup: -12.1 ps at SS; the ECO round now aims at +30 ps and
-  gave +24.9 ps in the later build, whose sign-off run then missed hold by
-  1.0 ps at SS.
-- `veq_top` IR: VSS 2.73% against 2% in the spine, 30 um from the nearest
-  VSS bumps; bump plan and mesh not revisited.
-- `veq_top` levels: the partitions are not PASS.
-- The top's ECO round (`TOP_ECO=1`, the default) rerouted 146 nets with 121
-  markers left after ten passes, after a restart on a pin without an access
-  point; the landed top was taken without it.
-- `make check-abstracts` finds partition wires beside a pin inside its
-  opening; the top's DRC and LVS pass on the merged GDS.
-- `make clock-routes` finds one bank leaf net at 1.53 times its estimate.
-- Flat timing (functional setup -21.4 ps on a chain tail to `scan_out[6]`),
-  flat insertion delay and skew (596.2 and 145.6 ps: bank 2's trunk arrival
-  and each bank's own spread), and port budgets (bank 2 `dsp_` 40.0 ps over
-  at SS, the ring writer's AXI and sync ports, min budgets).
-- The hold listing by level and class (`make hold-classes`,
-  runs/hold_classes.txt) lists the landed top's worst endpoint at +1.6 ps,
-  as flat timing does. On the first top of this build it listed -6.4 ps where
-  flat timing read -7.5 ps; why its path selection missed that endpoint is
-  not yet known.
-- `make signoff` has not been run end to end from a clean checkout.
-- Release 1.0 is not declared.
+- Port budgets: one budget set does not yet hold at every placement. Bank
+  2's `dsp_` paths arrive 31.3 ps past their 650 ps at SS; the top's hold
+  buffers take the ring writer's AXI and sync inputs up to 150 ps past their
+  budgets; minimum budgets miss at FF by up to 26.5 ps (bank 2 `rst_n`) and
+  at the ring writer's `rrsp_` outputs.
+- `make check-abstracts`: 12 bank and 14 ring writer wire shapes lie in pin
+  openings that are a wide spacing wider than the pin; the top's DRC and LVS
+  on the merged GDS pass.
+- `make clock-routes`: two bank and four ring writer leaf nets are routed
+  1.59 to 2.03 times their estimate.
+- `make signoff` has not given all of this in one pass: the bank's and the
+  top's ECO fixes came in the middle of the run. A run of commit 110b610 or
+  later from a clean checkout is the next step.
+- The bank's clock gate copies (runs/bank_clock_spread.rst) take its
+  internal spread from 82.2 to 50.1 ps routed, but are not yet routed clean
+  and are off in the flow.
+- Release 1.0 is not declared: the scripts above miss, and those misses have
+  not had three attempts each.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
 
@@ -208,4 +190,4 @@ Known weaknesses, found by reasoning or by probes and not yet answered:
   OpenSTA) and CK5 (two splits of the 560 ps) are open
   (`doc/design_review.rst`).
 - The bank's M5 supply straps end 0.023 um past its north edge, which faces
-  the top's die edge in both rows; the merged GDS's DRC decides.
+  the top's die edge in both rows; the merged GDS's DRC passes.
