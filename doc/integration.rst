@@ -39,13 +39,13 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives. On the routed build of commit 2f300a7
-the flat insertion delay from the ``clk`` pin is 597.0 ps and the skew
-146.2 ps at SS (``make top-clock-latency`` on the sign-off runs' parasitics),
-both over the specification's limits: bank 2's clock pin is reached about
-26 ps after the other banks', and each bank's own registers spread over
-about 100 ps (470.2 to 570.9 ps at bank 0); the ring writer's registers
-arrive from 450.8 to 525.0 ps. These figures will move, so the chip should
+latency that the block's Liberty gives. On the build of
+``runs/make_signoff.rst`` (commit 110b610) the flat insertion delay from the
+``clk`` pin is 546.4 ps and the skew 72.2 ps at SS (``make
+top-clock-latency`` on the sign-off runs' parasitics), within the
+specification's 560 ps and 100 ps. The top's own registers arrive from 497.3
+to 532.2 ps, the banks' from 474.2 to 546.4 ps and the ring writer's from
+480.1 to 533.0 ps. These figures will move, so the chip should
 take the latency from the Liberty of the release it integrates.
 
 Views
