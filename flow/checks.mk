@@ -142,13 +142,13 @@ port-budgets:
 	  grep -E "^(MEAN|BUDGET|NOTE|FAIL|PASS)" $(CHECKS_OUT)/budgets/$$corner.log; \
 	done; exit $$status
 
-# The case cuts the dispatch budget of the bank to 300 ps, which no bank placement meets.
+# The case cuts the dispatch budget of the bank to 200 ps, which no bank placement meets.
 port-budgets-fails:
 	@mkdir -p $(CHECKS_OUT)/budgets
-	sed 's|^\(     - \)650 / 30$$|\1300 / 30|' doc/budgets.rst > $(CHECKS_OUT)/budgets/budgets_case.rst
+	sed 's|^\(     - \)650 / 30$$|\1200 / 30|' doc/budgets.rst > $(CHECKS_OUT)/budgets/budgets_case.rst
 	! $(FLAT_DIRS) FLAT_MODE=func FLAT_CORNER=SS BUDGET_DOC=$(CHECKS_OUT)/budgets/budgets_case.rst \
 	  $(FLAT_STA) scripts/port_budgets.tcl > $(CHECKS_OUT)/budgets/case.log 2>&1
-	grep -E "^BUDGET SS u_bank[0-3] dsp_\* in +max .* of +300," $(CHECKS_OUT)/budgets/case.log
+	grep -E "^BUDGET SS u_bank[0-3] dsp_\* in +max .* of +200," $(CHECKS_OUT)/budgets/case.log
 	test $$(grep -cE "^FAIL u_bank[0-3] dsp_\* in misses its budget at SS" $(CHECKS_OUT)/budgets/case.log) -eq 4
 
 sensor-timing:

@@ -47,10 +47,12 @@ dict for {level title} $sections {
   }
 }
 
-# MEAN CLOCK ARRIVAL
-# As the partitions' SDC counts it: the midpoint of early and late arrival at each flop of the copy, clock gates
-# and SRAMs left out.
-set means {}
+# REFERENCE CLOCK ARRIVAL
+# As the partitions' SDC counts it: at_mean_arrival names the flop of the copy whose clock arrival, midway
+# between early and late, lies nearest the mean of those midpoints (clock gates and SRAMs left out), and the
+# timer then takes that flop's late arrival on a setup path and its early arrival on a hold path. So the max
+# figures below count from the reference flop's late arrival and the min figures from its early arrival.
+set arrivals {}
 foreach pin [all_registers -clock_pins -clock clk] {
   set name [get_full_name $pin]
   set cell [get_property [get_cells -of_objects $pin] ref_name]
@@ -59,7 +61,7 @@ foreach pin [all_registers -clock_pins -clock clk] {
   }
   dict for {instance level} $partitions {
     if {[string match $instance/* $name]} {
-      dict lappend means $instance [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}]
+      dict lappend arrivals $instance [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $name]
     }
   }
 }
@@ -86,13 +88,18 @@ proc output_figure {instance pin side mean to_ps} {
 }
 
 dict for {instance level} $partitions {
-  if {![dict exists $means $instance]} {
+  if {![dict exists $arrivals $instance]} {
     puts "FAIL no flop of $instance takes clk"
     exit 1
   }
-  set values [dict get $means $instance]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  puts [format "MEAN %s %.1f ps over %d flops" $instance $mean [llength $values]]
+  set values [dict get $arrivals $instance]
+  set mean [expr {[tcl::mathop::+ {*}[lmap value $values {expr {([lindex $value 0] + [lindex $value 1]) / 2}}]] \
+    / [llength $values]}]
+  set nearest [lindex [lsort -real -index 0 [lmap value $values {list [expr {abs(([lindex $value 0] + \
+    [lindex $value 1]) / 2 - $mean)}] {*}$value}]] 0]
+  lassign $nearest - ref_early ref_late ref_name
+  puts [format "MEAN %s %.1f ps over %d flops, reference %s early %.1f late %.1f" $instance $mean [llength $values] \
+    $ref_name $ref_early $ref_late]
   foreach group [dict get $budgets $level] {
     lassign $group pattern direction maximum minimum
     set pins [get_pins -quiet $instance/$pattern -filter "direction == $direction"]
@@ -141,8 +148,8 @@ dict for {instance level} $partitions {
       if {![llength $latest] || ![llength $earliest]} {
         lappend untimed $name
       } elseif {$direction eq "input"} {
-        lappend late [list [expr {[tcl::mathfunc::max {*}$latest] - $mean}] $pin]
-        lappend early [list [expr {[tcl::mathfunc::min {*}$earliest] - $mean}] $pin]
+        lappend late [list [expr {[tcl::mathfunc::max {*}$latest] - $ref_late}] $pin]
+        lappend early [list [expr {[tcl::mathfunc::min {*}$earliest] - $ref_early}] $pin]
       } else {
         lappend late [list [tcl::mathfunc::min {*}$latest] $pin]
         lappend early [list [tcl::mathfunc::max {*}$earliest] $pin]
@@ -167,8 +174,8 @@ dict for {instance level} $partitions {
     } else {
       set worst_pin [lindex [lsort -real -index 0 $late] 0 1]
       set least_pin [lindex [lsort -real -decreasing -index 0 $early] 0 1]
-      set worst [output_figure $instance $worst_pin max $mean $to_ps]
-      set least [output_figure $instance $least_pin min $mean $to_ps]
+      set worst [output_figure $instance $worst_pin max $ref_late $to_ps]
+      set least [output_figure $instance $least_pin min $ref_early $to_ps]
     }
     set worst_pin [get_full_name $worst_pin]
     set least_pin [get_full_name $least_pin]
