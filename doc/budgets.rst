@@ -179,16 +179,60 @@ counted on top.
 Measured at the four placements
 -------------------------------
 
-The landed build (partitions of commit 2f300a7, the top routed with hold at
-30 ps, its sign-off run of 05:16, parasitics extracted at each level) gives,
-from ``make port-budgets``, the top's side of each pin group against the set
-above; ``scripts/budget_table.py`` writes the table from the check's output.
-A negative margin is a miss, and each miss stands in the pending list under
-``veq_top_port_budgets``. One set does not yet hold at every placement. Bank
-2's ``dsp_`` paths, the longest from the dispatch register, arrive at
-690.0 ps against their 650 ps budget at SS, 40.0 ps over (689.3 ps in the
-build before, and 12 ps inside in the one before that), and the top's hold
-buffers took the ring writer's AXI and sync inputs 44 to 65 ps past theirs.
+The build of release 1.0 (``make signoff`` of commit c9d725b,
+runs/release_1_0.rst) gives, from ``make port-budgets`` run on it afterwards
+with the check of commit 193abb7, the top's side of each pin group at each
+bank placement and at the ring writer against the set above;
+``scripts/budget_table.py`` writes the table from the check's output. A
+negative margin is a miss, and the misses stand in the pending list under
+``veq_top_port_budgets``. One set does not yet hold at every placement.
+
+The check counts a max figure from the partition's reference flop's late
+clock arrival and a min figure from its early one, as the timer applies the
+partitions' SDC (at_mean_arrival names a flop, and the timer takes that
+flop's late arrival on a setup path and its early arrival on a hold path).
+The check of the build before counted both from the midpoint, which was
+about 39 ps at SS too kind to outputs' maximums and inputs' minimums and as
+much too harsh to inputs' maximums; it read bank 2's ``dsp_`` at 681.3 ps,
+which counted this way is 641.4 ps, inside its 650.
+
+The misses, counted this way:
+
+- The return bus of banks 0 and 3, the farthest from the return station:
+  738.0 and 735.0 ps against 700 at SS.
+- The ring writer's AXI and sync ports, which pass to the top's east ports:
+  601.2 ps (``axi_bvalid``) and 659.4 ps (``sync_ready``) in, against 490
+  and 550, and 555.3 and 616.2 ps out. The budgets took the top's port
+  budget plus 50 ps; the top adds its port buffer, on ``axi_bvalid`` and
+  ``sync_ready`` a hold buffer of 103 ps at SS from its own repair, its
+  output gating, and 14 ps between its reference flop's late arrival and
+  the ring writer's.
+- Outputs' minimums: -102.7 ps at the ring writer's ``rrsp_`` (SS), -43.6
+  ps at bank 2's ``ret_``, -30.8 ps at bank 3's ``init_done``, and -0.1 to
+  -40.1 ps at FF. The register that captures an output is timed at its late
+  clock arrival on a hold path, and the partition's minimum counts from its
+  reference's early arrival; between them lie the early-late spread of the
+  whole tree (about 80 ps at SS for 480 ps of insertion) and the top's skew.
+  A minimum of 0 cannot hold there; the flat hold across those boundaries
+  is met (+43.1 ps at SS and +5.9 ps at FF at the worst).
+- ``rst_n`` of bank 2 at FF: 27.4 ps against 30.
+
+A re-derived set
+----------------
+
+A set taken from these figures with about 40 ps to spare on each maximum
+was tried on the partitions in builds of their own, beside the release run
+(six threads each, not committed): bank ``dsp_`` 680 / 30, ``ret_`` 780 /
+-60, ``rst_n`` 400 / 20, ``init_done`` 650 / -50; ring writer ``rrsp_`` 650
+/ -120, ``axi_`` in 650 / 0 and out 600 / 0, ``sync_`` in 700 / 0 and out
+660 / 0. The release build's top meets it at every placement (the same check
+passes at SS and FF against it; the least margins on a maximum are bank 2's
+``dsp_`` 38.6 ps and bank 0's ``ret_`` 42.0 ps at SS, and on a minimum the
+ring writer's sync and AXI outputs 7.1 and 7.4 ps at FF). The bank built to it routed
+(7584 1404 1149 77 12 12 0), but its route ECO round, which had 219 nets to
+change, most for hold at the negative output minimums, ended at 95 markers
+with -4.6 ps of hold on its estimate. So the set is
+not yet one that both sides keep, and the committed set stays as above.
 
 .. list-table::
    :header-rows: 1
@@ -204,699 +248,699 @@ buffers took the ring writer's AXI and sync inputs 44 to 65 ps past theirs.
      - ``u_bank0``
      - ``dsp_*`` in
      - max
-     - 308.5
+     - 269.3
      - 650
-     - 341.5
+     - 380.7
    * - SS
      - ``u_bank0``
      - ``dsp_*`` in
      - min
-     - 89.5
+     - 105.5
      - 30
-     - 59.5
+     - 75.5
    * - SS
      - ``u_bank0``
      - ``ret_*`` out
      - max
-     - 697.3
+     - 738.0
      - 700
-     - 2.7
-   * - SS
-     - ``u_bank0``
-     - ``ret_*`` out
-     - min
-     - 183.2
-     - 0
-     - 183.2
-   * - SS
-     - ``u_bank0``
-     - ``rst_n`` in
-     - max
-     - 176.9
-     - 400
-     - 223.1
-   * - SS
-     - ``u_bank0``
-     - ``rst_n`` in
-     - min
-     - 80.6
-     - 30
-     - 50.6
-   * - SS
-     - ``u_bank0``
-     - ``init_done`` out
-     - max
-     - 104.6
-     - 650
-     - 545.4
-   * - SS
-     - ``u_bank0``
-     - ``init_done`` out
-     - min
-     - -9.9
-     - 0
-     - -9.9
-   * - SS
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - max
-     - 591.0
-     - 650
-     - 59.0
-   * - SS
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - min
-     - 204.4
-     - 30
-     - 174.4
-   * - SS
-     - ``u_bank1``
-     - ``ret_*`` out
-     - max
-     - 479.4
-     - 700
-     - 220.6
-   * - SS
-     - ``u_bank1``
-     - ``ret_*`` out
-     - min
-     - 41.9
-     - 0
-     - 41.9
-   * - SS
-     - ``u_bank1``
-     - ``rst_n`` in
-     - max
-     - 224.9
-     - 400
-     - 175.1
-   * - SS
-     - ``u_bank1``
-     - ``rst_n`` in
-     - min
-     - 130.8
-     - 30
-     - 100.8
-   * - SS
-     - ``u_bank1``
-     - ``init_done`` out
-     - max
-     - 227.3
-     - 650
-     - 422.7
-   * - SS
-     - ``u_bank1``
-     - ``init_done`` out
-     - min
-     - 85.7
-     - 0
-     - 85.7
-   * - SS
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - max
-     - 690.0
-     - 650
-     - -40.0
-   * - SS
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - min
-     - 324.5
-     - 30
-     - 294.5
-   * - SS
-     - ``u_bank2``
-     - ``ret_*`` out
-     - max
-     - 333.9
-     - 700
-     - 366.1
-   * - SS
-     - ``u_bank2``
-     - ``ret_*`` out
-     - min
-     - 2.0
-     - 0
-     - 2.0
-   * - SS
-     - ``u_bank2``
-     - ``rst_n`` in
-     - max
-     - 145.0
-     - 400
-     - 255.0
-   * - SS
-     - ``u_bank2``
-     - ``rst_n`` in
-     - min
-     - 48.0
-     - 30
-     - 18.0
-   * - SS
-     - ``u_bank2``
-     - ``init_done`` out
-     - max
-     - 393.2
-     - 650
-     - 256.8
-   * - SS
-     - ``u_bank2``
-     - ``init_done`` out
-     - min
-     - 234.0
-     - 0
-     - 234.0
-   * - SS
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - max
-     - 301.9
-     - 650
-     - 348.1
-   * - SS
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - min
-     - 68.7
-     - 30
-     - 38.7
-   * - SS
-     - ``u_bank3``
-     - ``ret_*`` out
-     - max
-     - 643.6
-     - 700
-     - 56.4
-   * - SS
-     - ``u_bank3``
-     - ``ret_*`` out
-     - min
-     - 184.0
-     - 0
-     - 184.0
-   * - SS
-     - ``u_bank3``
-     - ``rst_n`` in
-     - max
-     - 164.1
-     - 400
-     - 235.9
-   * - SS
-     - ``u_bank3``
-     - ``rst_n`` in
-     - min
-     - 66.2
-     - 30
-     - 36.2
-   * - SS
-     - ``u_bank3``
-     - ``init_done`` out
-     - max
-     - 101.7
-     - 650
-     - 548.3
-   * - SS
-     - ``u_bank3``
-     - ``init_done`` out
-     - min
-     - -12.6
-     - 0
-     - -12.6
-   * - SS
-     - ``u_ring``
-     - ``ret_*`` in
-     - max
-     - 295.1
-     - 400
-     - 104.9
-   * - SS
-     - ``u_ring``
-     - ``ret_*`` in
-     - min
-     - 72.9
-     - 30
-     - 42.9
-   * - SS
-     - ``u_ring``
-     - ``crd_*`` out
-     - max
-     - 256.0
-     - 650
-     - 394.0
-   * - SS
-     - ``u_ring``
-     - ``crd_*`` out
-     - min
-     - 102.7
-     - 0
-     - 102.7
-   * - SS
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - max
-     - 204.1
-     - 650
-     - 445.9
-   * - SS
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - min
-     - -77.3
-     - 0
-     - -77.3
-   * - SS
-     - ``u_ring``
-     - ``init_done`` out
-     - max
-     - 189.4
-     - 650
-     - 460.6
-   * - SS
-     - ``u_ring``
-     - ``init_done`` out
-     - min
-     - 52.8
-     - 0
-     - 52.8
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` in
-     - max
-     - 554.9
-     - 490
-     - -64.9
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` in
-     - min
-     - 6.1
-     - 0
-     - 6.1
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` out
-     - max
-     - 528.0
-     - 490
      - -38.0
    * - SS
+     - ``u_bank0``
+     - ``ret_*`` out
+     - min
+     - 168.2
+     - 0
+     - 168.2
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - max
+     - 156.4
+     - 400
+     - 243.6
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - min
+     - 134.6
+     - 30
+     - 104.6
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 166.8
+     - 650
+     - 483.2
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - -22.8
+     - 0
+     - -22.8
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 523.8
+     - 650
+     - 126.2
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 278.6
+     - 30
+     - 248.6
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 534.4
+     - 700
+     - 165.6
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - 10.1
+     - 0
+     - 10.1
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 172.9
+     - 400
+     - 227.1
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 152.6
+     - 30
+     - 122.6
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 276.0
+     - 650
+     - 374.0
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 59.2
+     - 0
+     - 59.2
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 641.4
+     - 650
+     - 8.6
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 372.8
+     - 30
+     - 342.8
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 375.5
+     - 700
+     - 324.5
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - -43.6
+     - 0
+     - -43.6
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 111.4
+     - 400
+     - 288.6
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - 92.4
+     - 30
+     - 62.4
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 457.0
+     - 650
+     - 193.0
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 217.5
+     - 0
+     - 217.5
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 265.5
+     - 650
+     - 384.5
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 102.2
+     - 30
+     - 72.2
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 735.0
+     - 700
+     - -35.0
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 170.7
+     - 0
+     - 170.7
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 135.7
+     - 400
+     - 264.3
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 106.9
+     - 30
+     - 76.9
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 153.0
+     - 650
+     - 497.0
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - min
+     - -30.8
+     - 0
+     - -30.8
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - max
+     - 253.9
+     - 400
+     - 146.1
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - min
+     - 106.5
+     - 30
+     - 76.5
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - max
+     - 305.8
+     - 650
+     - 344.2
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - min
+     - 43.5
+     - 0
+     - 43.5
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - max
+     - 284.4
+     - 650
+     - 365.6
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - min
+     - -102.7
+     - 0
+     - -102.7
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - max
+     - 246.3
+     - 650
+     - 403.7
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - min
+     - 30.6
+     - 0
+     - 30.6
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - max
+     - 601.2
+     - 490
+     - -111.2
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - min
+     - 41.1
+     - 0
+     - 41.1
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` out
+     - max
+     - 555.3
+     - 490
+     - -65.3
+   * - SS
      - ``u_ring``
      - ``axi_*`` out
      - min
-     - 57.3
+     - 22.1
      - 0
-     - 57.3
+     - 22.1
    * - SS
      - ``u_ring``
      - ``sync_*`` in
      - max
-     - 594.3
+     - 659.4
      - 550
-     - -44.3
+     - -109.4
    * - SS
      - ``u_ring``
      - ``sync_*`` in
      - min
-     - 9.2
+     - 114.7
      - 0
-     - 9.2
+     - 114.7
    * - SS
      - ``u_ring``
      - ``sync_*`` out
      - max
-     - 560.7
+     - 616.2
      - 550
-     - -10.7
+     - -66.2
    * - SS
      - ``u_ring``
      - ``sync_*`` out
      - min
-     - 57.2
+     - 23.2
      - 0
-     - 57.2
+     - 23.2
    * - SS
      - ``u_ring``
      - ``rst_n`` in
      - max
-     - 182.4
+     - 138.1
      - 400
-     - 217.6
+     - 261.9
    * - SS
      - ``u_ring``
      - ``rst_n`` in
      - min
-     - 84.4
+     - 119.1
      - 30
-     - 54.4
+     - 89.1
    * - FF
      - ``u_bank0``
      - ``dsp_*`` in
      - max
-     - 158.7
+     - 122.0
      - 650
-     - 491.3
+     - 528.0
    * - FF
      - ``u_bank0``
      - ``dsp_*`` in
      - min
-     - 33.0
+     - 45.9
      - 30
-     - 3.0
+     - 15.9
    * - FF
      - ``u_bank0``
      - ``ret_*`` out
      - max
-     - 377.2
+     - 412.4
      - 700
-     - 322.8
+     - 287.6
    * - FF
      - ``u_bank0``
      - ``ret_*`` out
      - min
-     - 111.5
+     - 100.7
      - 0
-     - 111.5
+     - 100.7
    * - FF
      - ``u_bank0``
      - ``rst_n`` in
      - max
-     - 78.5
+     - 65.4
      - 400
-     - 321.5
+     - 334.6
    * - FF
      - ``u_bank0``
      - ``rst_n`` in
      - min
-     - 24.2
+     - 57.1
      - 30
-     - -5.8
+     - 27.1
    * - FF
      - ``u_bank0``
      - ``init_done`` out
      - max
-     - 79.5
+     - 116.3
      - 650
-     - 570.5
+     - 533.7
    * - FF
      - ``u_bank0``
      - ``init_done`` out
      - min
-     - 16.7
+     - 6.3
      - 0
-     - 16.7
+     - 6.3
    * - FF
      - ``u_bank1``
      - ``dsp_*`` in
      - max
-     - 313.3
+     - 270.5
      - 650
-     - 336.7
+     - 379.5
    * - FF
      - ``u_bank1``
      - ``dsp_*`` in
      - min
-     - 108.8
+     - 153.7
      - 30
-     - 78.8
+     - 123.7
    * - FF
      - ``u_bank1``
      - ``ret_*`` out
      - max
-     - 265.7
+     - 286.5
      - 700
-     - 434.3
+     - 413.5
    * - FF
      - ``u_bank1``
      - ``ret_*`` out
      - min
-     - 22.5
+     - -0.1
      - 0
-     - 22.5
+     - -0.1
    * - FF
      - ``u_bank1``
      - ``rst_n`` in
      - max
-     - 99.3
+     - 71.9
      - 400
-     - 300.7
+     - 328.1
    * - FF
      - ``u_bank1``
      - ``rst_n`` in
      - min
-     - 45.1
+     - 64.0
      - 30
-     - 15.1
+     - 34.0
    * - FF
      - ``u_bank1``
      - ``init_done`` out
      - max
-     - 129.3
+     - 155.3
      - 650
-     - 520.7
+     - 494.7
    * - FF
      - ``u_bank1``
      - ``init_done`` out
      - min
-     - 57.0
+     - 38.9
      - 0
-     - 57.0
+     - 38.9
    * - FF
      - ``u_bank2``
      - ``dsp_*`` in
      - max
-     - 365.5
+     - 341.5
      - 650
-     - 284.5
+     - 308.5
    * - FF
      - ``u_bank2``
      - ``dsp_*`` in
      - min
-     - 163.4
+     - 195.2
      - 30
-     - 133.4
+     - 165.2
    * - FF
      - ``u_bank2``
      - ``ret_*`` out
      - max
-     - 211.4
+     - 233.0
      - 700
-     - 488.6
+     - 467.0
    * - FF
      - ``u_bank2``
      - ``ret_*`` out
      - min
-     - 10.9
+     - -17.7
      - 0
-     - 10.9
+     - -17.7
    * - FF
      - ``u_bank2``
      - ``rst_n`` in
      - max
-     - 50.0
+     - 32.7
      - 400
-     - 350.0
+     - 367.3
    * - FF
      - ``u_bank2``
      - ``rst_n`` in
      - min
-     - -1.8
+     - 27.4
      - 30
-     - -31.8
+     - -2.6
    * - FF
      - ``u_bank2``
      - ``init_done`` out
      - max
-     - 227.3
+     - 266.2
      - 650
-     - 422.7
+     - 383.8
    * - FF
      - ``u_bank2``
      - ``init_done`` out
      - min
-     - 151.1
+     - 141.9
      - 0
-     - 151.1
+     - 141.9
    * - FF
      - ``u_bank3``
      - ``dsp_*`` in
      - max
-     - 150.8
+     - 115.6
      - 650
-     - 499.2
+     - 534.4
    * - FF
      - ``u_bank3``
      - ``dsp_*`` in
      - min
-     - 20.4
+     - 45.8
      - 30
-     - -9.6
+     - 15.8
    * - FF
      - ``u_bank3``
      - ``ret_*`` out
      - max
-     - 355.7
+     - 436.2
      - 700
-     - 344.3
+     - 263.8
    * - FF
      - ``u_bank3``
      - ``ret_*`` out
      - min
-     - 111.7
+     - 100.2
      - 0
-     - 111.7
+     - 100.2
    * - FF
      - ``u_bank3``
      - ``rst_n`` in
      - max
-     - 73.8
+     - 53.8
      - 400
-     - 326.2
+     - 346.2
    * - FF
      - ``u_bank3``
      - ``rst_n`` in
      - min
-     - 19.3
+     - 46.5
      - 30
-     - -10.7
+     - 16.5
    * - FF
      - ``u_bank3``
      - ``init_done`` out
      - max
-     - 77.8
+     - 110.4
      - 650
-     - 572.2
+     - 539.6
    * - FF
      - ``u_bank3``
      - ``init_done`` out
      - min
-     - 15.1
+     - -0.1
      - 0
-     - 15.1
+     - -0.1
    * - FF
      - ``u_ring``
      - ``ret_*`` in
      - max
-     - 129.2
+     - 103.8
      - 400
-     - 270.8
+     - 296.2
    * - FF
      - ``u_ring``
      - ``ret_*`` in
      - min
-     - 25.4
+     - 45.0
      - 30
-     - -4.6
+     - 15.0
    * - FF
      - ``u_ring``
      - ``crd_*`` out
      - max
-     - 139.5
+     - 164.7
      - 650
-     - 510.5
+     - 485.3
    * - FF
      - ``u_ring``
      - ``crd_*`` out
      - min
-     - 58.1
+     - 21.2
      - 0
-     - 58.1
+     - 21.2
    * - FF
      - ``u_ring``
      - ``rrsp_*`` out
      - max
-     - 121.4
+     - 170.0
      - 650
-     - 528.6
+     - 480.0
    * - FF
      - ``u_ring``
      - ``rrsp_*`` out
      - min
-     - -26.8
+     - -40.1
      - 0
-     - -26.8
+     - -40.1
    * - FF
      - ``u_ring``
      - ``init_done`` out
      - max
-     - 123.4
+     - 153.1
      - 650
-     - 526.6
+     - 496.9
    * - FF
      - ``u_ring``
      - ``init_done`` out
      - min
-     - 53.1
+     - 36.7
      - 0
-     - 53.1
+     - 36.7
    * - FF
      - ``u_ring``
      - ``axi_*`` in
      - max
-     - 507.1
+     - 519.0
      - 490
-     - -17.1
+     - -29.0
    * - FF
      - ``u_ring``
      - ``axi_*`` in
      - min
-     - 3.5
+     - 23.5
      - 0
-     - 3.5
+     - 23.5
    * - FF
      - ``u_ring``
      - ``axi_*`` out
      - max
-     - 478.9
+     - 497.7
      - 490
-     - 11.1
+     - -7.7
    * - FF
      - ``u_ring``
      - ``axi_*`` out
      - min
-     - 27.0
+     - 7.4
      - 0
-     - 27.0
+     - 7.4
    * - FF
      - ``u_ring``
      - ``sync_*`` in
      - max
-     - 555.7
+     - 578.0
      - 550
-     - -5.7
+     - -28.0
    * - FF
      - ``u_ring``
      - ``sync_*`` in
      - min
-     - 4.9
+     - 59.6
      - 0
-     - 4.9
+     - 59.6
    * - FF
      - ``u_ring``
      - ``sync_*`` out
      - max
-     - 532.8
+     - 556.9
      - 550
-     - 17.2
+     - -6.9
    * - FF
      - ``u_ring``
      - ``sync_*`` out
      - min
-     - 26.8
+     - 7.1
      - 0
-     - 26.8
+     - 7.1
    * - FF
      - ``u_ring``
      - ``rst_n`` in
      - max
-     - 81.5
+     - 56.0
      - 400
-     - 318.5
+     - 344.0
    * - FF
      - ``u_ring``
      - ``rst_n`` in
      - min
-     - 29.3
+     - 49.2
      - 30
-     - -0.7
+     - 19.2

@@ -37,3 +37,7 @@ make_signoff_bank,veq_bank,final,42.8,0.0,7.6,0,0,11305,,make signoff of 08:02 (
 make_signoff_ring,veq_ring,final,26.7,0.0,3.5,0,0,15031,,make signoff of 08:02; first sign-off run; SIGNOFF PASS
 make_signoff_top,veq_top,final,20.8,0.0,6.3,0,0,99958,14698,make signoff of 08:02; second sign-off run after the ECO round (one hold buffer); SIGNOFF PASS; flat timing clean
 bank_gate_copies_c,veq_bank,route,55.7,,3.9,0,10,,,clock gate copies and delay buffer removal (runs/bank_clock_spread.rst); routed spread 50.1 ps; stopped at 10 markers in its ECO round
+release_1_0_bank,veq_bank,final,42.8,0.0,7.6,0,0,11305,,make signoff of c9d725b from a clean checkout in one pass (runs/release_1_0.rst); SIGNOFF PASS on its first sign-off run
+release_1_0_ring,veq_ring,final,26.7,0.0,3.5,0,0,15031,,make signoff of c9d725b; SIGNOFF PASS
+release_1_0_top,veq_top,final,20.8,0.0,6.3,0,0,99958,14698,make signoff of c9d725b; SIGNOFF PASS; flat timing clean; insertion 546.4 ps and skew 72.2 ps
+bank_pin_slots,veq_bank,route,,,,0,2168,,,routing obstructions beside every signal pin (runs/abstract_pin_slots.rst); 2168 pin-to-obstruction spacing markers; stopped in its ECO round

@@ -34,7 +34,7 @@ dict for {level title} $sections {
   }
   foreach row [lrange $rows 1 end] {
     set patterns [regexp -all -inline {``[^`]+``} [lindex $row 0]]
-    if {![regexp {^(\d+) / (\d+)$} [lindex $row $column] -> maximum minimum] || ![llength $patterns] ||
+    if {![regexp {^(\d+) / (-?\d+)$} [lindex $row $column] -> maximum minimum] || ![llength $patterns] ||
         ![regexp {``\s+(in|out|in and out)$} [lindex $row 0] -> directions]} {
       puts "FAIL unread row of the $title table: $row"
       exit 1
