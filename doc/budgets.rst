@@ -230,8 +230,12 @@ passes at SS and FF against it; the least margins on a maximum are bank 2's
 ``dsp_`` 38.6 ps and bank 0's ``ret_`` 42.0 ps at SS, and on a minimum the
 ring writer's sync and AXI outputs 7.1 and 7.4 ps at FF). The bank built to it routed
 (7584 1404 1149 77 12 12 0), but its route ECO round, which had 219 nets to
-change, most for hold at the negative output minimums, ended at 95 markers
-with -4.6 ps of hold on its estimate. So the set is
+change, most for hold at the negative output minimums, reported 95 markers
+after its last pass and -4.6 ps of hold on its estimate. Its sign-off run
+then passed routing and drc and failed only slack: hold -4.6 ps at FF on one
+scan input inside the bank (``in_data[96]`` to ``u_stash.valid[27]/SI``),
+with setup +41.2 ps. The ring writer's build to the set had not finished its
+route ECO round when this was written. So the set is
 not yet one that both sides keep, and the committed set stays as above.
 
 .. list-table::
