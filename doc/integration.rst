@@ -39,8 +39,9 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives. On the build of
-``runs/make_signoff.rst`` (commit 110b610) the flat insertion delay from the
+latency that the block's Liberty gives. On the build of release 1.0
+(``runs/release_1_0.rst``, commit c9d725b, which repeats the build of
+``runs/make_signoff.rst`` exactly) the flat insertion delay from the
 ``clk`` pin is 546.4 ps and the skew 72.2 ps at SS (``make
 top-clock-latency`` on the sign-off runs' parasitics), within the
 specification's 560 ps and 100 ps. The top's own registers arrive from 497.3

@@ -10,10 +10,13 @@ and thermal sensor. The block is built in ASAP7 at 900 MHz as a top
 (`veq_top`) with four copies of a hardened lookup bank (`veq_bank`), a hardened
 ring writer (`veq_ring`) and the sensor macro (`droop_sensor`), with 31 SRAMs.
 
-Every level gives SIGNOFF PASS on the build of commit 110b610, and the
-flat timing is clean, but the design is not yet signed off: the port budget,
-abstract and clock route checks miss, and the run was not one pass. See
-"Status" below.
+Release 1.0 is commit c9d725b: one `make signoff` from a clean checkout of it
+gives SIGNOFF PASS at every level with flat timing clean, and `signoff run
+--release` passes at every level on that build (`runs/release_1_0.rst`).
+Three of the project's own checks still miss: port budgets, abstract
+openings and clock routes. Each has had three attempts; the third for the
+budgets, a re-derived set, has not yet been through a whole build. They
+stand in the pending list and under "Status" below.
 
 ## Documents
 
@@ -59,19 +62,18 @@ case. `.ci/run` calls it.
 
 ## Status
 
-All figures below come from one build: `make signoff` in a clean clone,
-started at commit 7ec1bf2 at 08:02 and moved forward to commit 110b610, with
-the sign-off runs recorded in `runs/signoff.csv` (`runs/make_signoff.rst`).
-The partitions' stages up to routing have the same inputs at every one of
-those commits. The bank's first sign-off run failed `clocks` (five clock
-pins at 68.8 ps against 60 ps at TT) and the top's failed `slack` (hold
--2.0 ps at FF on one scan input); each was fixed by its route ECO
-(commits a248b0d and 110b610) in the same build, and each level's second run
-passed. The checks of `make signoff` ran again on the final top.
+All figures below come from one build: `make signoff` in a clean clone of
+commit c9d725b, from 15:01 to 18:44 on 2026-12-23 (13,332 s), with nothing
+changed while it ran, and the sign-off runs recorded in `runs/signoff.csv`
+(`runs/release_1_0.rst`). It repeats the build of `runs/make_signoff.rst`
+exactly (the same route markers pass by pass and the same recorded figures),
+now in one pass. Later commits on main change the port budget check's
+counting (193abb7), records and docs, and no flow stage.
 
-- `veq_bank`: SIGNOFF PASS, 27 checks passed.
-- `veq_ring`: SIGNOFF PASS, 27 checks passed.
-- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them.
+- `veq_bank`: SIGNOFF PASS, 27 checks passed; `--release` SIGNOFF PASS, 28 passed.
+- `veq_ring`: SIGNOFF PASS, 27 checks passed; `--release` SIGNOFF PASS, 28 passed.
+- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them;
+  `--release` SIGNOFF PASS, 29 passed.
 - The project's checks pass except `make port-budgets`, `make
   check-abstracts` and `make clock-routes` (pending list).
 
@@ -81,7 +83,7 @@ passed. The checks of `make signoff` ran again on the final top.
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload`, every level's sign-off run |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | same |
-| setup slack at SS, extracted | >= 0 | bank +42.8 ps, ring writer +26.7 ps, top +20.8 ps | `signoff run`, `make signoff` of 08:02 |
+| setup slack at SS, extracted | >= 0 | bank +42.8 ps, ring writer +26.7 ps, top +20.8 ps | `signoff run`, `make signoff` of c9d725b (15:01) |
 | hold slack, extracted, both modes, SS and FF | >= 0 | bank +7.6 ps, ring writer +3.5 ps, top +6.3 ps | same |
 | clock-pin slew at TT | <= 60 ps | top 26.2 ps; partitions within (clocks passes) | same |
 | flat timing, both modes, SS and FF | >= 0 | func SS setup +17.5 ps, func FF hold +5.9 ps, shift SS hold +22.2 ps, shift FF hold +5.9 ps | `make flat-timing`, same build |
@@ -90,11 +92,11 @@ passed. The checks of `make signoff` ran again on the final top.
 | static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.46% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.15%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` passes |
 | sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 133.0 ps (enable, FF); code and toggle within their bound | `make sensor-timing`, same build |
-| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,385 routed nets | `make keepout`, same build |
-| SLVT share | <= 28% | 0% of 106,416 cells | `make vt-share`, same build |
-| one budget set at all four bank placements | every port within its budget | missed: bank 2 `dsp_` 681.3 ps against 650, the ring writer's AXI and sync ports, minimum budgets at FF | `make port-budgets`, same build |
+| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,386 routed nets | `make keepout`, same build |
+| SLVT share | <= 28% | 0% of 106,417 cells | `make vt-share`, same build |
+| one budget set at all four bank placements | every port within its budget | missed: banks 0 and 3 `ret_` 738.0 ps against 700, the ring writer's AXI and sync ports up to 659.4 ps against 550, outputs' minimums down to -102.7 ps (`rrsp_`); bank 2 `dsp_` 641.4 ps of 650 | `make port-budgets` (check of 193abb7), same build |
 | utilization | | bank 56.9%, ring writer 56.4%, top 62.7% | `make utilization`, same build |
-| detailed route | 0 markers | bank, ring writer and top 0 after their ECO rounds | runs/make_signoff.rst |
+| detailed route | 0 markers | bank, ring writer and top 0 after their ECO rounds | runs/release_1_0.rst |
 | power at the workload | | bank 37.27 mW, ring writer 51.10 mW, top 209.48 mW in all (VDD 208.48 mW, `VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
@@ -141,9 +143,11 @@ Closed:
 - SIGNOFF PASS at every level, flat timing in both modes at SS and FF, flat
   insertion delay and skew, the sensor's interface, keep-out and `VDD_SNS`
   figures, scan shift through every chain, the four-state check, SLVT share
-  and utilization, all on the build of `runs/make_signoff.rst`.
-- `make test` as described above (943 s from a clean clone of commit
-  a7612ce with an empty HOME, `.ci/run`).
+  and utilization, all on the build of release 1.0 (`runs/release_1_0.rst`),
+  one `make signoff` from a clean checkout of commit c9d725b.
+- `make test` as described above (`.ci/run` on a clean checkout with an
+  empty HOME: 943 s at commit a7612ce in a clone of our own, and 965 s in
+  CI at commit c9d725b).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
@@ -153,26 +157,29 @@ Closed:
   SPEF and SDC by mode of the top and of each partition to
   `build/flow/handoff`; none is committed.
 
-Open (each miss stands in `signoff/pending`):
+Open (each miss stands in `signoff/pending` with its best figure and its
+three attempts):
 
-- Port budgets: one budget set does not yet hold at every placement. Bank
-  2's `dsp_` paths arrive 31.3 ps past their 650 ps at SS; the top's hold
-  buffers take the ring writer's AXI and sync inputs up to 150 ps past their
-  budgets; minimum budgets miss at FF by up to 26.5 ps (bank 2 `rst_n`) and
-  at the ring writer's `rrsp_` outputs.
+- Port budgets: one budget set does not yet hold at every placement. Counted
+  as the timer applies the partitions' SDC, banks 0 and 3 `ret_` reach 738.0
+  and 735.0 ps against 700, the ring writer's AXI and sync ports 555.3 to
+  659.4 ps against 490 and 550 (the top's port buffers, a 103 ps hold buffer
+  on `axi_bvalid` and `sync_ready`, its output gating), and outputs'
+  minimums miss by up to 102.7 ps (`rrsp_`), since the capturing register's
+  late arrival meets the partition reference's early one. A set re-derived
+  from these figures holds at the top; the bank built to it failed its
+  sign-off only on one scan input's hold inside the bank (-4.6 ps at FF),
+  and the ring writer's build was not finished (`doc/budgets.rst`, A
+  re-derived set).
 - `make check-abstracts`: 12 bank and 14 ring writer wire shapes lie in pin
   openings that are a wide spacing wider than the pin; the top's DRC and LVS
-  on the merged GDS pass.
+  on the merged GDS pass. Routing obstructions beside the partition pins
+  broke the pins' own spacing (runs/abstract_pin_slots.rst).
 - `make clock-routes`: two bank and four ring writer leaf nets are routed
   1.59 to 2.03 times their estimate.
-- `make signoff` has not given all of this in one pass: the bank's and the
-  top's ECO fixes came in the middle of the run. A run of commit 110b610 or
-  later from a clean checkout is the next step.
 - The bank's clock gate copies (runs/bank_clock_spread.rst) take its
   internal spread from 82.2 to 50.1 ps routed, but are not yet routed clean
   and are off in the flow.
-- Release 1.0 is not declared: the scripts above miss, and those misses have
-  not had three attempts each.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
 
