@@ -234,8 +234,12 @@ change, most for hold at the negative output minimums, reported 95 markers
 after its last pass and -4.6 ps of hold on its estimate. Its sign-off run
 then passed routing and drc and failed only slack: hold -4.6 ps at FF on one
 scan input inside the bank (``in_data[96]`` to ``u_stash.valid[27]/SI``),
-with setup +41.2 ps. The ring writer's build to the set had not finished its
-route ECO round when this was written. So the set is
+with setup +41.2 ps. The ring writer built to it (route 16133 ... 10 0, its
+ECO round 563 changed nets and 142 markers after its last pass) passed
+routing and drc and failed only slack: setup -1.1 ps at SS on one endpoint
+inside it (``u_msi.head[0]`` to ``u_aw.u_port.out_data[33]``) and hold
+-11.2 ps at FF on six scan inputs of ``u_msi`` (first
+``u_msi.g_entry[10].stored[39]/SI``); no port path misses. So the set is
 not yet one that both sides keep, and the committed set stays as above.
 
 .. list-table::

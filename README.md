@@ -167,9 +167,10 @@ three attempts):
   on `axi_bvalid` and `sync_ready`, its output gating), and outputs'
   minimums miss by up to 102.7 ps (`rrsp_`), since the capturing register's
   late arrival meets the partition reference's early one. A set re-derived
-  from these figures holds at the top; the bank built to it failed its
-  sign-off only on one scan input's hold inside the bank (-4.6 ps at FF),
-  and the ring writer's build was not finished (`doc/budgets.rst`, A
+  from these figures holds at the top; the partitions built to it fail
+  their sign-off only on paths inside them, the bank on one scan input's
+  hold (-4.6 ps at FF), the ring writer on one setup endpoint (-1.1 ps at
+  SS) and six scan inputs' hold (-11.2 ps at FF) (`doc/budgets.rst`, A
   re-derived set).
 - `make check-abstracts`: 12 bank and 14 ring writer wire shapes lie in pin
   openings that are a wide spacing wider than the pin; the top's DRC and LVS
