@@ -41,3 +41,5 @@ release_1_0_bank,veq_bank,final,42.8,0.0,7.6,0,0,11305,,make signoff of c9d725b 
 release_1_0_ring,veq_ring,final,26.7,0.0,3.5,0,0,15031,,make signoff of c9d725b; SIGNOFF PASS
 release_1_0_top,veq_top,final,20.8,0.0,6.3,0,0,99958,14698,make signoff of c9d725b; SIGNOFF PASS; flat timing clean; insertion 546.4 ps and skew 72.2 ps
 bank_pin_slots,veq_bank,route,,,,0,2168,,,routing obstructions beside every signal pin (runs/abstract_pin_slots.rst); 2168 pin-to-obstruction spacing markers; stopped in its ECO round
+bank_budget_set,veq_bank,final,41.2,,-4.6,0,0,11305,,re-derived budget set (doc/budgets.rst; not committed); SIGNOFF FAIL on slack only: one scan input's hold at FF
+ring_budget_set,veq_ring,final,-1.1,,-11.2,0,0,15031,,re-derived budget set (not committed); SIGNOFF FAIL on slack only: one setup endpoint at SS and six u_msi scan inputs' hold at FF
