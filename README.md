@@ -146,8 +146,8 @@ Closed:
   and utilization, all on the build of release 1.0 (`runs/release_1_0.rst`),
   one `make signoff` from a clean checkout of commit c9d725b.
 - `make test` as described above (`.ci/run` on a clean checkout with an
-  empty HOME: 943 s at commit a7612ce in a clone of our own, and 965 s in
-  CI at commit c9d725b).
+  empty HOME: 965 s in CI at commit c9d725b, and 1,233 s at commit 1713eda
+  in a clone of our own, with no flow run beside it).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
