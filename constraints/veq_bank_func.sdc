@@ -34,21 +34,27 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The figures are the budget set of doc/budgets.rst, re-derived from the top's timing at all four bank
+# placements (its table Measured at the four placements) with about 40 ps to spare on each maximum.
+
 # DISPATCH BUS
-# Driven by the dispatch register in the top's west strip, whose fastest clock-to-output is 31 ps at FF.
-set_input_delay {*}$outside -max 650 [get_ports dsp_*]
+# Driven by the dispatch register in the top's west strip, whose fastest clock-to-output is 31 ps at FF. The
+# latest arrival measured was 641.4 ps at bank 2.
+set_input_delay {*}$outside -max 680 [get_ports dsp_*]
 set_input_delay {*}$outside -min 30 [get_ports dsp_*]
 
 # RETURN BUS
-# Captured by the return station register after the OR merge along the spine.
-set_output_delay {*}$outside -max 700 [get_ports ret_*]
-set_output_delay {*}$outside -min 0 [get_ports ret_*]
+# Captured by the return station register after the OR merge along the spine: 738.0 ps at banks 0 and 3, and
+# down to -43.6 ps at bank 2, where the station's late clock arrival meets the bank's early one.
+set_output_delay {*}$outside -max 780 [get_ports ret_*]
+set_output_delay {*}$outside -min -60 [get_ports ret_*]
 
 # RESET AND STATUS
+# rst_n measured 27.4 ps at the earliest (bank 2, FF), init_done -30.8 ps (bank 3, SS).
 set_input_delay {*}$outside -max 400 [get_ports rst_n]
-set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -min 20 [get_ports rst_n]
 set_output_delay {*}$outside -max 650 [get_ports init_done]
-set_output_delay {*}$outside -min 0 [get_ports init_done]
+set_output_delay {*}$outside -min -50 [get_ports init_done]
 
 # SCAN AND TEST
 set_input_delay {*}$outside -max 400 [get_ports {scan_en test_mode}]

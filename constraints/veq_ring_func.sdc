@@ -39,25 +39,31 @@ set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 400 [get_ports ret_*]
 set_input_delay {*}$outside -min 30 [get_ports ret_*]
 
+# The figures are the budget set of doc/budgets.rst, re-derived from the top's timing (its table Measured at
+# the four placements) with about 40 ps to spare on each maximum.
+
 # CREDITS AND RESPONSES
-# Captured by registers in the top's west strip, across the spine.
+# Captured by registers in the top's west strip, across the spine. rrsp_ measured down to -102.7 ps, where the
+# capturing register's late clock arrival meets the ring writer's early one.
 set_output_delay {*}$outside -max 650 [get_ports {crd_* rrsp_*}]
-set_output_delay {*}$outside -min 0 [get_ports {crd_* rrsp_*}]
+set_output_delay {*}$outside -min 0 [get_ports crd_*]
+set_output_delay {*}$outside -min -120 [get_ports rrsp_*]
 
 # AXI WRITE MASTER
-# The top's own 440 ps at its ports plus 50 ps of buffers and wire to the east edge.
+# The top's own 440 ps at its ports, its port buffers, hold buffers and the wire to the east edge: 601.2 ps in
+# (axi_bvalid) and 555.3 ps out measured.
 set axi_inputs [get_ports {axi_awready axi_wready axi_bvalid axi_bid* axi_bresp*}]
 set axi_outputs [get_ports {axi_awvalid axi_awid* axi_awaddr* axi_awsize* axi_wvalid axi_wdata* axi_wstrb* axi_wlast axi_bready}]
-set_input_delay {*}$outside -max 490 $axi_inputs
+set_input_delay {*}$outside -max 650 $axi_inputs
 set_input_delay {*}$outside -min 0 $axi_inputs
-set_output_delay {*}$outside -max 490 $axi_outputs
+set_output_delay {*}$outside -max 600 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # SYNC COMPLETIONS
-# The top's own 500 ps at its ports plus 50 ps of buffers and wire to the east edge.
-set_input_delay {*}$outside -max 550 [get_ports sync_ready]
+# The top's own 500 ps at its ports and the same path to the east edge: 659.4 ps in and 616.2 ps out measured.
+set_input_delay {*}$outside -max 700 [get_ports sync_ready]
 set_input_delay {*}$outside -min 0 [get_ports sync_ready]
-set_output_delay {*}$outside -max 550 [get_ports {sync_valid sync_data*}]
+set_output_delay {*}$outside -max 660 [get_ports {sync_valid sync_data*}]
 set_output_delay {*}$outside -min 0 [get_ports {sync_valid sync_data*}]
 
 # RESET AND STATUS
