@@ -100,16 +100,21 @@ endef
 results = $(BUILD)/results/asap7/$(1)/base
 
 # ROUTE ECO
-# One round of setup and hold repair on the extracted routed database, from the router's own database, which
-# the route stage keeps as 5_2_route_drt.odb. Only the nets that the round changes are routed again, and the
-# result takes the place of 5_2_route.odb for the final stage. VEQ_ECO_NETS in a design's settings names more
-# nets to route again.
-route_eco = VEQ_FLOW=1 VEQ_ODB_IN=$(call results,$(1))/5_2_route_drt.odb VEQ_ODB_OUT=$(call results,$(1))/5_2_route.odb \
-  VEQ_DRC_OUT=$(BUILD)/reports/asap7/$(1)/base/5_route_drc_eco.rpt VEQ_SDC=constraints/$(1)_func.sdc \
+# Setup and hold repair on the extracted routed database, from the router's own database, which the route
+# stage keeps as 5_2_route_drt.odb. Only the nets that a round changes are routed again. The first round repairs
+# on estimates of the nets it changes; the second starts from the first one's routed database, extracted, and
+# mends what those estimates missed. Its result takes the place of 5_2_route.odb for the final stage.
+# VEQ_ECO_NETS in a design's settings names more nets to route again.
+# $(1) design, $(2) round, $(3) database in, $(4) database out
+route_eco_round = VEQ_FLOW=1 VEQ_ECO_ROUND=$(2) VEQ_ODB_IN=$(call results,$(1))/$(3) VEQ_ODB_OUT=$(call results,$(1))/$(4) \
+  VEQ_DRC_OUT=$(BUILD)/reports/asap7/$(1)/base/5_route_drc_eco$(2).rpt VEQ_SDC=constraints/$(1)_func.sdc \
   DONT_USE_CELLS='$(DONT_USE)' OR_SEED=$(OR_SEED) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   $(foreach v,SLOW_LIB_FILES FAST_LIB_FILES FASTROUTE_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER \
-    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION VEQ_ECO_NETS VEQ_ECO_SETUP_MARGIN,$(v)='$(call orfs_var,$(1),$(v))') \
-  openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco.log 2>&1
+    SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN DETAILED_ROUTE_END_ITERATION VEQ_ECO_NETS VEQ_ECO_SETUP_MARGIN \
+    VEQ_ECO_FINAL_SETUP_MARGIN,$(v)='$(call orfs_var,$(1),$(v))') \
+  openroad -no_init -threads $(NUM_CORES) -exit flow/common/route_eco.tcl > $(BUILD)/logs/asap7/$(1)/base/5_2_route_eco$(2).log 2>&1
+route_eco = $(call route_eco_round,$(1),1,5_2_route_drt.odb,5_2_route_eco1.odb) && \
+  $(call route_eco_round,$(1),2,5_2_route_eco1.odb,5_2_route.odb)
 
 # $(1) design, $(2) database in its results, $(3) parasitics: placement or a SPEF in its results
 views = mkdir -p $(BUILD)/$(1) && for corner in slow typical fast; do \

@@ -29,7 +29,11 @@ Partition side
 Each partition registers its inputs and drives its outputs from registers,
 so its own share is a port buffer, a wire of up to 60 um and a setup or a
 clock-to-output: about 100 ps for an input and 150 ps for an output. Every
-budget below leaves the partition at least 380 ps, more than twice that.
+budget below leaves the partition at least 300 ps, twice that. The set is
+the second one: it was re-derived from the top's timing at all four bank
+placements in the build of release 1.0 (section Measured at the four
+placements), with about 40 ps to spare on each maximum over the latest
+figure measured, and each minimum below the earliest one.
 
 Bank
 ----
@@ -55,23 +59,23 @@ return station beside the ring writer.
      - Bank keeps (ps)
    * - ``dsp_*`` in
      - dispatch register clock to QN, up to about 330 um, fan-out to four banks
-     - 638 measured at bank 2 (first plan with a station: 96 + 105 + 20 = 221)
-     - 650 / 30
-     - 431
+     - 641.4 at bank 2 (first plan with a station: 96 + 105 + 20 = 221)
+     - 680 / 30
+     - 401
    * - ``ret_*`` out
      - 320 um, three OR levels, station setup
-     - 176 + 60 + 35 = 271
-     - 700 / 0
-     - 381
+     - 738.0 at banks 0 and 3, -43.6 at the earliest (first plan: 176 + 60 + 35 = 271)
+     - 780 / -60
+     - 301
    * - ``rst_n`` in
      - reset tree register near the partition
-     - about 150
-     - 400 / 30
+     - 27.4 at the earliest (bank 2, FF)
+     - 400 / 20
      - 681
    * - ``init_done`` out
      - spine to the west strip, about 300 um, setup
-     - 165 + 35 = 200
-     - 650 / 0
+     - -30.8 at the earliest (bank 3; first plan 165 + 35 = 200)
+     - 650 / -50
      - 431
 
 The bank is one placed and routed block, and mirroring it (MX in the south
@@ -94,21 +98,36 @@ Ring writer
      - 96 + 33 = 129
      - 400 / 30
      - 681
-   * - ``crd_*``, ``rrsp_*``, ``init_done`` out
+   * - ``crd_*``, ``init_done`` out
      - spine to the west strip, about 300 um, setup
      - 165 + 35 = 200
      - 650 / 0
      - 431
-   * - ``axi_*`` in and out
-     - top port budget, 55 um and the port buffer
-     - 440 + 50
-     - 490 / 0
-     - 591
-   * - ``sync_*`` in and out
-     - top port budget, 55 um and the port buffer
-     - 500 + 50
-     - 550 / 0
-     - 531
+   * - ``rrsp_*`` out
+     - spine to the west strip, about 300 um, setup
+     - -102.7 at the earliest (first plan 165 + 35 = 200)
+     - 650 / -120
+     - 431
+   * - ``axi_*`` in
+     - top port budget, the port buffer, hold buffers and 55 um
+     - 601.2 (first plan 440 + 50)
+     - 650 / 0
+     - 431
+   * - ``axi_*`` out
+     - top port budget, the port buffer and 55 um
+     - 555.3 (first plan 440 + 50)
+     - 600 / 0
+     - 481
+   * - ``sync_*`` in
+     - top port budget, the port buffer, hold buffers and 55 um
+     - 659.4 (first plan 500 + 50)
+     - 700 / 0
+     - 381
+   * - ``sync_*`` out
+     - top port budget, the port buffer and 55 um
+     - 616.2 (first plan 500 + 50)
+     - 660 / 0
+     - 421
    * - ``rst_n`` in
      - reset tree register near the partition
      - about 150
@@ -119,16 +138,25 @@ The ``axi_`` and ``sync_`` ports of the ring writer pass to the top's east
 ports through buffers only, so their budgets are the top's own port budgets
 plus the 55 um from the ring writer's east edge to the die edge. The ready
 inputs ``axi_awready``, ``axi_wready`` and ``sync_ready`` drive output skid
-enables directly, which leaves 591 ps and 531 ps for that enable and its
-fan-out inside the ring writer.
+enables directly, which leaves 431 ps and 381 ps for that enable and its
+fan-out inside the ring writer. The top's side is longer than the first
+plan: its port buffer, the hold buffers of its own repair on the ready
+inputs (103 ps at SS on ``axi_bvalid``) and the difference between its
+reference register's late clock arrival and the ring writer's.
 
 Minimum delays
 --------------
 
 An input driven by a top register gets a minimum of 30 ps, the fastest
-SDFHx1 clock to QN at FF with the early derate. Inputs that come from the
-top's ports take the port budget's minimum of 0, and every output gets a
-minimum of 0, so the top repairs its own short paths.
+SDFHx1 clock to QN at FF with the early derate, and ``rst_n`` of the bank
+20 ps (27.4 ps measured at bank 2). Inputs that come from the top's ports
+take the port budget's minimum of 0. An output's minimum is 0 where the
+top's side holds it, and negative where the top's capturing register is
+clocked later than the partition's reference register: the ring writer's
+``rrsp_`` -120 ps, the bank's ``ret_`` -60 ps and ``init_done`` -50 ps. A
+negative minimum asks the partition for that much hold past the clock edge
+at the pin, which its own repair adds; the top keeps its short paths for
+the rest.
 
 Test ports
 ----------

@@ -189,11 +189,13 @@ one cycle after its AW, because the W path reads the write buffer first.
 
 The dispatch bus has no station in the spine. The dispatch register in the
 west strip drives ``dsp_`` of all four banks directly, and the top's flow
-repairs those paths to the banks' budget of 650 ps. The latest arrival, at
-bank 2, was 575 ps on the global route of the run Top placement on the placed
-partitions, 665 ps in a later placement with one round of repair on the
-global route, and 638 ps, within the budget, in the placement of the floorplan
-note, which repairs in two rounds (Kettledrum-VEQ floorplan, section Spine).
+repairs those paths to a bound of 600 ps, inside the banks' budget (650 ps
+in the first set, 680 ps in the second, doc/budgets.rst). The latest arrival,
+at bank 2, was 575 ps on the global route of the run Top placement on the
+placed partitions, 665 ps in a later placement with one round of repair on
+the global route, 638 ps in the placement of the floorplan note, which
+repairs in two rounds (Kettledrum-VEQ floorplan, section Spine), and 641.4 ps
+on the routed top of release 1.0.
 Taking the station out in commit 1341d31 saved one cycle.
 
 The workload test of ``signoff run signoff/veq_top.toml --only bench`` gave

@@ -145,7 +145,7 @@ port-budgets:
 # The case cuts the dispatch budget of the bank to 200 ps, which no bank placement meets.
 port-budgets-fails:
 	@mkdir -p $(CHECKS_OUT)/budgets
-	sed 's|^\(     - \)650 / 30$$|\1200 / 30|' doc/budgets.rst > $(CHECKS_OUT)/budgets/budgets_case.rst
+	sed 's|^\(     - \)680 / 30$$|\1200 / 30|' doc/budgets.rst > $(CHECKS_OUT)/budgets/budgets_case.rst
 	! $(FLAT_DIRS) FLAT_MODE=func FLAT_CORNER=SS BUDGET_DOC=$(CHECKS_OUT)/budgets/budgets_case.rst \
 	  $(FLAT_STA) scripts/port_budgets.tcl > $(CHECKS_OUT)/budgets/case.log 2>&1
 	grep -E "^BUDGET SS u_bank[0-3] dsp_\* in +max .* of +200," $(CHECKS_OUT)/budgets/case.log

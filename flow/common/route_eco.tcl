@@ -102,16 +102,84 @@ puts "CLOCK SLEW $::trim_count leaf buffers copied"
 if {[info exists ::env(VEQ_ECO_BOUNDS_TCL)]} { source $::env(VEQ_ECO_BOUNDS_TCL) }
 repair_design
 # VEQ_ECO_SETUP_MARGIN, where set, takes the place of SETUP_SLACK_MARGIN here: the changed nets are timed on
-# estimates, and routing them took back up to 22 ps of setup in the ring writer's round.
+# estimates, and routing them took back up to 22 ps of setup in the ring writer's round. A second round
+# (VEQ_ECO_ROUND = 2) starts from the first one's routed and extracted database, so that every net it reads is
+# extracted, and it aims VEQ_ECO_FINAL_SETUP_MARGIN above zero for setup: it only mends what the first round's
+# estimates missed.
+set round [expr {[info exists ::env(VEQ_ECO_ROUND)] && $::env(VEQ_ECO_ROUND) ne "" ? $::env(VEQ_ECO_ROUND) : 1}]
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 if {[info exists ::env(VEQ_ECO_SETUP_MARGIN)] && $::env(VEQ_ECO_SETUP_MARGIN) ne ""} {
   set setup_margin $::env(VEQ_ECO_SETUP_MARGIN)
 }
+if {$round == 2} { set setup_margin $::env(VEQ_ECO_FINAL_SETUP_MARGIN) }
+puts "ECO: round $round, setup margin $setup_margin ps, hold margin $::env(HOLD_SLACK_MARGIN) ps"
 repair_timing -setup -hold -sequence sizeup,swap -setup_margin $setup_margin \
   -hold_margin $::env(HOLD_SLACK_MARGIN)
 if {[info exists ::eco_bounds_undo]} { eval $::eco_bounds_undo }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+
+# HOLD LEFT BY THE REPAIR
+# repair_timing -hold leaves some endpoints below its margin (RSZ-0064): the bank's round of the re-derived
+# budget set read -4.6 ps at FF after it on one scan input, as sign-off did later. Each endpoint still under the
+# margin gets a buffer in front of it, if its setup slack can take the buffer, and the check repeats up to four
+# times. An endpoint whose setup slack is too small is listed and left to sign-off. The nets that the buffers
+# make are timed without wires until they are routed, which reads their delay short, so the check errs towards
+# another buffer.
+proc residual_hold {margin mode} {
+  set cell [get_lib_cells -quiet */BUFx2_ASAP7_75t_R]
+  if {![llength $cell]} { error "residual hold: no BUFx2_ASAP7_75t_R in the libraries" }
+  set cell [lindex $cell 0]
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set added 0
+  set kept {}
+  for {set pass 1} {$pass <= 4} {incr pass} {
+    # Path ends are read out before any other query, which would free them.
+    set ends {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+        -slack_max $margin] {
+      lappend ends [get_full_name [get_property $path endpoint]] [get_property $path slack]
+    }
+    set pins {}
+    foreach {name hold} $ends {
+      if {[lsearch -exact $kept $name] >= 0} continue
+      set pin [get_pins -quiet $name]
+      set is_port [expr {![llength $pin]}]
+      if {$is_port} { set pin [get_ports $name] }
+      set setup [get_property $pin slack_max]
+      if {$setup < 3.0 * ($margin - $hold) + 30.0} {
+        lappend kept $name
+        puts [format "ECO HOLD %s: %s at %.1f ps kept, setup slack %.1f ps too small for a buffer" $mode $name \
+          $hold $setup]
+        continue
+      }
+      lappend pins [list $pin $name $hold $is_port]
+    }
+    if {![llength $pins]} break
+    foreach entry $pins {
+      lassign $entry pin name hold is_port
+      if {$is_port} {
+        set bterm [$block findBTerm $name]
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      } else {
+        set inst [[sta::sta_to_db_pin $pin] getInst]
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+      }
+      set buffer [insert_buffer -buffer_cell $cell -load_pins $pin -location [list $x $y] -buffer_name eco_hold]
+      incr added
+      puts [format "ECO HOLD %s pass %d: %s at %.1f ps, buffer %s" $mode $pass $name $hold [get_full_name $buffer]]
+    }
+  }
+  puts "ECO HOLD $mode: $added buffers added, [llength $kept] endpoints kept"
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+}
+residual_hold $::env(HOLD_SLACK_MARGIN) main
 # VEQ_HOLD_SDC names constraints of another mode whose hold checks the round repairs as well, after which the
 # main constraints are read again.
 if {[info exists ::env(VEQ_HOLD_SDC)] && $::env(VEQ_HOLD_SDC) ne ""} {
@@ -120,6 +188,7 @@ if {[info exists ::env(VEQ_HOLD_SDC)] && $::env(VEQ_HOLD_SDC) ne ""} {
   report_checks -path_delay min -group_path_count 5 -format end -digits 1
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   report_worst_slack -min -digits 1
+  residual_hold $::env(HOLD_SLACK_MARGIN) other
   # The other mode's case analysis on the scan and test enables stays until it is taken off; the main
   # constraints leave both free in the flow.
   foreach port {scan_en test_mode} {
@@ -219,85 +288,93 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} { dict set wires_before [$net getName] [wire_record $net] }
 }
 set router_log [file rootname $::env(VEQ_DRC_OUT)]_drt.log
-# The router can stop on a pin without an access point (DRT-1231) on a net beside the changed ones. Such a net
-# loses its wires too and the router starts again, up to three times; the stops are listed in the log.
-set start [clock seconds]
-set restarts 0
-while {[catch {
-  tee -file $router_log [list detailed_route -output_drc $::env(VEQ_DRC_OUT) \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
-} message]} {
-  set log [open $router_log]
-  set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $log]]
-  close $log
-  if {![llength $lines]} { error $message }
-  if {$restarts == 3} {
-    error "detailed_route stopped on pins without access points after $restarts restarts, route again with\
-      their nets in VEQ_ECO_NETS:\n[join $lines \n]"
-  }
-  incr restarts
-  foreach line $lines {
-    if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
-      error "no pin read from the router's line: $line"
+if {[dict size $changed] == 0} {
+  # Nothing to route again: the database goes on as it came.
+  puts "ECO: round $round changed no net, the router is not run"
+  set fh [open $::env(VEQ_DRC_OUT) w]
+  close $fh
+} else {
+  # The router can stop on a pin without an access point (DRT-1231) on a net beside the changed ones. Such a net
+  # loses its wires too and the router starts again, up to three times; the stops are listed in the log.
+  set start [clock seconds]
+  set restarts 0
+  while {[catch {
+    tee -file $router_log [list detailed_route -output_drc $::env(VEQ_DRC_OUT) \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -or_seed $::env(OR_SEED) -verbose 1]
+  } message]} {
+    set log [open $router_log]
+    set lines [regexp -all -inline -line {^.*DRT-1231.*$} [read $log]]
+    close $log
+    if {![llength $lines]} { error $message }
+    if {$restarts == 3} {
+      error "detailed_route stopped on pins without access points after $restarts restarts, route again with\
+        their nets in VEQ_ECO_NETS:\n[join $lines \n]"
     }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} { error "no instance $inst_name from the router's line: $line" }
-    set net [[$inst findITerm $pin_name] getNet]
-    if {$net eq "NULL"} { error "pin $inst_name/$pin_name has no net" }
-    puts "ECO: restart $restarts, [$net getName] routed again for $line"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set changed [$net getName] $net
-    dict incr reasons access
+    incr restarts
+    foreach line $lines {
+      if {![regexp {Pin (\S+)/([^/\s]+) does not have access point} $line -> inst_name pin_name]} {
+        error "no pin read from the router's line: $line"
+      }
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} { error "no instance $inst_name from the router's line: $line" }
+      set net [[$inst findITerm $pin_name] getNet]
+      if {$net eq "NULL"} { error "pin $inst_name/$pin_name has no net" }
+      puts "ECO: restart $restarts, [$net getName] routed again for $line"
+      set wire [$net getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+      dict set changed [$net getName] $net
+      dict incr reasons access
+    }
   }
-}
-set wall [expr {[clock seconds] - $start}]
+  set wall [expr {[clock seconds] - $start}]
 
-# ROUTER CHECKS
-# A router that started over would rewrite nets far beyond the changed ones and open with markers in the tens of
-# thousands, as an earlier round did.
-set log [open $router_log]
-set markers {}
-set elapsed ""
-set finished 0
-foreach line [split [read $log] "\n"] {
-  if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> number]} { lappend markers $number }
-  if {[string match "*DRT-0198*" $line]} { set finished 1 }
-  if {$finished && [regexp {DRT-0267\].*elapsed time = ([0-9:]+)} $line -> elapsed]} { set finished 0 }
-}
-close $log
-if {![llength $markers] || $elapsed eq ""} { error "no pass or no run time of the router found in $router_log" }
-set rewritten 0
-set others {}
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
-  set after [wire_record $net]
-  set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
-  if {[dict exists $changed $name] && $after eq "" && $terms > 1} { lappend unrouted $name }
-  if {$after eq $before} continue
-  incr rewritten
-  if {![dict exists $changed $name]} { lappend others $name }
-}
-set count [dict size $changed]
-puts "ECO: the router rewrote $rewritten nets, [expr {$rewritten - [llength $others]}] of the $count changed ones\
-  and [llength $others] others, in $elapsed (router) and $wall s (wall)"
-puts "ECO: markers after each pass: [join $markers { }]"
-if {[llength $others]} { puts "ECO: other nets rewritten: [lrange $others 0 49]" }
-# Around the changed nets the router also rewrites neighbours, clock nets with their wider spacing among them
-# (212 beside 57 changed nets in the bank), so the bound is a share of all routed nets.
-set routed [dict size [dict filter $wires_before value ?*]]
-if {[llength $others] > 0.05 * $routed} {
-  error "the router rewrote [llength $others] of $routed routed nets that the round did not change, against\
-    $count changed"
-}
-if {[lindex $markers 0] > 10 * $count + 100} {
-  error "the router's first pass left [lindex $markers 0] markers for $count changed nets"
-}
-if {[llength $unrouted]} {
-  error "[llength $unrouted] changed nets are still without wires: [lrange $unrouted 0 9]"
+  # ROUTER CHECKS
+  # A router that started over would rewrite nets far beyond the changed ones and open with markers in the tens of
+  # thousands, as an earlier round did.
+  set log [open $router_log]
+  set markers {}
+  set elapsed ""
+  set finished 0
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-0199\]\s+Number of violations = (\d+)} $line -> number]} { lappend markers $number }
+    if {[string match "*DRT-0198*" $line]} { set finished 1 }
+    if {$finished && [regexp {DRT-0267\].*elapsed time = ([0-9:]+)} $line -> elapsed]} { set finished 0 }
+  }
+  close $log
+  if {![llength $markers] || $elapsed eq ""} { error "no pass or no run time of the router found in $router_log" }
+  set rewritten 0
+  set others {}
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    set before [expr {[dict exists $wires_before $name] ? [dict get $wires_before $name] : ""}]
+    set after [wire_record $net]
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[dict exists $changed $name] && $after eq "" && $terms > 1} { lappend unrouted $name }
+    if {$after eq $before} continue
+    incr rewritten
+    if {![dict exists $changed $name]} { lappend others $name }
+  }
+  set count [dict size $changed]
+  puts "ECO: the router rewrote $rewritten nets, [expr {$rewritten - [llength $others]}] of the $count changed ones\
+    and [llength $others] others, in $elapsed (router) and $wall s (wall)"
+  puts "ECO: markers after each pass: [join $markers { }]"
+  if {[llength $others]} { puts "ECO: other nets rewritten: [lrange $others 0 49]" }
+  # Around the changed nets the router also rewrites neighbours, clock nets with their wider spacing among them
+  # (212 beside 57 changed nets in the bank), so the bound is a share of all routed nets.
+  set routed [dict size [dict filter $wires_before value ?*]]
+  if {[llength $others] > 0.05 * $routed} {
+    error "the router rewrote [llength $others] of $routed routed nets that the round did not change, against\
+      $count changed"
+  }
+  # A second round starts from the first one's database, which may carry up to about 150 markers of its last pass.
+  if {[lindex $markers 0] > 10 * $count + 500} {
+    error "the router's first pass left [lindex $markers 0] markers for $count changed nets"
+  }
+  if {[llength $unrouted]} {
+    error "[llength $unrouted] changed nets are still without wires: [lrange $unrouted 0 9]"
+  }
 }
 
 write_db $::env(VEQ_ODB_OUT)

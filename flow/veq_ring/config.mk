@@ -73,6 +73,9 @@ export VEQ_ECO_NETS =
 # The ring writer's round of the 2.7 um grid's build repaired setup to +10.1 ps on its estimates and read
 # -12.1 ps once the changed nets were routed and extracted, so the round aims 30 ps above zero.
 export VEQ_ECO_SETUP_MARGIN = 30
+# The second round times every net extracted, so it aims only a little above zero; a larger aim would resize
+# paths that the first round left between zero and 30 ps and route many of them again.
+export VEQ_ECO_FINAL_SETUP_MARGIN = 5
 
 # FINISH
 # The register files have no layout of their own.

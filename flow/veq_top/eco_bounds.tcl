@@ -1,4 +1,4 @@
-# The banks' dsp_ budget is 650 ps from the mean clock arrival at the bank's registers, and their views see only
+# The banks' dsp_ budget is 680 ps from the mean clock arrival at the bank's registers, and their views see only
 # their own setup behind the pins, so the round holds the top's share at 630 ps from that arrival, as place.tcl
 # does at 600 ps before the tree, when every clock arrival is zero. With the tree built, a path to a dsp_ pin
 # counts from the clock source, so each bank's bound adds the top's clock arrival at its clk pin and the bank's

@@ -59,10 +59,11 @@ buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 
 # REPAIR AND LEGALIZATION
-# The banks' dsp_ budget is 650 ps from the clock, and their views see only their own setup behind the pins, so
-# the flow holds the top's share here as well, 50 ps inside it because legalization and the incremental route
-# after each repair added up to 80 ps on the longest wires to bank 2. This bound is for repair only and is not
-# part of the constraints.
+# The banks' dsp_ budget is 680 ps from the clock, and their views see only their own setup behind the pins, so
+# the flow holds the top's share here as well, at 600 ps: the bound was set 50 ps inside the first budget of 650 ps
+# because legalization and the incremental route after each repair added up to 80 ps on the longest wires to
+# bank 2, and the routed top then reached 641.4 ps, from which the budget of 680 ps was derived. This bound is
+# for repair only and is not part of the constraints.
 set dispatch_pins [get_pins {u_bank*/dsp_*}]
 set dispatch_bound 600
 set_max_delay $dispatch_bound -from [all_registers -clock_pins] -to $dispatch_pins
@@ -112,7 +113,7 @@ foreach round {1 2} {
 check_placement -verbose
 
 # DISPATCH BUDGET
-# The latest arrival at each bank's dsp_ pins, against the 650 ps budget, on the global route.
+# The latest arrival at each bank's dsp_ pins, against the 680 ps budget, on the global route.
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1 > $top_build/routed_global_wns.txt
 report_tns -digits 1 >> $top_build/routed_global_wns.txt
