@@ -207,24 +207,745 @@ counted on top.
 Measured at the four placements
 -------------------------------
 
-The build of release 1.0 (``make signoff`` of commit c9d725b,
-runs/release_1_0.rst) gives, from ``make port-budgets`` run on it afterwards
-with the check of commit 193abb7, the top's side of each pin group at each
-bank placement and at the ring writer against the set above;
-``scripts/budget_table.py`` writes the table from the check's output. A
-negative margin is a miss, and the misses stand in the pending list under
-``veq_top_port_budgets``. One set does not yet hold at every placement.
+The build of commit 27c1e02 (``make signoff`` in a build folder that held
+the partitions' stages, runs/budget_set_2.rst) gives, from ``make
+port-budgets``, the top's side of each pin group at each bank placement and
+at the ring writer against the set above; ``scripts/budget_table.py`` writes
+the table from the check's output. Every pin group meets the set at SS and
+FF, so one set holds at all four placements. The least margins on a maximum
+are 11.7 ps at the ring writer's AXI outputs (``axi_wvalid``, 588.3 ps of
+600), 33.3 ps at bank 2's ``dsp_`` (646.7 of 680) and 33.5 ps at bank 0's
+``ret_`` (746.5 of 780), all at SS; on a minimum, 1.1 ps at bank 2's
+``rst_n`` (21.1 of 20) and 6.3 to 6.8 ps at the ring writer's ``ret_`` input
+and its AXI and sync outputs, all at FF.
 
 The check counts a max figure from the partition's reference flop's late
 clock arrival and a min figure from its early one, as the timer applies the
 partitions' SDC (at_mean_arrival names a flop, and the timer takes that
 flop's late arrival on a setup path and its early arrival on a hold path).
-The check of the build before counted both from the midpoint, which was
-about 39 ps at SS too kind to outputs' maximums and inputs' minimums and as
-much too harsh to inputs' maximums; it read bank 2's ``dsp_`` at 681.3 ps,
-which counted this way is 641.4 ps, inside its 650.
 
-The misses, counted this way:
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Instance
+     - Pins
+     - Check
+     - Measured (ps)
+     - Budget (ps)
+     - Margin (ps)
+   * - SS
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - max
+     - 240.4
+     - 680
+     - 439.6
+   * - SS
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - min
+     - 109.7
+     - 30
+     - 79.7
+   * - SS
+     - ``u_bank0``
+     - ``ret_*`` out
+     - max
+     - 746.5
+     - 780
+     - 33.5
+   * - SS
+     - ``u_bank0``
+     - ``ret_*`` out
+     - min
+     - 169.3
+     - -60
+     - 229.3
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - max
+     - 147.8
+     - 400
+     - 252.2
+   * - SS
+     - ``u_bank0``
+     - ``rst_n`` in
+     - min
+     - 123.7
+     - 20
+     - 103.7
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 156.0
+     - 650
+     - 494.0
+   * - SS
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - -32.0
+     - -50
+     - 18.0
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 528.9
+     - 680
+     - 151.1
+   * - SS
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 260.4
+     - 30
+     - 230.4
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 530.8
+     - 780
+     - 249.2
+   * - SS
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - 10.1
+     - -60
+     - 70.1
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 124.4
+     - 400
+     - 275.6
+   * - SS
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 107.4
+     - 20
+     - 87.4
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 290.3
+     - 650
+     - 359.7
+   * - SS
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 69.2
+     - -50
+     - 119.2
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 646.7
+     - 680
+     - 33.3
+   * - SS
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 367.9
+     - 30
+     - 337.9
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 384.6
+     - 780
+     - 395.4
+   * - SS
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - -46.8
+     - -60
+     - 13.2
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 103.0
+     - 400
+     - 297.0
+   * - SS
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - 83.0
+     - 20
+     - 63.0
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 471.4
+     - 650
+     - 178.6
+   * - SS
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 231.0
+     - -50
+     - 281.0
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 240.2
+     - 680
+     - 439.8
+   * - SS
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 109.0
+     - 30
+     - 79.0
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 698.8
+     - 780
+     - 81.2
+   * - SS
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 166.8
+     - -60
+     - 226.8
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 119.9
+     - 400
+     - 280.1
+   * - SS
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 97.1
+     - 20
+     - 77.1
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 149.5
+     - 650
+     - 500.5
+   * - SS
+     - ``u_bank3``
+     - ``init_done`` out
+     - min
+     - -38.5
+     - -50
+     - 11.5
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - max
+     - 249.2
+     - 400
+     - 150.8
+   * - SS
+     - ``u_ring``
+     - ``ret_*`` in
+     - min
+     - 96.7
+     - 30
+     - 66.7
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - max
+     - 333.9
+     - 650
+     - 316.1
+   * - SS
+     - ``u_ring``
+     - ``crd_*`` out
+     - min
+     - 88.1
+     - 0
+     - 88.1
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - max
+     - 270.2
+     - 650
+     - 379.8
+   * - SS
+     - ``u_ring``
+     - ``init_done`` out
+     - min
+     - 67.4
+     - 0
+     - 67.4
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - max
+     - 309.6
+     - 650
+     - 340.4
+   * - SS
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - min
+     - -104.3
+     - -120
+     - 15.7
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - max
+     - 598.4
+     - 650
+     - 51.6
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` in
+     - min
+     - 41.0
+     - 0
+     - 41.0
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` out
+     - max
+     - 588.3
+     - 600
+     - 11.7
+   * - SS
+     - ``u_ring``
+     - ``axi_*`` out
+     - min
+     - 24.3
+     - 0
+     - 24.3
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` in
+     - max
+     - 660.0
+     - 700
+     - 40.0
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` in
+     - min
+     - 117.5
+     - 0
+     - 117.5
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` out
+     - max
+     - 613.4
+     - 660
+     - 46.6
+   * - SS
+     - ``u_ring``
+     - ``sync_*`` out
+     - min
+     - 24.3
+     - 0
+     - 24.3
+   * - SS
+     - ``u_ring``
+     - ``rst_n`` in
+     - max
+     - 134.7
+     - 400
+     - 265.3
+   * - SS
+     - ``u_ring``
+     - ``rst_n`` in
+     - min
+     - 114.8
+     - 30
+     - 84.8
+   * - FF
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - max
+     - 108.7
+     - 680
+     - 571.3
+   * - FF
+     - ``u_bank0``
+     - ``dsp_*`` in
+     - min
+     - 46.3
+     - 30
+     - 16.3
+   * - FF
+     - ``u_bank0``
+     - ``ret_*`` out
+     - max
+     - 417.9
+     - 780
+     - 362.1
+   * - FF
+     - ``u_bank0``
+     - ``ret_*`` out
+     - min
+     - 100.3
+     - -60
+     - 160.3
+   * - FF
+     - ``u_bank0``
+     - ``rst_n`` in
+     - max
+     - 60.3
+     - 400
+     - 339.7
+   * - FF
+     - ``u_bank0``
+     - ``rst_n`` in
+     - min
+     - 50.9
+     - 20
+     - 30.9
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - max
+     - 112.5
+     - 650
+     - 537.5
+   * - FF
+     - ``u_bank0``
+     - ``init_done`` out
+     - min
+     - 3.1
+     - -50
+     - 53.1
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - max
+     - 262.8
+     - 680
+     - 417.2
+   * - FF
+     - ``u_bank1``
+     - ``dsp_*`` in
+     - min
+     - 142.5
+     - 30
+     - 112.5
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - max
+     - 289.9
+     - 780
+     - 490.1
+   * - FF
+     - ``u_bank1``
+     - ``ret_*`` out
+     - min
+     - -2.0
+     - -60
+     - 58.0
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - max
+     - 48.9
+     - 400
+     - 351.1
+   * - FF
+     - ``u_bank1``
+     - ``rst_n`` in
+     - min
+     - 44.4
+     - 20
+     - 24.4
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - max
+     - 169.9
+     - 650
+     - 480.1
+   * - FF
+     - ``u_bank1``
+     - ``init_done`` out
+     - min
+     - 50.8
+     - -50
+     - 100.8
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - max
+     - 324.5
+     - 680
+     - 355.5
+   * - FF
+     - ``u_bank2``
+     - ``dsp_*`` in
+     - min
+     - 190.5
+     - 30
+     - 160.5
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - max
+     - 245.1
+     - 780
+     - 534.9
+   * - FF
+     - ``u_bank2``
+     - ``ret_*`` out
+     - min
+     - -20.5
+     - -60
+     - 39.5
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - max
+     - 24.8
+     - 400
+     - 375.2
+   * - FF
+     - ``u_bank2``
+     - ``rst_n`` in
+     - min
+     - 21.1
+     - 20
+     - 1.1
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - max
+     - 287.1
+     - 650
+     - 362.9
+   * - FF
+     - ``u_bank2``
+     - ``init_done`` out
+     - min
+     - 158.2
+     - -50
+     - 208.2
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - max
+     - 107.6
+     - 680
+     - 572.4
+   * - FF
+     - ``u_bank3``
+     - ``dsp_*`` in
+     - min
+     - 46.1
+     - 30
+     - 16.1
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - max
+     - 399.1
+     - 780
+     - 380.9
+   * - FF
+     - ``u_bank3``
+     - ``ret_*`` out
+     - min
+     - 99.4
+     - -60
+     - 159.4
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - max
+     - 46.9
+     - 400
+     - 353.1
+   * - FF
+     - ``u_bank3``
+     - ``rst_n`` in
+     - min
+     - 39.3
+     - 20
+     - 19.3
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
+     - max
+     - 108.3
+     - 650
+     - 541.7
+   * - FF
+     - ``u_bank3``
+     - ``init_done`` out
+     - min
+     - -1.2
+     - -50
+     - 48.8
+   * - FF
+     - ``u_ring``
+     - ``ret_*`` in
+     - max
+     - 105.3
+     - 400
+     - 294.7
+   * - FF
+     - ``u_ring``
+     - ``ret_*`` in
+     - min
+     - 36.3
+     - 30
+     - 6.3
+   * - FF
+     - ``u_ring``
+     - ``crd_*`` out
+     - max
+     - 180.7
+     - 650
+     - 469.3
+   * - FF
+     - ``u_ring``
+     - ``crd_*`` out
+     - min
+     - 46.8
+     - 0
+     - 46.8
+   * - FF
+     - ``u_ring``
+     - ``init_done`` out
+     - max
+     - 166.3
+     - 650
+     - 483.7
+   * - FF
+     - ``u_ring``
+     - ``init_done`` out
+     - min
+     - 55.2
+     - 0
+     - 55.2
+   * - FF
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - max
+     - 171.5
+     - 650
+     - 478.5
+   * - FF
+     - ``u_ring``
+     - ``rrsp_*`` out
+     - min
+     - -41.0
+     - -120
+     - 79.0
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` in
+     - max
+     - 518.9
+     - 650
+     - 131.1
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` in
+     - min
+     - 24.6
+     - 0
+     - 24.6
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` out
+     - max
+     - 515.8
+     - 600
+     - 84.2
+   * - FF
+     - ``u_ring``
+     - ``axi_*`` out
+     - min
+     - 6.6
+     - 0
+     - 6.6
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` in
+     - max
+     - 579.7
+     - 700
+     - 120.3
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` in
+     - min
+     - 62.1
+     - 0
+     - 62.1
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` out
+     - max
+     - 557.9
+     - 660
+     - 102.1
+   * - FF
+     - ``u_ring``
+     - ``sync_*`` out
+     - min
+     - 6.8
+     - 0
+     - 6.8
+   * - FF
+     - ``u_ring``
+     - ``rst_n`` in
+     - max
+     - 56.4
+     - 400
+     - 343.6
+   * - FF
+     - ``u_ring``
+     - ``rst_n`` in
+     - min
+     - 49.7
+     - 30
+     - 19.7
+
+The first set
+-------------
+
+The first set was sized from the floorplan before any layout: bank
+``dsp_`` 650 / 30, ``ret_`` 700 / 0, ``rst_n`` 400 / 30, ``init_done`` 650 /
+0; ring writer ``crd_``, ``rrsp_`` and ``init_done`` 650 / 0, ``axi_`` 490 /
+0 and ``sync_`` 550 / 0 on both sides, ``ret_`` and ``rst_n`` 400 / 30. The
+build of release 1.0 (``make signoff`` of commit c9d725b,
+runs/release_1_0.rst), with ``make port-budgets`` of commit 193abb7 run on
+it afterwards, missed it at these pins (its table is in this note as of
+commit bc4c51d):
 
 - The return bus of banks 0 and 3, the farthest from the return station:
   738.0 and 735.0 ps against 700 at SS.
@@ -242,741 +963,25 @@ The misses, counted this way:
   reference's early arrival; between them lie the early-late spread of the
   whole tree (about 80 ps at SS for 480 ps of insertion) and the top's skew.
   A minimum of 0 cannot hold there; the flat hold across those boundaries
-  is met (+43.1 ps at SS and +5.9 ps at FF at the worst).
+  was met (+43.1 ps at SS and +5.9 ps at FF at the worst).
 - ``rst_n`` of bank 2 at FF: 27.4 ps against 30.
 
-A re-derived set
-----------------
+Bank 2's ``dsp_``, 641.4 ps, met its 650. The check of the build before
+counted both figures from the midpoint of the early and late arrival, which
+was about 39 ps at SS too kind to outputs' maximums and inputs' minimums and
+as much too harsh to inputs' maximums; it read bank 2's ``dsp_`` at 681.3 ps.
 
-A set taken from these figures with about 40 ps to spare on each maximum
-was tried on the partitions in builds of their own, beside the release run
-(six threads each, not committed): bank ``dsp_`` 680 / 30, ``ret_`` 780 /
--60, ``rst_n`` 400 / 20, ``init_done`` 650 / -50; ring writer ``rrsp_`` 650
-/ -120, ``axi_`` in 650 / 0 and out 600 / 0, ``sync_`` in 700 / 0 and out
-660 / 0. The release build's top meets it at every placement (the same check
-passes at SS and FF against it; the least margins on a maximum are bank 2's
-``dsp_`` 38.6 ps and bank 0's ``ret_`` 42.0 ps at SS, and on a minimum the
-ring writer's sync and AXI outputs 7.1 and 7.4 ps at FF). The bank built to it routed
-(7584 1404 1149 77 12 12 0), but its route ECO round, which had 219 nets to
-change, most for hold at the negative output minimums, reported 95 markers
-after its last pass and -4.6 ps of hold on its estimate. Its sign-off run
-then passed routing and drc and failed only slack: hold -4.6 ps at FF on one
-scan input inside the bank (``in_data[96]`` to ``u_stash.valid[27]/SI``),
-with setup +41.2 ps. The ring writer built to it (route 16133 ... 10 0, its
-ECO round 563 changed nets and 142 markers after its last pass) passed
-routing and drc and failed only slack: setup -1.1 ps at SS on one endpoint
-inside it (``u_msi.head[0]`` to ``u_aw.u_port.out_data[33]``) and hold
--11.2 ps at FF on six scan inputs of ``u_msi`` (first
-``u_msi.g_entry[10].stored[39]/SI``); no port path misses. So the set is
-not yet one that both sides keep, and the committed set stays as above.
+The second set
+--------------
 
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Instance
-     - Pins
-     - Check
-     - Measured (ps)
-     - Budget (ps)
-     - Margin (ps)
-   * - SS
-     - ``u_bank0``
-     - ``dsp_*`` in
-     - max
-     - 269.3
-     - 650
-     - 380.7
-   * - SS
-     - ``u_bank0``
-     - ``dsp_*`` in
-     - min
-     - 105.5
-     - 30
-     - 75.5
-   * - SS
-     - ``u_bank0``
-     - ``ret_*`` out
-     - max
-     - 738.0
-     - 700
-     - -38.0
-   * - SS
-     - ``u_bank0``
-     - ``ret_*`` out
-     - min
-     - 168.2
-     - 0
-     - 168.2
-   * - SS
-     - ``u_bank0``
-     - ``rst_n`` in
-     - max
-     - 156.4
-     - 400
-     - 243.6
-   * - SS
-     - ``u_bank0``
-     - ``rst_n`` in
-     - min
-     - 134.6
-     - 30
-     - 104.6
-   * - SS
-     - ``u_bank0``
-     - ``init_done`` out
-     - max
-     - 166.8
-     - 650
-     - 483.2
-   * - SS
-     - ``u_bank0``
-     - ``init_done`` out
-     - min
-     - -22.8
-     - 0
-     - -22.8
-   * - SS
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - max
-     - 523.8
-     - 650
-     - 126.2
-   * - SS
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - min
-     - 278.6
-     - 30
-     - 248.6
-   * - SS
-     - ``u_bank1``
-     - ``ret_*`` out
-     - max
-     - 534.4
-     - 700
-     - 165.6
-   * - SS
-     - ``u_bank1``
-     - ``ret_*`` out
-     - min
-     - 10.1
-     - 0
-     - 10.1
-   * - SS
-     - ``u_bank1``
-     - ``rst_n`` in
-     - max
-     - 172.9
-     - 400
-     - 227.1
-   * - SS
-     - ``u_bank1``
-     - ``rst_n`` in
-     - min
-     - 152.6
-     - 30
-     - 122.6
-   * - SS
-     - ``u_bank1``
-     - ``init_done`` out
-     - max
-     - 276.0
-     - 650
-     - 374.0
-   * - SS
-     - ``u_bank1``
-     - ``init_done`` out
-     - min
-     - 59.2
-     - 0
-     - 59.2
-   * - SS
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - max
-     - 641.4
-     - 650
-     - 8.6
-   * - SS
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - min
-     - 372.8
-     - 30
-     - 342.8
-   * - SS
-     - ``u_bank2``
-     - ``ret_*`` out
-     - max
-     - 375.5
-     - 700
-     - 324.5
-   * - SS
-     - ``u_bank2``
-     - ``ret_*`` out
-     - min
-     - -43.6
-     - 0
-     - -43.6
-   * - SS
-     - ``u_bank2``
-     - ``rst_n`` in
-     - max
-     - 111.4
-     - 400
-     - 288.6
-   * - SS
-     - ``u_bank2``
-     - ``rst_n`` in
-     - min
-     - 92.4
-     - 30
-     - 62.4
-   * - SS
-     - ``u_bank2``
-     - ``init_done`` out
-     - max
-     - 457.0
-     - 650
-     - 193.0
-   * - SS
-     - ``u_bank2``
-     - ``init_done`` out
-     - min
-     - 217.5
-     - 0
-     - 217.5
-   * - SS
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - max
-     - 265.5
-     - 650
-     - 384.5
-   * - SS
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - min
-     - 102.2
-     - 30
-     - 72.2
-   * - SS
-     - ``u_bank3``
-     - ``ret_*`` out
-     - max
-     - 735.0
-     - 700
-     - -35.0
-   * - SS
-     - ``u_bank3``
-     - ``ret_*`` out
-     - min
-     - 170.7
-     - 0
-     - 170.7
-   * - SS
-     - ``u_bank3``
-     - ``rst_n`` in
-     - max
-     - 135.7
-     - 400
-     - 264.3
-   * - SS
-     - ``u_bank3``
-     - ``rst_n`` in
-     - min
-     - 106.9
-     - 30
-     - 76.9
-   * - SS
-     - ``u_bank3``
-     - ``init_done`` out
-     - max
-     - 153.0
-     - 650
-     - 497.0
-   * - SS
-     - ``u_bank3``
-     - ``init_done`` out
-     - min
-     - -30.8
-     - 0
-     - -30.8
-   * - SS
-     - ``u_ring``
-     - ``ret_*`` in
-     - max
-     - 253.9
-     - 400
-     - 146.1
-   * - SS
-     - ``u_ring``
-     - ``ret_*`` in
-     - min
-     - 106.5
-     - 30
-     - 76.5
-   * - SS
-     - ``u_ring``
-     - ``crd_*`` out
-     - max
-     - 305.8
-     - 650
-     - 344.2
-   * - SS
-     - ``u_ring``
-     - ``crd_*`` out
-     - min
-     - 43.5
-     - 0
-     - 43.5
-   * - SS
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - max
-     - 284.4
-     - 650
-     - 365.6
-   * - SS
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - min
-     - -102.7
-     - 0
-     - -102.7
-   * - SS
-     - ``u_ring``
-     - ``init_done`` out
-     - max
-     - 246.3
-     - 650
-     - 403.7
-   * - SS
-     - ``u_ring``
-     - ``init_done`` out
-     - min
-     - 30.6
-     - 0
-     - 30.6
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` in
-     - max
-     - 601.2
-     - 490
-     - -111.2
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` in
-     - min
-     - 41.1
-     - 0
-     - 41.1
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` out
-     - max
-     - 555.3
-     - 490
-     - -65.3
-   * - SS
-     - ``u_ring``
-     - ``axi_*`` out
-     - min
-     - 22.1
-     - 0
-     - 22.1
-   * - SS
-     - ``u_ring``
-     - ``sync_*`` in
-     - max
-     - 659.4
-     - 550
-     - -109.4
-   * - SS
-     - ``u_ring``
-     - ``sync_*`` in
-     - min
-     - 114.7
-     - 0
-     - 114.7
-   * - SS
-     - ``u_ring``
-     - ``sync_*`` out
-     - max
-     - 616.2
-     - 550
-     - -66.2
-   * - SS
-     - ``u_ring``
-     - ``sync_*`` out
-     - min
-     - 23.2
-     - 0
-     - 23.2
-   * - SS
-     - ``u_ring``
-     - ``rst_n`` in
-     - max
-     - 138.1
-     - 400
-     - 261.9
-   * - SS
-     - ``u_ring``
-     - ``rst_n`` in
-     - min
-     - 119.1
-     - 30
-     - 89.1
-   * - FF
-     - ``u_bank0``
-     - ``dsp_*`` in
-     - max
-     - 122.0
-     - 650
-     - 528.0
-   * - FF
-     - ``u_bank0``
-     - ``dsp_*`` in
-     - min
-     - 45.9
-     - 30
-     - 15.9
-   * - FF
-     - ``u_bank0``
-     - ``ret_*`` out
-     - max
-     - 412.4
-     - 700
-     - 287.6
-   * - FF
-     - ``u_bank0``
-     - ``ret_*`` out
-     - min
-     - 100.7
-     - 0
-     - 100.7
-   * - FF
-     - ``u_bank0``
-     - ``rst_n`` in
-     - max
-     - 65.4
-     - 400
-     - 334.6
-   * - FF
-     - ``u_bank0``
-     - ``rst_n`` in
-     - min
-     - 57.1
-     - 30
-     - 27.1
-   * - FF
-     - ``u_bank0``
-     - ``init_done`` out
-     - max
-     - 116.3
-     - 650
-     - 533.7
-   * - FF
-     - ``u_bank0``
-     - ``init_done`` out
-     - min
-     - 6.3
-     - 0
-     - 6.3
-   * - FF
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - max
-     - 270.5
-     - 650
-     - 379.5
-   * - FF
-     - ``u_bank1``
-     - ``dsp_*`` in
-     - min
-     - 153.7
-     - 30
-     - 123.7
-   * - FF
-     - ``u_bank1``
-     - ``ret_*`` out
-     - max
-     - 286.5
-     - 700
-     - 413.5
-   * - FF
-     - ``u_bank1``
-     - ``ret_*`` out
-     - min
-     - -0.1
-     - 0
-     - -0.1
-   * - FF
-     - ``u_bank1``
-     - ``rst_n`` in
-     - max
-     - 71.9
-     - 400
-     - 328.1
-   * - FF
-     - ``u_bank1``
-     - ``rst_n`` in
-     - min
-     - 64.0
-     - 30
-     - 34.0
-   * - FF
-     - ``u_bank1``
-     - ``init_done`` out
-     - max
-     - 155.3
-     - 650
-     - 494.7
-   * - FF
-     - ``u_bank1``
-     - ``init_done`` out
-     - min
-     - 38.9
-     - 0
-     - 38.9
-   * - FF
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - max
-     - 341.5
-     - 650
-     - 308.5
-   * - FF
-     - ``u_bank2``
-     - ``dsp_*`` in
-     - min
-     - 195.2
-     - 30
-     - 165.2
-   * - FF
-     - ``u_bank2``
-     - ``ret_*`` out
-     - max
-     - 233.0
-     - 700
-     - 467.0
-   * - FF
-     - ``u_bank2``
-     - ``ret_*`` out
-     - min
-     - -17.7
-     - 0
-     - -17.7
-   * - FF
-     - ``u_bank2``
-     - ``rst_n`` in
-     - max
-     - 32.7
-     - 400
-     - 367.3
-   * - FF
-     - ``u_bank2``
-     - ``rst_n`` in
-     - min
-     - 27.4
-     - 30
-     - -2.6
-   * - FF
-     - ``u_bank2``
-     - ``init_done`` out
-     - max
-     - 266.2
-     - 650
-     - 383.8
-   * - FF
-     - ``u_bank2``
-     - ``init_done`` out
-     - min
-     - 141.9
-     - 0
-     - 141.9
-   * - FF
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - max
-     - 115.6
-     - 650
-     - 534.4
-   * - FF
-     - ``u_bank3``
-     - ``dsp_*`` in
-     - min
-     - 45.8
-     - 30
-     - 15.8
-   * - FF
-     - ``u_bank3``
-     - ``ret_*`` out
-     - max
-     - 436.2
-     - 700
-     - 263.8
-   * - FF
-     - ``u_bank3``
-     - ``ret_*`` out
-     - min
-     - 100.2
-     - 0
-     - 100.2
-   * - FF
-     - ``u_bank3``
-     - ``rst_n`` in
-     - max
-     - 53.8
-     - 400
-     - 346.2
-   * - FF
-     - ``u_bank3``
-     - ``rst_n`` in
-     - min
-     - 46.5
-     - 30
-     - 16.5
-   * - FF
-     - ``u_bank3``
-     - ``init_done`` out
-     - max
-     - 110.4
-     - 650
-     - 539.6
-   * - FF
-     - ``u_bank3``
-     - ``init_done`` out
-     - min
-     - -0.1
-     - 0
-     - -0.1
-   * - FF
-     - ``u_ring``
-     - ``ret_*`` in
-     - max
-     - 103.8
-     - 400
-     - 296.2
-   * - FF
-     - ``u_ring``
-     - ``ret_*`` in
-     - min
-     - 45.0
-     - 30
-     - 15.0
-   * - FF
-     - ``u_ring``
-     - ``crd_*`` out
-     - max
-     - 164.7
-     - 650
-     - 485.3
-   * - FF
-     - ``u_ring``
-     - ``crd_*`` out
-     - min
-     - 21.2
-     - 0
-     - 21.2
-   * - FF
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - max
-     - 170.0
-     - 650
-     - 480.0
-   * - FF
-     - ``u_ring``
-     - ``rrsp_*`` out
-     - min
-     - -40.1
-     - 0
-     - -40.1
-   * - FF
-     - ``u_ring``
-     - ``init_done`` out
-     - max
-     - 153.1
-     - 650
-     - 496.9
-   * - FF
-     - ``u_ring``
-     - ``init_done`` out
-     - min
-     - 36.7
-     - 0
-     - 36.7
-   * - FF
-     - ``u_ring``
-     - ``axi_*`` in
-     - max
-     - 519.0
-     - 490
-     - -29.0
-   * - FF
-     - ``u_ring``
-     - ``axi_*`` in
-     - min
-     - 23.5
-     - 0
-     - 23.5
-   * - FF
-     - ``u_ring``
-     - ``axi_*`` out
-     - max
-     - 497.7
-     - 490
-     - -7.7
-   * - FF
-     - ``u_ring``
-     - ``axi_*`` out
-     - min
-     - 7.4
-     - 0
-     - 7.4
-   * - FF
-     - ``u_ring``
-     - ``sync_*`` in
-     - max
-     - 578.0
-     - 550
-     - -28.0
-   * - FF
-     - ``u_ring``
-     - ``sync_*`` in
-     - min
-     - 59.6
-     - 0
-     - 59.6
-   * - FF
-     - ``u_ring``
-     - ``sync_*`` out
-     - max
-     - 556.9
-     - 550
-     - -6.9
-   * - FF
-     - ``u_ring``
-     - ``sync_*`` out
-     - min
-     - 7.1
-     - 0
-     - 7.1
-   * - FF
-     - ``u_ring``
-     - ``rst_n`` in
-     - max
-     - 56.0
-     - 400
-     - 344.0
-   * - FF
-     - ``u_ring``
-     - ``rst_n`` in
-     - min
-     - 49.2
-     - 30
-     - 19.2
+The set above was taken from those figures with about 40 ps to spare on
+each maximum, and each minimum below the earliest figure. The top of the
+release build met it at every placement (least margins 38.6 ps at bank 2's
+``dsp_`` and 42.0 ps at bank 0's ``ret_`` at SS, 7.1 ps at the ring writer's
+sync outputs at FF). Partitions built to it in a separate folder routed
+clean, but one route ECO round left them short inside, on paths that its
+estimates had read as met: the bank -4.6 ps of hold at FF on one scan input,
+the ring writer -1.1 ps of setup at SS and -11.2 ps of hold at FF on six
+scan inputs. The ECO stage now runs three rounds, each after the first on
+the round before's extracted routing (runs/route_eco.rst, Three rounds), and
+the partitions built so pass sign-off (runs/budget_set_2.rst).

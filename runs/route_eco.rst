@@ -195,3 +195,82 @@ routed database then saw hold +0.5 ps before repair (+1.5 ps before),
 repaired it to +8.0 ps and ended at setup +21.7 ps and hold +3.5 ps, with no
 marker. Its sign-off run passed slack in both modes at every corner (run in
 a separate folder, 07:20); the build of ``make signoff`` judges it again.
+
+Three rounds
+------------
+
+With the re-derived budget set (``doc/budgets.rst``), one round on each
+partition left misses that its own estimates did not show. The bank's round
+repaired hold to +8.0 ps on its estimates and read -4.6 ps at FF once its 219
+changed nets were routed and extracted; the ring writer's repaired setup to
++11.4 ps and read -1.1 ps at SS and -11.2 ps of hold at FF on six ``u_msi``
+scan inputs. Sign-off read the same figures on those databases (builds in a
+separate folder). The stage now runs the round three times: the first from
+the router's database, and two more, each from the round before's routed
+database, extracted in a session of its own, with a setup aim of
+``VEQ_ECO_FINAL_SETUP_MARGIN`` (5 ps), since every net it reads is
+extracted. A round that finds nothing under its margins writes the database
+as it came and does not start the router. Each endpoint that hold repair
+leaves under its margin gets a buffer in front of it, where its setup slack
+allows; in these rounds repair left none.
+
+From the build of commit 27c1e02 (six threads, ``5_2_route_eco1.log`` to
+``5_2_route_eco3.log``), slack read from each round's own extraction after
+its route:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition, round
+     - Nets routed again
+     - Markers, first and last pass
+     - Setup at SS
+     - Hold at FF
+   * - ``veq_bank`` 1
+     - 219 (21 others rewritten)
+     - 336, 95
+     - +31.2 ps
+     - -4.6 ps
+   * - ``veq_bank`` 2
+     - 12
+     - 22, 0
+     - +31.2 ps
+     - +8.0 ps
+   * - ``veq_bank`` 3
+     - none; the router did not run
+     -
+     - +31.2 ps
+     - +8.0 ps
+   * - ``veq_ring`` 1
+     - 563 (44 others rewritten)
+     - 2926, 142
+     - -1.1 ps
+     - -11.2 ps
+   * - ``veq_ring`` 2
+     - 52 (2 others)
+     - 77, 0
+     - -1.7 ps
+     - +7.8 ps
+   * - ``veq_ring`` 3
+     - 6
+     - 20, 0
+     - +0.8 ps
+     - +8.1 ps
+
+The first round's last markers (95 and 142, shorts and end-of-line spacing
+among them) were cleared by the second round's router, which works on every
+marker it finds. The ring writer's second round read +13.6 ps of setup on its
+estimates before routing and -1.7 ps after, on a path whose OA21x2 drives
+18 fF of wire to ``u_aw.u_port.out_data[33]``; the third read +13.8 ps and
++0.8 ps. Buffering is not among the round's setup moves (RSZ-0074 on routed
+databases), and a buffer after such a driver, tried by hand on the second
+round's database, read 33 ps worse, because the long wire's extracted
+parasitics stay with the driver's net until it is routed again; it is not
+in the flow.
+
+In that build the rounds ran as two stages: rounds 1 and 2 of commit 35e8ac1,
+and round 3, added in 27c1e02, by its own command from the Makefile on the
+second round's database, after which the final and view stages ran again.
+The ECO stage's hash covers its scripts and settings, not the Makefile's
+recipe, so a build folder that holds an ECO stage of an earlier commit does
+not rerun it for a change of rounds alone.

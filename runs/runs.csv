@@ -43,3 +43,6 @@ release_1_0_top,veq_top,final,20.8,0.0,6.3,0,0,99958,14698,make signoff of c9d72
 bank_pin_slots,veq_bank,route,,,,0,2168,,,routing obstructions beside every signal pin (runs/abstract_pin_slots.rst); 2168 pin-to-obstruction spacing markers; stopped in its ECO round
 bank_budget_set,veq_bank,final,41.2,,-4.6,0,0,11305,,re-derived budget set (doc/budgets.rst; not committed); SIGNOFF FAIL on slack only: one scan input's hold at FF
 ring_budget_set,veq_ring,final,-1.1,,-11.2,0,0,15031,,re-derived budget set (not committed); SIGNOFF FAIL on slack only: one setup endpoint at SS and six u_msi scan inputs' hold at FF
+budget_set_2_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,second budget set; route ECO in three rounds; make signoff of 27c1e02 in a build folder that held the partition stages; SIGNOFF PASS
+budget_set_2_ring,veq_ring,final,0.8,0.0,8.1,0,0,15031,35914,second budget set; ECO rounds 1 to 3 setup -1.1 -1.7 +0.8 ps; SIGNOFF PASS
+budget_set_2_top,veq_top,final,9.4,0.0,18.7,0,0,99958,14376,make signoff of 27c1e02; SIGNOFF PASS; flat timing clean; port budgets and clock routes pass; insertion 530.3 ps and skew 78.1 ps

@@ -13,10 +13,13 @@ ring writer (`veq_ring`) and the sensor macro (`droop_sensor`), with 31 SRAMs.
 Release 1.0 is commit c9d725b: one `make signoff` from a clean checkout of it
 gives SIGNOFF PASS at every level with flat timing clean, and `signoff run
 --release` passes at every level on that build (`runs/release_1_0.rst`).
-Three of the project's own checks still miss: port budgets, abstract
-openings and clock routes. Each has had three attempts; the third for the
-budgets, a re-derived set, has not yet been through a whole build. They
-stand in the pending list and under "Status" below.
+Commit 27c1e02 brings the second partition budget set and a route ECO stage
+of three rounds. Its build (`runs/budget_set_2.rst`) gives SIGNOFF PASS at
+every level, flat timing clean, and passes every project check but the
+abstract openings: one budget set now holds at all four bank placements.
+That build ran `make signoff` in a folder that already held the partitions'
+stages; one `make signoff` from a clean checkout of 27c1e02 and the
+`--release` runs on it are still to do.
 
 ## Documents
 
@@ -62,20 +65,21 @@ case. `.ci/run` calls it.
 
 ## Status
 
-All figures below come from one build: `make signoff` in a clean clone of
-commit c9d725b, from 15:01 to 18:44 on 2026-12-23 (13,332 s), with nothing
-changed while it ran, and the sign-off runs recorded in `runs/signoff.csv`
-(`runs/release_1_0.rst`). It repeats the build of `runs/make_signoff.rst`
-exactly (the same route markers pass by pass and the same recorded figures),
-now in one pass. Later commits on main change the port budget check's
-counting (193abb7), records and docs, and no flow stage.
+All figures below come from one build of commit 27c1e02, at six threads a
+partition and eight at the top (`runs/budget_set_2.rst`): the partitions'
+stages from 20:55 on 2026-12-23, with their third ECO round run by the
+Makefile's command, then `make signoff ... SIGNOFF_RECORD=--record` from
+23:43 to 02:12 (8,907 s), which found the partitions up to date, built the
+top, ran every level's sign-off run and the project's checks. The sign-off
+runs are recorded in `runs/signoff.csv`. Every stage input is that of
+27c1e02, but it was not one `make signoff` from a clean checkout, and no
+`--release` run has been made on it. Release 1.0's figures, from a clean
+checkout of c9d725b in one pass, are in `runs/release_1_0.rst`.
 
-- `veq_bank`: SIGNOFF PASS, 27 checks passed; `--release` SIGNOFF PASS, 28 passed.
-- `veq_ring`: SIGNOFF PASS, 27 checks passed; `--release` SIGNOFF PASS, 28 passed.
-- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them;
-  `--release` SIGNOFF PASS, 29 passed.
-- The project's checks pass except `make port-budgets`, `make
-  check-abstracts` and `make clock-routes` (pending list).
+- `veq_bank`: SIGNOFF PASS, 27 checks passed.
+- `veq_ring`: SIGNOFF PASS, 27 checks passed.
+- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them.
+- The project's checks pass except `make check-abstracts` (pending list).
 
 ![veq_top routed: three banks in the north row; a bank, the sensor and its keep-out and the ring writer in the south row; the spine between them, port groups on the west and east edges](runs/img/veq_top_routed.png)
 
@@ -83,21 +87,22 @@ counting (193abb7), records and docs, and no flow stage.
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload`, every level's sign-off run |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | same |
-| setup slack at SS, extracted | >= 0 | bank +42.8 ps, ring writer +26.7 ps, top +20.8 ps | `signoff run`, `make signoff` of c9d725b (15:01) |
-| hold slack, extracted, both modes, SS and FF | >= 0 | bank +7.6 ps, ring writer +3.5 ps, top +6.3 ps | same |
-| clock-pin slew at TT | <= 60 ps | top 26.2 ps; partitions within (clocks passes) | same |
-| flat timing, both modes, SS and FF | >= 0 | func SS setup +17.5 ps, func FF hold +5.9 ps, shift SS hold +22.2 ps, shift FF hold +5.9 ps | `make flat-timing`, same build |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 546.4 ps at bank 2 | `make top-clock-latency`, same build, SS |
-| clock skew across both levels | <= 100 ps | 72.2 ps | same |
-| static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.46% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir |
+| setup slack at SS, extracted | >= 0 | bank +41.3 ps, ring writer +0.8 ps, top +9.4 ps | `signoff run`, build of 27c1e02 (`runs/budget_set_2.rst`) |
+| hold slack, extracted, both modes, SS and FF | >= 0 | bank +8.0 ps, ring writer +8.1 ps, top +18.7 ps | same |
+| clock-pin slew at TT | <= 60 ps | within at every level (clocks passes) | same |
+| flat timing, both modes, SS and FF | >= 0 | func SS setup +6.0 ps, func FF hold +8.0 ps, shift SS hold +19.6 ps, shift FF hold +8.0 ps | `make flat-timing`, same build |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 530.3 ps at the ring writer | `make top-clock-latency`, same build, SS |
+| clock skew across both levels | <= 100 ps | 78.1 ps | same |
+| static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.47% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.15%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` passes |
-| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 133.0 ps (enable, FF); code and toggle within their bound | `make sensor-timing`, same build |
-| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,386 routed nets | `make keepout`, same build |
-| SLVT share | <= 28% | 0% of 106,417 cells | `make vt-share`, same build |
-| one budget set at all four bank placements | every port within its budget | missed: banks 0 and 3 `ret_` 738.0 ps against 700, the ring writer's AXI and sync ports up to 659.4 ps against 550, outputs' minimums down to -102.7 ps (`rrsp_`); bank 2 `dsp_` 641.4 ps of 650 | `make port-budgets` (check of 193abb7), same build |
-| utilization | | bank 56.9%, ring writer 56.4%, top 62.7% | `make utilization`, same build |
-| detailed route | 0 markers | bank, ring writer and top 0 after their ECO rounds | runs/release_1_0.rst |
-| power at the workload | | bank 37.27 mW, ring writer 51.10 mW, top 209.48 mW in all (VDD 208.48 mW, `VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 119.7 ps (enable, FF); code and toggle within their bound | `make sensor-timing`, same build |
+| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,073 routed nets | `make keepout`, same build |
+| SLVT share | <= 28% | 0% of 109,762 cells | `make vt-share`, same build |
+| one budget set at all four bank placements | every port within its budget | met at SS and FF; least margins 11.7 ps on a maximum (ring writer AXI outputs), 1.1 ps on a minimum (bank 2 `rst_n`, FF) | `make port-budgets`, same build; `doc/budgets.rst` |
+| clock routes | each clock net within 1.5 times its estimate | bank, ring writer and top pass (routed 0.95 to 0.97 of estimate in all) | `make clock-routes`, same build |
+| utilization | | bank 57.4%, ring writer 56.7%, top 62.7% | `make utilization`, same build |
+| detailed route | 0 markers | bank and ring writer 0 after their last ECO router run; top's round 88 markers of the router, with sign-off's routing (0 opens, 0 shorts) and drc (0 markers) passing | `runs/budget_set_2.rst` |
+| power at the workload | | bank 37.33 mW, ring writer 51.09 mW, top 209.70 mW in all (`VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
 | mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
@@ -138,16 +143,22 @@ Closed:
 - Constraints by mode and level, the partition budget set
   (`doc/budgets.rst`), and the flow at every level from synthesis to GDS,
   with a route ECO stage that keeps every unchanged net's wires
-  (runs/route_eco.rst) and copies a clock leaf buffer where a register clock
-  pin is over 60 ps at SS.
+  (runs/route_eco.rst), runs three rounds, and copies a clock leaf buffer
+  where a register clock pin is over 60 ps at SS.
 - SIGNOFF PASS at every level, flat timing in both modes at SS and FF, flat
   insertion delay and skew, the sensor's interface, keep-out and `VDD_SNS`
   figures, scan shift through every chain, the four-state check, SLVT share
-  and utilization, all on the build of release 1.0 (`runs/release_1_0.rst`),
-  one `make signoff` from a clean checkout of commit c9d725b.
+  and utilization, on the build of release 1.0 (`runs/release_1_0.rst`),
+  one `make signoff` from a clean checkout of commit c9d725b, and again on
+  the build of 27c1e02 (`runs/budget_set_2.rst`).
+- One partition budget set that holds at all four bank placements, at SS
+  and FF (`doc/budgets.rst`; `make port-budgets` on the build of 27c1e02),
+  and clock routes within 1.5 times their estimates at every level (`make
+  clock-routes`, same build).
 - `make test` as described above (`.ci/run` on a clean checkout with an
-  empty HOME: 965 s in CI at commit c9d725b, and 1,233 s at commit 1713eda
-  in a clone of our own, with no flow run beside it).
+  empty HOME: 965 s in CI at commit c9d725b; in clones of our own, 1,233 s
+  at commit 1713eda with no flow run beside it, and 1,392 s at commit
+  35e8ac1 beside a partition route).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
@@ -160,24 +171,24 @@ Closed:
 Open (each miss stands in `signoff/pending` with its best figure and its
 three attempts):
 
-- Port budgets: one budget set does not yet hold at every placement. Counted
-  as the timer applies the partitions' SDC, banks 0 and 3 `ret_` reach 738.0
-  and 735.0 ps against 700, the ring writer's AXI and sync ports 555.3 to
-  659.4 ps against 490 and 550 (the top's port buffers, a 103 ps hold buffer
-  on `axi_bvalid` and `sync_ready`, its output gating), and outputs'
-  minimums miss by up to 102.7 ps (`rrsp_`), since the capturing register's
-  late arrival meets the partition reference's early one. A set re-derived
-  from these figures holds at the top; the partitions built to it fail
-  their sign-off only on paths inside them, the bank on one scan input's
-  hold (-4.6 ps at FF), the ring writer on one setup endpoint (-1.1 ps at
-  SS) and six scan inputs' hold (-11.2 ps at FF) (`doc/budgets.rst`, A
-  re-derived set).
-- `make check-abstracts`: 12 bank and 14 ring writer wire shapes lie in pin
-  openings that are a wide spacing wider than the pin; the top's DRC and LVS
-  on the merged GDS pass. Routing obstructions beside the partition pins
-  broke the pins' own spacing (runs/abstract_pin_slots.rst).
-- `make clock-routes`: two bank and four ring writer leaf nets are routed
-  1.59 to 2.03 times their estimate.
+- One `make signoff` from a clean checkout of 27c1e02 (or later) in one
+  pass, and `signoff run --release` at every level on it, before a release
+  with the second budget set.
+- `make check-abstracts`: 31 bank and 9 ring writer wire shapes lie in pin
+  openings that are a wide spacing wider than the pin (release 1.0: 12 and
+  14); the top's DRC and LVS on the merged GDS pass. Routing obstructions
+  beside the partition pins broke the pins' own spacing
+  (runs/abstract_pin_slots.rst).
+- The ring writer's setup slack is +0.8 ps at SS after three ECO rounds;
+  its ECO rounds cannot buffer on the routed database, and a buffer added by
+  hand after the slow driver read worse until routed (runs/route_eco.rst,
+  Three rounds).
+- The top's ECO round ends with 88 metal spacing markers of the router
+  around clock nets; sign-off's routing and drc pass, and the cause was not
+  traced (`runs/budget_set_2.rst`).
+- The ECO stage's hash covers its scripts and settings, not the Makefile's
+  recipe, so a change in the number of rounds alone does not rerun it in a
+  build folder that holds it.
 - The bank's clock gate copies (runs/bank_clock_spread.rst) take its
   internal spread from 82.2 to 50.1 ps routed, but are not yet routed clean
   and are off in the flow.
