@@ -9,8 +9,8 @@ eight at the top, in one build folder that began empty on 2026-12-23 at
 
 - Both partitions from synthesis to the route ECO stage, at commit f9fc043
   and then 35e8ac1 (SDCs of the second set; ECO rounds 1 and 2). The routes
-  gave the same markers pass by pass as the builds to the same set in the
-  session before (bank 7584 1404 1149 77 12 12 0, ring writer 16133 2493
+  gave the same markers pass by pass as the earlier builds to the same set
+  in a separate folder (doc/budgets.rst, The second set; bank 7584 1404 1149 77 12 12 0, ring writer 16133 2493
   2086 52 10 10 0).
 - ECO round 3, which commit 27c1e02 added to the Makefile, by the
   Makefile's own command on round 2's database, then the final and view
@@ -76,10 +76,8 @@ round ended with none. Sign-off's routing and drc checks judge the final
 database and GDS: routing passed (0 of 16,073 signal nets open, 0 shorts, 0 rule
 violations) and drc passed (258 rules of the deck, 0 markers), so none of
 the router's markers is a violation that sign-off reads in the database or
-the GDS. Their cause was not traced; the clock nets at the top carry the
-tree's non-default rule of double spacing, which the router checks and the
-deck does not. This is listed as a weakness, and a second ECO round at the
-top is not in the flow.
+the GDS. Their cause was not traced. This is listed as a weakness in the
+README, and a second ECO round at the top is not in the flow.
 
 Step times
 ----------
