@@ -157,8 +157,8 @@ Closed:
   clock-routes`, same build).
 - `make test` as described above (`.ci/run` on a clean checkout with an
   empty HOME: 965 s in CI at commit c9d725b; in clones of our own, 1,233 s
-  at commit 1713eda with no flow run beside it, and 1,392 s at commit
-  35e8ac1 beside a partition route).
+  at commit 1713eda with no flow run beside it, 1,392 s at commit 35e8ac1
+  beside a partition route, and 1,166 s at commit 3228646).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
