@@ -223,8 +223,8 @@ check-abstracts:
 	grep -hE "^(ABSTRACT|SHAPES|PINS|FAIL|PASS)" $(CHECKS_OUT)/abstract_veq_bank.log $(CHECKS_OUT)/abstract_veq_ring.log; \
 	exit $$status
 
-# The case drops the bank's M4 obstruction, which uncovers its SRAMs at the edge, and lays an M5 strip across
-# the mouths of the pins between 30 and 40 um.
+# The first case drops the bank's M4 obstruction, which uncovers its SRAMs at the edge, and lays an M5 strip
+# across the mouths of the pins between 30 and 40 um.
 check-abstracts-fails:
 	@mkdir -p $(CHECKS_OUT)/abstract_case
 	awk '/^  OBS/ { obstruction = 1 } \
@@ -237,6 +237,18 @@ check-abstracts-fails:
 	  > $(CHECKS_OUT)/abstract_fails.log 2>&1
 	grep -E "^FAIL veq_bank M4: [0-9]+ shapes outside the obstruction and the pins" $(CHECKS_OUT)/abstract_fails.log
 	grep -m 3 -E "^FAIL pin \S+ on M5 at 3[0-9]\.[0-9]+ 0\.000 .* no opening to the south edge" $(CHECKS_OUT)/abstract_fails.log
+	@# The second case lays an obstruction of minimum width with its DESIGNRULEWIDTH 0.012 um beside the first pin
+	@# on the south edge, half the spacing that the check asks of such an obstruction.
+	pin=$$(awk '/^  PIN / { name = $$2 } /^      LAYER M5 ;/ { m5 = 1; next } \
+	  m5 && /^        RECT/ && $$3 == 0 { printf "%s %.3f 0 %.3f %s\n", name, $$2 - 0.036, $$2 - 0.012, $$5; exit } \
+	  { m5 = 0 }' $(TOP_ABSTRACTS)/veq_bank.lef); \
+	set -- $$pin; [ $$# -eq 5 ] || { echo "no M5 pin on the south edge of the bank abstract"; exit 1; }; \
+	awk -v rect="$$2 $$3 $$4 $$5" '{ print } /^  OBS/ { print "    LAYER M5 DESIGNRULEWIDTH 0.024 ;"; \
+	  print "     RECT  " rect " ;" }' $(TOP_ABSTRACTS)/veq_bank.lef > $(CHECKS_OUT)/abstract_case/veq_bank_narrow.lef; \
+	! ABSTRACT_DB=$(BANK_PLACED_DB) ABSTRACT_LEF=$(CHECKS_OUT)/abstract_case/veq_bank_narrow.lef $(ABSTRACT_CHECK) \
+	  > $(CHECKS_OUT)/abstract_narrow_fails.log 2>&1 && \
+	grep -E "^FAIL pin $$(echo $$1 | sed 's/[][]/\\&/g') on M5 at .* no opening to the south edge" \
+	  $(CHECKS_OUT)/abstract_narrow_fails.log
 
 # CLOCK ROUTES
 # Each clock net's routed length against its pin-spanning estimate, in both routed partitions and the top. The

@@ -70,13 +70,19 @@ proc bin_overlaps {index layer rect} {
 }
 
 # ABSTRACT
+# An obstruction with a DESIGNRULEWIDTH keeps its neighbours at the spacing of that width; every other one counts as
+# wide metal, since the kit's LEF sets USEMINSPACING OBS OFF.
 set obstructions {}
 set obstruction_index {}
+set obstruction_width {}
 foreach box [$abstract getObstructions] {
   set layer [[$box getTechLayer] getName]
   set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   dict lappend obstructions $layer $rect
   bin_add obstruction_index $layer $rect
+  if {[$box getDesignRuleWidth] > 0} {
+    dict set obstruction_width $layer,$rect [$box getDesignRuleWidth]
+  }
 }
 set pin_index {}
 set abstract_pins {}
@@ -332,7 +338,18 @@ dict for {layer list} $offenders {
 # PIN OPENINGS
 # A signal pin needs a clear path on its layer from the pin out across the nearest edge, wider than the pin on
 # each side by the spacing that the layer asks beside a wide shape, since the kit's LEF has the router treat an
-# obstruction as wide metal. A supply pin needs its shapes on its highest layer free.
+# obstruction as wide metal. An obstruction with a DESIGNRULEWIDTH only has to keep the spacing of that width and
+# the pin's. The shapes of a pin's own wires that the abstract adds to the pin need no path of their own: each pin
+# shape of the database must have one. A supply pin needs its shapes on its highest layer free.
+set database_pins {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      dict set database_pins [$bterm getName],[[$box getTechLayer] getName],[expr {[$box xMin] - $die_x}],[expr {\
+        [$box yMin] - $die_y}],[expr {[$box xMax] - $die_x}],[expr {[$box yMax] - $die_y}] 1
+    }
+  }
+}
 set open_signal 0
 set supply_report {}
 foreach mterm [$abstract getMTerms] {
@@ -371,17 +388,48 @@ foreach mterm [$abstract getMTerms] {
   foreach mpin [$mterm getMPins] {
     foreach box [$mpin getGeometry] {
       set layer [$box getTechLayer]
-      set space [$layer getSpacing [expr {min($width, $height)}] [expr {max([$box getDX], [$box getDY])}]]
       lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      if {![dict exists $database_pins $name,[$layer getName],$x0,$y0,$x1,$y1]} {
+        continue
+      }
+      set length [expr {max([$box getDX], [$box getDY])}]
       set gaps [list $x0 west [expr {$width - $x1}] east $y0 south [expr {$height - $y1}] north]
       set side [lindex [lsort -integer -stride 2 -index 0 $gaps] 1]
-      switch $side {
-        west { set clearance [list [lindex $region 0] [expr {$y0 - $space}] $x1 [expr {$y1 + $space}]] }
-        east { set clearance [list $x0 [expr {$y0 - $space}] [lindex $region 2] [expr {$y1 + $space}]] }
-        south { set clearance [list [expr {$x0 - $space}] [lindex $region 1] [expr {$x1 + $space}] $y1] }
-        north { set clearance [list [expr {$x0 - $space}] $y0 [expr {$x1 + $space}] [lindex $region 3]] }
+      set blocking {}
+      foreach rule {wide narrow} {
+        if {$rule eq "wide"} {
+          set space [$layer getSpacing [expr {min($width, $height)}] $length]
+        }
+        switch $side {
+          west { set clearance [list [lindex $region 0] [expr {$y0 - $space}] $x1 [expr {$y1 + $space}]] }
+          east { set clearance [list $x0 [expr {$y0 - $space}] [lindex $region 2] [expr {$y1 + $space}]] }
+          south { set clearance [list [expr {$x0 - $space}] [lindex $region 1] [expr {$x1 + $space}] $y1] }
+          north { set clearance [list [expr {$x0 - $space}] $y0 [expr {$x1 + $space}] [lindex $region 3]] }
+        }
+        foreach rect [bin_overlaps $obstruction_index [$layer getName] $clearance] {
+          if {$rule eq "wide" && ![dict exists $obstruction_width [$layer getName],$rect]} {
+            lappend blocking $rect
+          } elseif {$rule eq "narrow" && [dict exists $obstruction_width [$layer getName],$rect]} {
+            set rule_width [dict get $obstruction_width [$layer getName],$rect]
+            set pin_width [expr {min([$box getDX], [$box getDY])}]
+            set narrow_space [$layer getSpacing [expr {max($rule_width, $pin_width)}] $length]
+            lassign $clearance cx0 cy0 cx1 cy1
+            lassign $rect ox0 oy0 ox1 oy1
+            # The narrow clearance is the wide one shrunk to the narrow spacing on the pin's sides.
+            set shrink [expr {$space - $narrow_space}]
+            if {$side in {west east}} {
+              set cy0 [expr {$cy0 + $shrink}]
+              set cy1 [expr {$cy1 - $shrink}]
+            } else {
+              set cx0 [expr {$cx0 + $shrink}]
+              set cx1 [expr {$cx1 - $shrink}]
+            }
+            if {$ox0 < $cx1 && $ox1 > $cx0 && $oy0 < $cy1 && $oy1 > $cy0} {
+              lappend blocking $rect
+            }
+          }
+        }
       }
-      set blocking [bin_overlaps $obstruction_index [$layer getName] $clearance]
       if {[llength $blocking]} {
         puts "FAIL pin $name on [$layer getName] at [um [list $x0 $y0 $x1 $y1]] has no opening to the $side edge,\
           obstruction [um [lindex $blocking 0]]"

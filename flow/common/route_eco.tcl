@@ -274,14 +274,30 @@ puts "ECO: [dict size $changed] nets to route again ([join $counts {, }])"
 # DETAILED ROUTE
 # Started on a database with wires, the router keeps them and routes the nets without wires in its first pass.
 # Later passes rip up nets around markers, and they need the guides of every net.
+# A net's record is its wires' shapes and vias, sorted, so that a wire that the router writes back with the same
+# geometry counts as kept: the top's clock nets, whose routing rule the round takes off, come back with the same
+# shapes and without the rule in their encoding.
+set ::record_path [odb::dbWirePath]
+set ::record_shape [odb::dbWirePathShape]
+set ::record_iterator [odb::dbWirePathItr]
 proc wire_record {net} {
   set wire [$net getWire]
   if {$wire eq "NULL"} { return "" }
   set record {}
-  for {set index 0} {$index < [$wire count]} {incr index} {
-    lappend record [$wire getOpcode $index] [$wire getData $index]
+  $::record_iterator begin $wire
+  while {[$::record_iterator getNextPath $::record_path]} {
+    while {[$::record_iterator getNextShape $::record_shape]} {
+      set shape [$::record_shape cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} { set via [$shape getVia] }
+        lappend record [list [$via getName] [$shape xMin] [$shape yMin]]
+      } else {
+        lappend record [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      }
+    }
   }
-  return $record
+  return [lsort $record]
 }
 set wires_before {}
 foreach net [$block getNets] {

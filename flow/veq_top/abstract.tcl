@@ -104,6 +104,8 @@ if {$corner eq "ss"} {
   }
 
   set openings {}
+  set opening_nets {}
+  set opening_pins {}
   foreach bterm [$block getBTerms] {
     set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
     foreach bpin [$bterm getBPins] {
@@ -133,6 +135,8 @@ if {$corner eq "ss"} {
           }
         }
         dict lappend openings $name [list $x0 $y0 $x1 $y1]
+        dict lappend opening_nets $name [[$bterm getNet] getName]
+        dict lappend opening_pins $name [$bterm getName]
       }
     }
   }
@@ -205,7 +209,214 @@ if {$corner eq "ss"} {
     puts "ABSTRACT $partition: $name obstruction in [llength $rects] rectangles around\
       [llength $layer_openings] pin openings"
   }
-  set text [string range $text 0 [expr {$start - 1}]]$obstruction
+  # PARTITION SHAPES IN THE OPENINGS
+  # An opening is a wide spacing wider than its pin, and the partition's router uses the tracks beside a pin, so
+  # some partition shapes lie in the openings, where the top's router would not see them. Each such shape of the
+  # pin's own net is added to the pin. Of every other one, the part in the opening becomes an obstruction with
+  # the shape's real width as its DESIGNRULEWIDTH, so that the router keeps from it the spacing that the
+  # partition's own router kept, and not the wide-metal spacing of the large obstruction (runs/abstract_shapes.rst).
+  if {[$die xMin] != 0 || [$die yMin] != 0} { error "the abstract writer takes the die of $partition at the origin" }
+  set hide_bin [expr {2 * $dbu}]
+  set hide_index {}
+  dict for {name layer_openings} $openings {
+    foreach opening $layer_openings net [dict get $opening_nets $name] pin [dict get $opening_pins $name] {
+      lassign $opening x0 y0 x1 y1
+      for {set bx [expr {$x0 / $hide_bin}]} {$bx <= ($x1 - 1) / $hide_bin} {incr bx} {
+        for {set by [expr {$y0 / $hide_bin}]} {$by <= ($y1 - 1) / $hide_bin} {incr by} {
+          dict lappend hide_index $name,$bx,$by [list $opening $net $pin]
+        }
+      }
+    }
+  }
+  set pin_boxes {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set hidden_obstructions {}
+  set hidden_pin_rects {}
+  proc hide_shape {net layer x0 y0 x1 y1} {
+    global hide_index hide_bin pin_boxes hidden_obstructions hidden_pin_rects
+    if {![dict exists $pin_boxes $layer]} { return }
+    set seen {}
+    for {set bx [expr {$x0 / $hide_bin}]} {$bx <= ($x1 - 1) / $hide_bin} {incr bx} {
+      for {set by [expr {$y0 / $hide_bin}]} {$by <= ($y1 - 1) / $hide_bin} {incr by} {
+        if {![dict exists $hide_index $layer,$bx,$by]} { continue }
+        foreach entry [dict get $hide_index $layer,$bx,$by] {
+          if {$entry in $seen} { continue }
+          lappend seen $entry
+          lassign $entry opening owner pin
+          lassign $opening ox0 oy0 ox1 oy1
+          if {$ox0 >= $x1 || $ox1 <= $x0 || $oy0 >= $y1 || $oy1 <= $y0} { continue }
+          set part [list [expr {max($x0, $ox0)}] [expr {max($y0, $oy0)}] [expr {min($x1, $ox1)}] [expr {min($y1, $oy1)}]]
+          lassign $part px0 py0 px1 py1
+          set inside 0
+          foreach box [dict get $pin_boxes $layer] {
+            lassign $box bx0 by0 bx1 by1
+            if {$bx0 <= $px0 && $by0 <= $py0 && $bx1 >= $px1 && $by1 >= $py1} { set inside 1; break }
+          }
+          if {$inside} { continue }
+          if {$net eq $owner} {
+            dict lappend hidden_pin_rects $pin [list $layer {*}$part]
+          } else {
+            dict lappend hidden_obstructions $layer [list [expr {min($x1 - $x0, $y1 - $y0)}] {*}$part]
+          }
+        }
+      }
+    }
+  }
+  set hide_layers [dict keys $openings]
+  # Signal wires and their vias
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set iterator [odb::dbWirePathItr]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set net_name [$net getName]
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          set bounds [$via getBBox]
+          set dx [expr {[$shape xMin] - [$bounds xMin]}]
+          set dy [expr {[$shape yMin] - [$bounds yMin]}]
+          foreach box [$via getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {$layer in $hide_layers} {
+              hide_shape $net_name $layer [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+                [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]
+            }
+          }
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          if {$layer in $hide_layers} {
+            hide_shape $net_name $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]
+          }
+        }
+      }
+    }
+  }
+  # Supply wires and their vias
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          lassign [$box getViaXY] vx vy
+          foreach cut [$via getBoxes] {
+            set layer [[$cut getTechLayer] getName]
+            if {$layer in $hide_layers} {
+              hide_shape [$net getName] $layer [expr {[$cut xMin] + $vx}] [expr {[$cut yMin] + $vy}] \
+                [expr {[$cut xMax] + $vx}] [expr {[$cut yMax] + $vy}]
+            }
+          }
+        } else {
+          set layer [[$box getTechLayer] getName]
+          if {$layer in $hide_layers} {
+            hide_shape [$net getName] $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+          }
+        }
+      }
+    }
+  }
+  # A master's shape placed by the instance's orientation about its origin
+  proc orient_point {orient x y} {
+    switch $orient {
+      R0 { return [list $x $y] }
+      R90 { return [list [expr {-$y}] $x] }
+      R180 { return [list [expr {-$x}] [expr {-$y}]] }
+      R270 { return [list $y [expr {-$x}]] }
+      MY { return [list [expr {-$x}] $y] }
+      MX { return [list $x [expr {-$y}]] }
+      MXR90 { return [list $y $x] }
+      MYR90 { return [list [expr {-$y}] [expr {-$x}]] }
+    }
+    error "unknown orientation $orient"
+  }
+  proc place_rect {orient origin x0 y0 x1 y1} {
+    lassign [orient_point $orient $x0 $y0] ax ay
+    lassign [orient_point $orient $x1 $y1] bx by
+    lassign $origin ox oy
+    return [list [expr {min($ax, $bx) + $ox}] [expr {min($ay, $by) + $oy}] [expr {max($ax, $bx) + $ox}] \
+      [expr {max($ay, $by) + $oy}]]
+  }
+  # Cell and macro shapes, for instances that reach into an opening: pin shapes carry the pin's net, obstructions
+  # none.
+  foreach inst [$block getInsts] {
+    set ibox [$inst getBBox]
+    set near 0
+    foreach layer $hide_layers {
+      for {set bx [expr {[$ibox xMin] / $hide_bin}]} {!$near && $bx <= ([$ibox xMax] - 1) / $hide_bin} {incr bx} {
+        for {set by [expr {[$ibox yMin] / $hide_bin}]} {$by <= ([$ibox yMax] - 1) / $hide_bin} {incr by} {
+          if {[dict exists $hide_index $layer,$bx,$by]} { set near 1; break }
+        }
+      }
+    }
+    if {!$near} { continue }
+    set orient [$inst getOrient]
+    set origin [$inst getOrigin]
+    set owners {}
+    foreach box [[$inst getMaster] getObstructions] { lappend owners [list "" $box] }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set net_name [expr {$net eq "NULL" ? "" : [$net getName]}]
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] { lappend owners [list $net_name $box] }
+      }
+    }
+    foreach owner $owners {
+      lassign $owner net_name box
+      set layer [$box getTechLayer]
+      if {$layer eq "NULL" || [$layer getName] ni $hide_layers} { continue }
+      hide_shape $net_name [$layer getName] {*}[place_rect $orient $origin [$box xMin] [$box yMin] [$box xMax] \
+        [$box yMax]]
+    }
+  }
+
+  # The obstructions go at the head of the OBS section, a LAYER statement for each width, and the pins' own
+  # shapes into their ports.
+  set lines {}
+  dict for {name rects} $hidden_obstructions {
+    set widths {}
+    foreach rect [lsort -unique $rects] {
+      dict lappend widths [lindex $rect 0] [lrange $rect 1 end]
+    }
+    dict for {width parts} $widths {
+      lappend lines [format "    LAYER %s DESIGNRULEWIDTH %.3f ;" $name [expr {double($width) / $dbu}]]
+      foreach part $parts {
+        lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $part {expr {double($value) / $dbu}}]]
+      }
+    }
+    puts "ABSTRACT $partition: $name [llength [lsort -unique $rects]] partition shapes of other nets in the pin\
+      openings written as obstructions of their own width"
+  }
+  if {[llength $lines]} {
+    set obstruction [string replace $obstruction 0 [string length "  OBS\n"]-1 "  OBS\n[join $lines \n]\n"]
+  }
+  set text [string range $text 0 [expr {$start - 1}]]
+  dict for {pin rects} $hidden_pin_rects {
+    set head [string first "  PIN $pin\n" $text]
+    set end [string first "  END $pin\n" $text $head]
+    if {$head < 0 || $end < 0} { error "no pin $pin in the abstract of $partition" }
+    set port "    PORT\n"
+    foreach rect [lsort -unique $rects] {
+      lassign $rect layer x0 y0 x1 y1
+      append port [format "      LAYER %s ;\n        RECT  %.3f %.3f %.3f %.3f ;\n" $layer \
+        {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {double($value) / $dbu}}]]
+    }
+    append port "    END\n"
+    set text [string range $text 0 $end-1]$port[string range $text $end end]
+  }
+  puts "ABSTRACT $partition: [dict size $hidden_pin_rects] pins given their own net's shapes in their openings"
+  set text $text$obstruction
   set file [open $out_dir/$partition.lef w]
   puts -nonewline $file $text
   close $file
