@@ -271,6 +271,48 @@ in the flow.
 In that build the rounds ran as two stages: rounds 1 and 2 of commit 35e8ac1,
 and round 3, added in 27c1e02, by its own command from the Makefile on the
 second round's database, after which the final and view stages ran again.
-The ECO stage's hash covers its scripts and settings, not the Makefile's
-recipe, so a build folder that holds an ECO stage of an earlier commit does
-not rerun it for a change of rounds alone.
+The ECO stage's hash then covered its scripts and settings, not the
+Makefile's recipe, so a build folder that held an ECO stage of an earlier
+commit did not rerun it for a change of rounds alone. Since commit 07d98e8
+the recipe is in ``flow/route_eco.mk``, which the stage's hash covers.
+
+The top's router markers
+------------------------
+
+The top's ECO round of the 27c1e02 build changed 5 nets and ended with 88
+metal-spacing markers (15 on M1, 73 on M2), each between one of the tree's
+40 gated and root clock nets and a neighbour: the supply rails, an ICG's
+own shapes or a signal net. The top's tree gives those 40 nets a
+non-default rule of double spacing (``CTS_NDR_0`` to ``CTS_NDR_19``), and
+the partitions take such rules off before their global route, while the top
+keeps them.
+
+To find where the markers came from, the router was started on the top's
+routed database (``route.odb``, 0 markers at the end of its route) in a new
+session, with the fill taken out as the ECO does, nothing changed, and
+``detailed_route -droute_end_iter 1`` at two threads:
+
+- with the rules as the database holds them: 88 markers after the first
+  pass (Metal Spacing, 15 on M1 and 73 on M2), the ECO's count;
+- with the rules taken off the 40 nets: 0 markers.
+
+So a new router session reads the tree's routed pin-access wires on M1 and
+M2 against the double spacing, while the session that routed them did not
+count them. The markers were never the ECO's changes. They stand on wires
+that sign-off's ``routing`` and ``drc`` checks pass under the kit's own
+rules.
+
+The top's ECO now takes the rules off (``flow/veq_top/eco_route.tcl``,
+commit 7c02560) before it routes. The clock wires stay as they were routed, with their
+double spacing, and only the changed nets are routed under the kit's rules.
+The top built on the new abstracts (runs/abstract_shapes.rst), whose ECO
+round ran with this change, routed its 4 changed nets with markers 6 and
+then 0 after its passes. Its 421 clock nets came out of the round with the
+same wire shapes and vias, listed net by net from ``route.odb`` and
+``eco.odb``. The round's report counted the 40 nets among the rewritten
+ones, because it compared the wires' encoding, which also holds the rule.
+``wire_record`` in ``flow/common/route_eco.tcl`` now compares each net's
+sorted shapes and vias instead. Its procedure, run by itself on those two
+databases, finds 3 nets changed, and none outside the round's 4; it has not
+yet run inside an ECO round.
+
