@@ -135,7 +135,7 @@ The three misses, each after three attempts, stand in ``signoff/pending``:
 Release runs
 ------------
 
-``signoff run signoff/NAME.toml --release --record`` at every level, on
+``signoff run signoff/NAME.toml --release`` at every level, on
 this build's databases, each with its own ``--out``:
 
 .. list-table::

@@ -47,3 +47,6 @@ budget_set_2_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,second budget set;
 budget_set_2_ring,veq_ring,final,0.8,0.0,8.1,0,0,15031,35914,second budget set; ECO rounds 1 to 3 setup -1.1 -1.7 +0.8 ps; SIGNOFF PASS
 budget_set_2_top,veq_top,final,9.4,0.0,18.7,0,0,99958,14376,make signoff of 27c1e02; SIGNOFF PASS; flat timing clean; port budgets and clock routes pass; insertion 530.3 ps and skew 78.1 ps
 abstract_shapes_top,veq_top,final,9.6,,18.8,0,0,99958,,top on abstracts with the shapes in the pin openings as obstructions of their own width (commit 7c02560) on the 27c1e02 partitions; ECO without the tree clock rule; signoff --only routing drc lvs slack macros all PASS; route passes 8846 2134 1311 38 5 4 4 0; ECO 6 0
+release_1_1_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,make signoff of 7b7206c from a clean checkout; SIGNOFF PASS; --release PASS (28)
+release_1_1_ring,veq_ring,final,0.8,0.0,8.1,0,0,15031,35914,same build; ECO rounds setup -1.1 -1.7 +0.8 ps as before; SIGNOFF PASS; --release PASS (28)
+release_1_1_top,veq_top,final,10.8,0.0,18.9,0,0,99958,,same build (17503 s); SIGNOFF PASS; --release PASS (29); flat clean (func SS setup +11.4 ps, FF hold +8.0 ps); port budgets miss by 0.3 ps at bank 2 rst_n min FF; check-abstracts miss

@@ -29,16 +29,16 @@ veq_ring,timed_endpoints,34760
 veq_ring,wire_length_um,273873
 veq_top,bench_latency_cycles,14
 veq_top,bench_records_per_cycle,0.9961
-veq_top,cell_area_um2,1975.58
+veq_top,cell_area_um2,1974.64
 veq_top,core_area_um2,99958.1
 veq_top,die_area_um2,99958.1
 veq_top,excepted_endpoints,60
 veq_top,exceptions,11
-veq_top,hold_slack_ns,0.018729
+veq_top,hold_slack_ns,0.018894
 veq_top,max_delays_ns,1.111
 veq_top,period_ns,1.111
-veq_top,power_mw,209.702
-veq_top,setup_slack_ns,0.009382
+veq_top,power_mw,209.699
+veq_top,setup_slack_ns,0.010825
 veq_top,synth_cells,6101
 veq_top,timed_endpoints,13035
-veq_top,wire_length_um,300619
+veq_top,wire_length_um,300736
