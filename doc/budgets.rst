@@ -985,3 +985,12 @@ the ring writer -1.1 ps of setup at SS and -11.2 ps of hold at FF on six
 scan inputs. The ECO stage now runs three rounds, each after the first on
 the round before's extracted routing (runs/route_eco.rst, Three rounds), and
 the partitions built so pass sign-off (runs/budget_set_2.rst).
+
+On the build of 27c1e02 (runs/budget_set_2.rst) the whole set held at all
+four placements at SS and FF, with 1.1 ps to spare at bank 2's ``rst_n``
+minimum at FF (20 ps). On the build of release 1.1 (runs/release_1_1.rst),
+whose top differs from that one only by 7 instance orientations after
+placement, that minimum read 19.7 ps, 0.3 ps short, and every other port
+held. The budget of 20 ps is kept. The top's ECO round, which bounds only
+the dispatch ports' maximum, is where a margin on the partitions' input
+minimums belongs.
