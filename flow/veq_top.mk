@@ -87,30 +87,20 @@ $(TOP_BUILD)/route.odb: $(TOP_BUILD)/cts.odb flow/veq_top/route.tcl
 top-route: $(TOP_BUILD)/route.odb
 
 # FLAT CLOCK LATENCY
-# Netlists and placement parasitics of the top after its tree and of each partition's latest database, timed
-# flat in sta at SS. The second target shows that the script fails on a limit that the design misses.
-BANK_CLOCK_DB ?= $(BANK_PLACED_DB)
-RING_CLOCK_DB ?= $(RING_PLACED_DB)
-LATENCY_DIR = $(TOP_BUILD)/flat
-LATENCY_LIBS = $(addprefix $(FLOW_HOME)/platforms/asap7/lib/NLDM/,$(foreach vt,R L,asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
-  asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
-  asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
-  fakeram_256x128.lib fakeregfile_64x64.lib fakeregfile_128x64.lib) views/droop_sensor_ss.lib
-LATENCY_RUN = LATENCY_DIR=$(LATENCY_DIR) LATENCY_LIBS='$(LATENCY_LIBS)' sta -no_splash -exit scripts/clock_latency.tcl
+# Insertion delay and skew from the clk port to every flop and SRAM clock pin through both levels, timed flat in
+# sta at SS on each level's final netlist and extracted parasitics from its sign-off run (FLAT_DIRS, flow/checks.mk).
+# The second target shows that the script fails on a limit that the design misses.
+LATENCY_RUN = $(FLAT_DIRS) FLAT_MODE=func FLAT_CORNER=SS $(FLAT_STA) scripts/clock_latency.tcl
 
-$(LATENCY_DIR)/veq_top.v: $(TOP_BUILD)/cts.odb $(BANK_CLOCK_DB) $(RING_CLOCK_DB) flow/veq_top/flat_views.tcl
-	mkdir -p $(LATENCY_DIR)
-	VIEW_DB=$(BANK_CLOCK_DB) VIEW_OUT=$(LATENCY_DIR)/veq_bank openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_bank.log 2>&1
-	VIEW_DB=$(RING_CLOCK_DB) VIEW_OUT=$(LATENCY_DIR)/veq_ring openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_ring.log 2>&1
-	VIEW_DB=$(TOP_BUILD)/cts.odb VIEW_OUT=$(LATENCY_DIR)/veq_top openroad -no_splash -exit flow/veq_top/flat_views.tcl > $(LATENCY_DIR)/veq_top.log 2>&1
+top-clock-latency: scripts/clock_latency.tcl scripts/flat_design.tcl
+	@mkdir -p $(CHECKS_OUT)
+	LATENCY_MAX_PS=560 SKEW_MAX_PS=100 $(LATENCY_RUN) > $(CHECKS_OUT)/clock_latency.log 2>&1; status=$$?; \
+	  grep -E "^(LEVEL|LATENCY|SKEW|SPREAD|PASS|FAIL)" $(CHECKS_OUT)/clock_latency.log; exit $$status
 
-top-clock-latency: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
-	LATENCY_MAX_PS=560 SKEW_MAX_PS=100 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency.log 2>&1; status=$$?; \
-	  grep -E "^(LEVEL|LATENCY|SKEW|SPREAD|PASS|FAIL)" $(TOP_BUILD)/clock_latency.log; exit $$status
-
-top-clock-latency-fails: $(LATENCY_DIR)/veq_top.v scripts/clock_latency.tcl
-	! LATENCY_MAX_PS=100 SKEW_MAX_PS=10 $(LATENCY_RUN) > $(TOP_BUILD)/clock_latency_fails.log 2>&1
-	grep -q "^FAIL insertion delay above 100 ps" $(TOP_BUILD)/clock_latency_fails.log
+top-clock-latency-fails: scripts/clock_latency.tcl scripts/flat_design.tcl
+	@mkdir -p $(CHECKS_OUT)
+	! LATENCY_MAX_PS=100 SKEW_MAX_PS=10 $(LATENCY_RUN) > $(CHECKS_OUT)/clock_latency_fails.log 2>&1
+	grep -q "^FAIL insertion delay above 100 ps" $(CHECKS_OUT)/clock_latency_fails.log
 
 # The OpenROAD GUI here writes no image files, so KLayout draws the placed DEF.
 top-image: $(TOP_BUILD)/routed_global.odb

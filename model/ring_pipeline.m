@@ -136,7 +136,8 @@ begin
         if word.count < COUNT_MAX then
           e.word.count := word.count + 1;
         endif;
-        e.msi_due := e.word.count >= THRESHOLD;
+        -- A written record also raises the MSI once the timer has reached the limit.
+        e.msi_due := e.word.count >= THRESHOLD | word.timer >= LIMIT;
       endif;
     endif;
   elsif packet.kind = SCAN_TOKEN then

@@ -1,31 +1,16 @@
-# Run by sta with LATENCY_DIR holding veq_top, veq_bank and veq_ring as .v and .spef (a partition's SPEF is read
-# for each of its copies by instance path), LATENCY_LIBS the Liberty files of one corner, and the limits
+# Run by sta with the sign-off runs' folders of the three levels in FLAT_TOP_DIR, FLAT_BANK_DIR and FLAT_RING_DIR
+# (final netlists and extracted SS parasitics, read by scripts/flat_design.tcl in mode func at SS) and the limits
 # LATENCY_MAX_PS (560) and SKEW_MAX_PS (100).
-set dir $::env(LATENCY_DIR)
 set latency_max $::env(LATENCY_MAX_PS)
 set skew_max $::env(SKEW_MAX_PS)
+if {$::env(FLAT_MODE) ne "func" || $::env(FLAT_CORNER) ne "SS"} {
+  puts "FAIL the insertion delay is judged in mode func at SS, not $::env(FLAT_MODE) at $::env(FLAT_CORNER)"
+  exit 1
+}
 
 # FLAT DESIGN
-foreach lib $::env(LATENCY_LIBS) {
-  read_liberty $lib
-}
-read_verilog $dir/veq_bank.v
-read_verilog $dir/veq_ring.v
-read_verilog $dir/veq_top.v
-link_design veq_top
-
-set partitions {u_bank0 veq_bank u_bank1 veq_bank u_bank2 veq_bank u_bank3 veq_bank u_ring veq_ring}
-read_spef $dir/veq_top.spef
-dict for {instance level} $partitions {
-  read_spef -path $instance $dir/$level.spef
-}
-
-# The port is driven by the same cell as in the block's constraints.
-create_clock -name clk -period 1111 [get_ports clk]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports clk]
-set_propagated_clock [all_clocks]
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# The sign-off constraints give the clock, its port's driving cell, propagated clocks and the derates.
+source scripts/flat_design.tcl
 report_clock_latency -clocks clk -digits 1
 
 # CLOCK PINS

@@ -394,6 +394,7 @@ module veq_ring_pipe
   logic       count_due;
   logic       timer_due;
   logic       deferred_due;
+  logic       record_timer_due;
   logic       msi_due;
 
   assign count_step = (old_count == 8'hff) ? 8'hff : old_count + 8'd1;
@@ -405,7 +406,11 @@ module veq_ring_pipe
   // A count MSI that found the table full is raised by the next record or
   // by the queue's next token visit, whichever comes first.
   assign deferred_due = r2_token && ring_msi_enable && old_threshold != 8'd0 && old_count >= old_threshold;
-  assign msi_due = count_due || timer_due || deferred_due;
+
+  // A written record also raises the MSI when the timer has reached a non-zero limit: a timer MSI that found
+  // the table full, or a limit that a coalescing setup lowered to or below the timer.
+  assign record_timer_due = written && ring_msi_enable && old_limit != 6'd0 && old_timer >= old_limit;
+  assign msi_due = count_due || timer_due || deferred_due || record_timer_due;
 
   // R2 NEW STATE
   logic [15:0] new_producer;
