@@ -205,9 +205,9 @@ run at commit 2260834.
        up to about 128 MSIs wait for their records' responses. Without a
        table of stated depth they are lost and a guest is never interrupted.
      - Fixed in the RTL. The MSI table has 16 entries. When it is full at R3
-       the queue keeps its count and timer, and the next record written to
-       it or its next token visit raises the MSI, so a queue with the timer
-       off is still interrupted. An assertion checks that a full table
+       the count and timer are not cleared, and the next record written to
+       the queue or its next token visit raises the MSI, whether the count or
+       the timer was due, so a queue with the timer off is still interrupted. An assertion checks that a full table
        leaves the count due. The ordering model lets a token raise a due
        queue as well. The pipeline model, with a timer limit of 1, does not
        tell the deferred count from the timer.

@@ -161,8 +161,8 @@ Record (kind 0)
 record. The block looks up the key. On a hit it rewrites three fields and
 appends the record to the guest queue that the table entry names. On a miss
 the record is dropped and the bank's miss count rises. If either way of the
-key's set fails its parity check, the record is dropped and the bank's parity
-count rises.
+key's set fails its parity check, the record is dropped and only the bank's
+parity count rises.
 
 .. list-table::
    :header-rows: 1
@@ -202,7 +202,7 @@ nothing.
    * - 0x01
      - table insert
      - key; [139:128] VM ID, [159:140] virtual stream ID, [179:160] virtual PASID, [187:180] queue
-     - If the key is present in its set or the stash, its entry is replaced. Otherwise it goes to way 0 if free, else way 1 if free, else the stash (32 entries in each bank) if it has room. A way whose parity fails counts as free. Status 0 with payload [1:0] = 0 way 0, 1 way 1, 2 stash; status 2 (full) when none has room, and the bank's insert-failure count rises.
+     - If the key is present in its set or the stash, its entry is replaced. Otherwise it goes to way 0 if free, else way 1 if free, else the stash (32 entries in each bank) if it has room. A way is free when its valid bit is 0 or its parity fails. The key compare ignores parity, so an insert replaces and a delete clears a copy in a way whose parity fails. Status 0 with payload [1:0] = 0 way 0, 1 way 1, 2 stash; status 2 (full) when none has room, and the bank's insert-failure count rises.
    * - 0x02
      - table delete
      - key
@@ -218,7 +218,7 @@ nothing.
    * - 0x05
      - bank counters
      - key selects the bank (key ``b`` with other bits 0 reaches bank ``b``)
-     - Status 0 with payload [53:30] miss count, [29:18] parity-error count, [17:6] insert-failure count, [5:0] stash occupancy. Counts saturate.
+     - Status 0 with payload [53:30] miss count, [29:18] parity-error count, [17:6] insert-failure count, [5:0] stash occupancy. Counts saturate. The parity-error count counts records dropped for parity.
    * - 0x10
      - ring setup
      - queue; [170:128] base[47:5], [174:171] log2 size (1 to 15), [220:175] MSI address[47:2], [252:221] MSI data, [253] MSI enable, [254] ring enable
@@ -317,17 +317,21 @@ Each record written to queue ``q`` raises its count. When the count reaches
 the threshold, an MSI is raised and the count and timer return to 0.
 Every 256 cycles the block visits one queue with a scan token, queues in turn
 from 0 to 255. A visit to a queue whose count is not 0 raises its timer, and
-when the timer reaches the limit an MSI is raised. A queue is therefore visited
-every 65,536 cycles, and a timer MSI comes at most ``limit`` x 65,536 + 32
-cycles after the first record that it covers.
+when the timer reaches the limit an MSI is raised. A written record also raises
+the MSI when the limit is not 0 and the timer has reached it. A queue is
+therefore visited every 65,536 cycles. A timer MSI comes at most ``limit`` x
+65,536 + 32 cycles after the first record that it covers when the MSI table
+has room, the slave answers the covered records and no visit is held past the
+time of the next one.
 
 The visits start from reset, queue 0 first. The visit to queue 0 enters the
 block as ``ing_ready`` rises, 261 cycles after the release of ``rst_n``,
 ahead of every packet. The visit to queue n of the first round (n from 1 to
 255) enters 260 + 256 n cycles after the release, and every later visit 256
 cycles after the one before it. A visit waits up to 11 cycles behind a table,
-ring or sensor update and while 64 packets are in flight, without moving the
-later ones.
+ring or sensor update and while 64 packets are in flight. A visit held by the
+tag limit past the time of the next one takes its place, and every later visit
+moves by the length of the stall.
 
 An MSI of queue ``q`` is a write of the MSI data, four bytes at the MSI
 address: ``awid = q[3:0]``, ``awlen = 0``, ``awsize = 2``, ``awburst = 1``,
@@ -336,8 +340,9 @@ address: ``awid = q[3:0]``, ``awlen = 0``, ``awsize = 2``, ``awburst = 1``,
 issued only after every earlier write of that AXI ID, record or MSI, has its
 response, so a guest never sees its interrupt ahead of its records. MSIs
 leave in the order in which they are raised. Up to 16 MSIs can wait. When 16
-wait, a queue that reaches its threshold or limit keeps its count and timer,
-and the next record written to that queue or its next visit raises the MSI.
+wait, a queue that reaches its threshold or limit keeps its count, which still
+rises with each written record, and its timer, and the next record written to
+that queue or its next visit raises the MSI.
 
 Records accepted after the packet that raised an MSI may be written ahead of
 the MSI. The order of an MSI write against a sync completion is free.

@@ -112,9 +112,8 @@ What the ordering model leaves out
   that is done at R3.
 - Exact counts and timers. Each queue is at 0, pending, or due (the threshold
   or limit was met while the MSI table was full), and a record or token may
-  meet its threshold or limit at any visit. A token may also raise a queue whose
-  count is due, which the block does only at the next record, so the model
-  allows more than the block does.
+  meet its threshold or limit at any visit. A record or a token raises a queue
+  that is due, as the block does.
 - Three queues on two IDs, that is, two queues sharing an ID while another
   ID's responses return out of order. With the fence, a trial run with
   ``QUEUES`` at 3 had explored 79.6 million states after 480 s on two threads,

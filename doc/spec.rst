@@ -368,7 +368,7 @@ Table entry, one 128-bit word of a way SRAM:
    * - [100:93]
      - guest queue
    * - [126:101]
-     - 0
+     - 0 when written by an insert, ignored except by the parity check
    * - [127]
      - even parity over [126:0]
 
@@ -614,8 +614,8 @@ once with two queues on one ID. The testbench checks the same rule on every
 MSI that it sees, and its ordering run makes the case with two queues of
 every ID interrupting on each record while that ID's responses are held.
 
-The MSI table has room for 16. If it is full at R3, the queue keeps its count
-and timer unchanged and no MSI is raised. The next record written to that
+The MSI table has room for 16. If it is full at R3, no MSI is raised and the
+count and timer are not cleared. The next record written to that
 queue, or its next token visit, raises it. No MSI is lost and R3 never
 stalls.
 
@@ -625,7 +625,10 @@ Coalescing
 At the R3 of a record that will be written, the queue's count becomes
 ``min(count + 1, 255)``. If MSI is enabled, the threshold is not 0, the count
 has reached the threshold and the MSI table has room, an MSI is raised and
-the count and timer return to 0.
+the count and timer return to 0. The record also raises the MSI when MSI is
+enabled, the limit is not 0 and the timer has already reached the limit, which
+happens after a timer MSI was deferred or after a coalescing setup lowered the
+limit.
 
 The top sends a scan token every 256 cycles (``TOKEN_INTERVAL``) in place of a
 packet from the skid. Tokens carry queue indices 0 to 255 in turn, and the
@@ -689,7 +692,7 @@ Drops and errors
    * - parity error in either way of the set
      - bank
      - ``ret_kill``, parity count (12 bits) rises, even if the other way or
-       the stash hits
+       the stash hits, and the miss count does not
    * - insert with no free way and a full stash
      - bank
      - status 2, insert-failure count (12 bits) rises, table unchanged
@@ -704,7 +707,8 @@ Drops and errors
      - error count (16 bits) rises, the response counts as any other
 
 Every count saturates. A dropped record retires at its R3 and does not advance
-``issued``. A way with a parity error counts as free for an insert.
+``issued``. A way whose valid bit is 0 or whose parity fails is free for an
+insert.
 
 An entry write can leave one key in more than one place. A lookup then takes
 way 0 first, then way 1, then the stash, an insert replaces the first copy in
