@@ -172,7 +172,9 @@ The latest late arrival less the earliest early one is printed beside them
 for reference. It is not held to the limit, since the 5% on each side is part
 of every timing check already, with the common path credited.
 
-``make top-clock-latency`` measures both and fails above 560 ps or 100 ps.
+``make top-clock-latency`` measures both on the final netlist and extracted
+SS parasitics of each level, from the sign-off runs that ``make signoff``
+leaves in ``build/signoff``, and fails above 560 ps or 100 ps.
 
 Matched taps
 ------------
