@@ -72,7 +72,7 @@
    "+test=table",
    "+test=errors",
    "+test=sync",
-   "+test=msi",
+   "+test=msi,deferred_timer",
    "+test=config",
    "+test=ordering",
    "+test=credits",

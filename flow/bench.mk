@@ -50,8 +50,10 @@ endef
 # write_cap_overrun: the count of writes awaiting a response gives a response priority over an AW beat in the
 # same cycle, so that beat is never counted and 65 writes wait (response accounting against the write cap).
 # msi_fence_removed: the MSI table's head waits for its count alone, without the fence of its ID (MSI order).
+# record_timer_removed: a written record no longer raises the MSI of a timer at its limit, so a timer MSI that a
+# full table deferred waits for the queue's next visit (timer MSI raised by the next record).
 BENCH_CASES = sync_ready_kept aw_valid_dropped w_data_overwritten response_duplicated response_dropped \
-  write_cap_overrun msi_fence_removed
+  write_cap_overrun msi_fence_removed record_timer_removed
 
 $(eval $(call bench_case,sync_ready_kept,sync,sync of queue [0-9]+ completed with [0-9]+ of [0-9]+ earlier record writes answered))
 $(eval $(call bench_case,aw_valid_dropped,backpressure,AW changed or dropped before awready))
@@ -60,6 +62,7 @@ $(eval $(call bench_case,response_duplicated,table,unexpected response [0-9a-f]+
 $(eval $(call bench_case,response_dropped,config,.* [1-9][0-9]* responses. [0-9]+ records))
 $(eval $(call bench_case,write_cap_overrun,sync,[0-9]+ writes wait for their response))
 $(eval $(call bench_case,msi_fence_removed,ordering,MSI of queue [0-9]+ issued before the response of an earlier MSI of ID [0-9]+))
+$(eval $(call bench_case,record_timer_removed,deferred_timer,timer MSI of queue [0-9]+ not raised by the next record))
 
 .PHONY: bench-fails
 bench-fails:

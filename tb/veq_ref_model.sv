@@ -244,8 +244,10 @@ package veq_ref_model;
     endfunction
 
     // A token visit raises an MSI when the timer reaches its limit, or when a count MSI
-    // was deferred because the table was full. Runs are shorter than one round of visits,
-    // so each queue is visited at most once.
+    // was deferred because the table was full. A timer MSI that the full table deferred, or
+    // whose limit a coalescing setup lowered to the timer, is raised by the next written
+    // record instead. Runs are shorter than one round of visits, so each queue is visited at
+    // most once.
     function bit visit_may_raise(input int queue, input longint now);
       int low;
       int high;
@@ -362,13 +364,23 @@ package veq_ref_model;
       int low;
       int high;
       bit certain;
+      bit timer_may_fire;
       msi_candidate_t msi;
 
       count_range(int'(queue), low, high);
       if (high == 0) begin
         first_floor[queue] = id_records[queue[3:0]];
       end
+
+      // A record raises the timer MSI once a visit has taken the timer to the limit. The one visit
+      // of a run takes it to 1 at most, and only from a count that is not 0. The model knows neither
+      // the visit's cycle nor the table's room, so the count may return to 0 at this record.
+      timer_may_fire = msi_enable[queue] && limit[queue] == 6'd1 && !visit_used[queue] &&
+                       (high > 0 || count_lost[queue]) && now >= visit_earliest(int'(queue));
       written[queue]++;
+      if (timer_may_fire) begin
+        open_points[queue].push_back(written[queue]);
+      end
       if (count_lost[queue] || !msi_enable[queue] || threshold[queue] == 0) begin
         return;
       end

@@ -14,6 +14,8 @@ module veq_tb;
   localparam real    THROUGHPUT_GOAL = 0.99;
   localparam longint CYCLE_LIMIT = 60000;  // below one round of token visits, which the model assumes
   localparam int     FULL_SET = 2 + STASH_ENTRIES + 1;  // keys of one set: both ways, the stash and one more
+  localparam int     VISIT_START = 260;    // release to the visit of queue n, less 256 n
+  localparam int     MSI_AFTER_RESPONSE = 16;  // response of a record to the AW of the MSI that it raised
 
   typedef struct {
     logic [1:0]   kind;
@@ -1963,6 +1965,158 @@ module veq_tb;
     drain(3000);
   endtask
 
+  // Queue 1 reaches its timer limit at its visit while 16 MSIs of queue 0x43 wait for held responses, and queue 2
+  // has its limit lowered to its timer after its visit. The next record of each must raise the MSI, which the
+  // next visit would raise only 65,536 cycles later. Queues 1 and 2 are the first visited after the setup.
+  task automatic test_deferred_timer();
+    int          timer_queue;
+    int          lowered_queue;
+    int          filler_queue;
+    logic [39:0] timer_key;
+    logic [39:0] lowered_key;
+    logic [39:0] filler_key;
+    logic [47:0] timer_address;
+    logic [47:0] lowered_address;
+    longint      last_accept_cycle;
+    int          waited;
+    ports_open();
+    timer_queue = 1;
+    lowered_queue = 2;
+    filler_queue = 8'h43;
+    timer_key = make_key(1, 101, 30'($urandom()));
+    lowered_key = make_key(2, 102, 30'($urandom()));
+    ring_setup(timer_queue, 10);
+    coalesce(timer_queue, 0, 1);
+    insert(timer_key, timer_queue);
+    ring_setup(lowered_queue, 10);
+    coalesce(lowered_queue, 0, 2);
+    insert(lowered_key, lowered_queue);
+    standard_queue(filler_queue, 10, 1, filler_key);
+    port_log.delete();
+    case_records.delete();
+    log_ports = 1'b1;
+
+    // fill the MSI table ahead of the visit to queue 1
+    veq_tb_pkg::b_hold_all = 1'b1;
+    send_record(timer_key);
+    send_record(lowered_key);
+    for (int i = 0; i < MSI_SLOTS; i++) begin
+      send_record(filler_key);
+    end
+    wait_sent();
+    last_accept_cycle = cycle;
+    if (last_accept_cycle + 2 * UPDATE_HOLD > visit_at(timer_queue)) begin
+      fail($sformatf("bench: records accepted up to cycle %0d, too close to the visit of queue %0d at %0d",
+                     last_accept_cycle, timer_queue, visit_at(timer_queue)));
+    end
+
+    // timer at its limit and the MSI deferred
+    wait_until(visit_at(timer_queue) + 2 * UPDATE_HOLD);
+    queue_read(timer_queue);
+    wait_responses(200);
+    check_timer_due(timer_queue, "the MSI table full");
+    if (event_count("A", msi_byte_address(filler_queue)) != 0) begin
+      fail($sformatf("MSI of queue %0d issued with every response held", filler_queue));
+    end
+
+    // release and drain the table
+    veq_tb_pkg::b_hold_all = 1'b0;
+    waited = 0;
+    while (event_count("A", msi_byte_address(filler_queue)) < MSI_SLOTS && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (event_count("A", msi_byte_address(filler_queue)) != MSI_SLOTS) begin
+      fail($sformatf("%0d MSIs of queue %0d after the release, expected %0d",
+                     event_count("A", msi_byte_address(filler_queue)), filler_queue, MSI_SLOTS));
+    end
+
+    // limit lowered to the timer
+    wait_until(visit_at(lowered_queue) + 2 * UPDATE_HOLD);
+    queue_read(lowered_queue);
+    wait_responses(200);
+    check_timer_due(lowered_queue, "a limit of 2");
+    coalesce(lowered_queue, 0, 1);
+    wait_sent();
+
+    // next records
+    timer_address = next_address(timer_queue);
+    lowered_address = next_address(lowered_queue);
+    send_record(timer_key);
+    send_record(lowered_key);
+    waited = 0;
+    while ((event_at("B", timer_address) < 0 || event_at("B", lowered_address) < 0) && waited < 500) begin
+      @(negedge clk);
+      waited++;
+    end
+    wait_cycles(MSI_AFTER_RESPONSE + 8);
+    check_raised_by_record(timer_queue, timer_address, "timer MSI");
+    check_raised_by_record(lowered_queue, lowered_address, "timer MSI with a lowered limit");
+    drain(2000);
+    log_ports = 1'b0;
+
+    // count and timer back to 0
+    queue_read(timer_queue);
+    queue_read(lowered_queue);
+    drain(500);
+    if (last_queue_read[timer_queue][46:33] != 14'd0 || last_queue_read[lowered_queue][46:33] != 14'd0) begin
+      fail($sformatf("queue reads %h and %h after the MSIs, expected count and timer 0",
+                     last_queue_read[timer_queue], last_queue_read[lowered_queue]));
+    end
+  endtask
+
+  function automatic longint visit_at(input int queue);
+    visit_at = release_cycle + longint'(VISIT_START) + longint'(TOKEN_INTERVAL) * longint'(queue);
+  endfunction
+
+  task automatic wait_until(input longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_responses(input int limit);
+    int waited;
+    waited = 0;
+    while ((send_queue.size() > 0 || current_valid || model.responses.size() > 0) && waited < limit) begin
+      @(negedge clk);
+      waited++;
+    end
+  endtask
+
+  // A queue whose count is 1 after its visit has its timer at 1 and keeps both.
+  function automatic void check_timer_due(input int queue, input string condition);
+    if (last_queue_read[queue][63:60] != STATUS_OK || last_queue_read[queue][40:33] != 8'd1 ||
+        last_queue_read[queue][46:41] != 6'd1) begin
+      fail($sformatf("queue read of queue %0d after its visit with %s: %h, expected count 1 and timer 1", queue,
+                     condition, last_queue_read[queue]));
+    end
+  endfunction
+
+  // The record's MSI follows its response within a few cycles, and never ahead of it.
+  function automatic void check_raised_by_record(input int queue, input logic [47:0] record_address,
+                                                 input string kind);
+    longint answered;
+    longint issued;
+    string  outcome;
+    answered = event_at("B", record_address);
+    issued = event_at("A", msi_byte_address(queue));
+    outcome = (issued < 0) ? $sformatf("no MSI by cycle %0d", cycle) : $sformatf("MSI address at cycle %0d", issued);
+    $display("NOTE %s of queue %0d: response of the next record at cycle %0d, %s", kind, queue, answered, outcome);
+    if (answered < 0) begin
+      fail($sformatf("record of queue %0d at %h not answered", queue, record_address));
+    end else if (issued < 0 || issued > answered + longint'(MSI_AFTER_RESPONSE)) begin
+      fail($sformatf("%s of queue %0d not raised by the next record (response at cycle %0d, %s)", kind, queue,
+                     answered, outcome));
+    end else if (issued <= answered) begin
+      fail($sformatf("%s of queue %0d at cycle %0d ahead of the response of its record at %0d", kind, queue,
+                     issued, answered));
+    end
+    if (event_count("A", msi_byte_address(queue)) > 1) begin
+      fail($sformatf("%0d MSIs of queue %0d, expected 1", event_count("A", msi_byte_address(queue)), queue));
+    end
+  endfunction
+
   task automatic test_config();
     logic [39:0] keys [16];
     logic [39:0] entry_key;
@@ -2782,6 +2936,8 @@ module veq_tb;
   // The reset registers of the top and the partitions have no reset of their own and power up unknown, so
   // the design's assertions are held off until the first release, when the reset has reached every register.
   initial begin
+    string tests [$];
+    int    first;
     $assertoff;
     rst_n = 1'b0;
     ing_valid = 1'b0;
@@ -2872,21 +3028,36 @@ module veq_tb;
     $asserton;
     wait_ready();
 
-    case (test_name)
-      "workload":     test_workload();
-      "reset":        test_reset();
-      "backpressure": test_backpressure();
-      "overflow":     test_overflow();
-      "table":        test_table();
-      "errors":       test_errors();
-      "sync":         test_sync();
-      "msi":          test_msi();
-      "config":       test_config();
-      "ordering":     test_ordering();
-      "credits":      test_credits();
-      "random":       test_random();
-      default:        fail($sformatf("unknown test %s", test_name));
-    endcase
+    // A run may hold several tests, separated by commas, each after a reset of its own.
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
+    foreach (tests[i]) begin
+      if (i > 0) begin
+        assert_reset(10);
+        wait_ready();
+      end
+      case (tests[i])
+        "workload":       test_workload();
+        "reset":          test_reset();
+        "backpressure":   test_backpressure();
+        "overflow":       test_overflow();
+        "table":          test_table();
+        "errors":         test_errors();
+        "sync":           test_sync();
+        "msi":            test_msi();
+        "deferred_timer": test_deferred_timer();
+        "config":         test_config();
+        "ordering":       test_ordering();
+        "credits":        test_credits();
+        "random":         test_random();
+        default:          fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
     finish_run();
   end
 
