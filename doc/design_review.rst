@@ -213,7 +213,8 @@ run at commit 2260834.
        tell the deferred count from the timer.
      - msi (48 queues with threshold 1 interrupting on each record while
        responses are held, then released, and the bench fails a queue whose
-       deferred MSI its token visit does not raise)
+       deferred MSI its token visit does not raise); deferred_timer (a timer
+       MSI deferred at its visit, raised by the next record)
    * - 3
      - With two queues in one state word, records for queues 0, 8 and 1 in
        consecutive cycles make R1 read the word that R3 writes, and queue 1

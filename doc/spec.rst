@@ -1123,7 +1123,8 @@ Test plan
 
 A reference model and a self-checking testbench of ``veq_top``, written from
 this note and the interface note, check every output. The bench has the runs
-below (``+test=NAME``).
+below (``+test=NAME``, or several names separated by commas, with a reset
+between them).
 
 .. list-table::
    :header-rows: 1
@@ -1164,6 +1165,10 @@ below (``+test=NAME``).
      - timer MSI while other queues run at full rate, 48 queues interrupting
        on each record with responses held (MSI table full), then the
        deferred MSIs raised by the token visits of their queues
+   * - deferred_timer (in the msi run)
+     - a timer MSI deferred at its visit by a full MSI table, and a limit
+       lowered by a coalescing setup to the timer, each raised by the queue's
+       next record and issued within 16 cycles of its response
    * - config
      - every read and an unknown opcode, sensor control then sensor read and
        the capture count, more reads than the response FIFO holds with
