@@ -211,10 +211,12 @@ if {$corner eq "ss"} {
   }
   # PARTITION SHAPES IN THE OPENINGS
   # An opening is a wide spacing wider than its pin, and the partition's router uses the tracks beside a pin, so
-  # some partition shapes lie in the openings, where the top's router would not see them. Each such shape of the
-  # pin's own net is added to the pin. Of every other one, the part in the opening becomes an obstruction with
-  # the shape's real width as its DESIGNRULEWIDTH, so that the router keeps from it the spacing that the
-  # partition's own router kept, and not the wide-metal spacing of the large obstruction (runs/abstract_shapes.rst).
+  # some partition shapes lie in the openings, where the top's router would not see them. A shape of the pin's
+  # own net on the pin's own track is added to the pin. Of every other one, the part in the opening becomes an
+  # obstruction with the shape's real width as its DESIGNRULEWIDTH, so that the router keeps from it the spacing
+  # that the partition's own router kept, and not the wide-metal spacing of the large obstruction
+  # (runs/abstract_shapes.rst). An own-net shape on the next track is an obstruction too, since a pin whose
+  # shapes span two tracks cannot be aligned with the top's track grid (MPL-0005).
   if {[$die xMin] != 0 || [$die yMin] != 0} { error "the abstract writer takes the die of $partition at the origin" }
   set hide_bin [expr {2 * $dbu}]
   set hide_index {}
@@ -229,17 +231,24 @@ if {$corner eq "ss"} {
     }
   }
   set pin_boxes {}
+  set pin_tracks {}
   foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        dict lappend pin_boxes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set layer [$box getTechLayer]
+        dict lappend pin_boxes [$layer getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {[$layer getDirection] eq "HORIZONTAL"} {
+          dict lappend pin_tracks [$bterm getName] [list [$layer getName] y [$box yMin] [$box yMax]]
+        } else {
+          dict lappend pin_tracks [$bterm getName] [list [$layer getName] x [$box xMin] [$box xMax]]
+        }
       }
     }
   }
   set hidden_obstructions {}
   set hidden_pin_rects {}
   proc hide_shape {net layer x0 y0 x1 y1} {
-    global hide_index hide_bin pin_boxes hidden_obstructions hidden_pin_rects
+    global hide_index hide_bin pin_boxes pin_tracks hidden_obstructions hidden_pin_rects
     if {![dict exists $pin_boxes $layer]} { return }
     set seen {}
     for {set bx [expr {$x0 / $hide_bin}]} {$bx <= ($x1 - 1) / $hide_bin} {incr bx} {
@@ -259,7 +268,15 @@ if {$corner eq "ss"} {
             if {$bx0 <= $px0 && $by0 <= $py0 && $bx1 >= $px1 && $by1 >= $py1} { set inside 1; break }
           }
           if {$inside} { continue }
-          if {$net eq $owner} {
+          set on_track 0
+          if {$net eq $owner && [dict exists $pin_tracks $pin]} {
+            foreach track [dict get $pin_tracks $pin] {
+              lassign $track track_layer axis low high
+              set span [expr {$axis eq "y" ? [list $py0 $py1] : [list $px0 $px1]}]
+              if {$track_layer eq $layer && [lindex $span 0] >= $low && [lindex $span 1] <= $high} { set on_track 1 }
+            }
+          }
+          if {$on_track} {
             dict lappend hidden_pin_rects $pin [list $layer {*}$part]
           } else {
             dict lappend hidden_obstructions $layer [list [expr {min($x1 - $x0, $y1 - $y0)}] {*}$part]
@@ -395,7 +412,7 @@ if {$corner eq "ss"} {
         lappend lines [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}[lmap value $part {expr {double($value) / $dbu}}]]
       }
     }
-    puts "ABSTRACT $partition: $name [llength [lsort -unique $rects]] partition shapes of other nets in the pin\
+    puts "ABSTRACT $partition: $name [llength [lsort -unique $rects]] partition shapes in the pin\
       openings written as obstructions of their own width"
   }
   if {[llength $lines]} {
