@@ -39,15 +39,14 @@ Clocks
 The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
-latency that the block's Liberty gives. On the build of release 1.0
-(``runs/release_1_0.rst``, commit c9d725b, which repeats the build of
-``runs/make_signoff.rst`` exactly) the flat insertion delay from the
-``clk`` pin is 546.4 ps and the skew 72.2 ps at SS (``make
-top-clock-latency`` on the sign-off runs' parasitics), within the
-specification's 560 ps and 100 ps. The top's own registers arrive from 497.3
-to 532.2 ps, the banks' from 474.2 to 546.4 ps and the ring writer's from
-480.1 to 533.0 ps. These figures will move, so the chip should
-take the latency from the Liberty of the release it integrates.
+latency that the block's Liberty gives. On the build of
+``runs/make_signoff_2.rst`` (commit db2331f) the flat insertion delay from the
+``clk`` pin is 547.5 ps and the skew 108.4 ps at SS, on each level's final
+netlist and extracted parasitics (``make top-clock-latency``), against the
+specification's 560 ps and 100 ps, so the skew is not yet met. The top's own
+registers arrive from 472.8 to 496.6 ps, the banks' from 443.7 to 547.5 ps
+and the ring writer's from 439.2 to 507.3 ps. These figures will move, so the
+chip should take the latency from the Liberty of the release it integrates.
 
 Views
 -----

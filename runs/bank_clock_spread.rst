@@ -128,3 +128,51 @@ Not done
   latency and skew with the new bank are not known.
 - What remains of the 50 ps is mostly the balance's own window of 35 ps; it
   was not narrowed.
+
+Bank built and signed off with both steps
+-----------------------------------------
+
+The whole bank flow then ran with both steps set (``VEQ_GATE_SPAN_UM`` 30,
+``VEQ_DELAY_BUFFERS_OUT`` 1, added to a copy of ``flow/veq_bank/config.mk``)
+in a clone of commit 150f421 at four threads, from synthesis to the
+abstract, beside the build of that commit (``runs/make_signoff_2.rst``). Its
+ECO rounds ended at 18, 0 and 0 router markers. ``signoff run
+signoff/veq_bank.toml -j 3`` passed 27 checks and failed one, ``record``,
+whose recorded wire length belongs to the bank without the steps
+(164,807 um against 168,396 um, outside the 2% window). Equivalence, gate
+simulation, scan structure, LVS, DRC and clocks all passed.
+
+Arrivals below are late arrivals at SS with the 5% derate at every flop and
+SRAM clock pin of the final netlist on the extracted SS parasitics, from the
+``clk`` port with its BUFx2 driver (an sta script outside the repository,
+on each bank's sign-off run folder).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank at SS, extracted
+     - without the steps (build of 150f421)
+     - with both steps
+   * - earliest to latest (spread)
+     - 301.1 to 394.0 (92.9) ps
+     - 263.1 to 326.9 (63.8) ps
+   * - median, 99th percentile
+     - 328.6, 382.7 ps
+     - 290.8, 321.2 ps
+   * - mean
+     - 333.2 ps
+     - 290.4 ps
+   * - setup and hold (sign-off)
+     - +41.3 and +8.0 ps
+     - +25.0 and +8.2 ps
+   * - placed cells
+     - 14,868
+     - 14,402
+   * - power at TT
+     - 37.33 mW
+     - 37.48 mW
+
+The steps take 29 ps off the bank's own spread, which the flat skew limit of
+100 ps holds together with the top's trunk and the ring writer's spread. They
+are not yet set in the landed flow: the ring writer with the same steps, a top
+on both, and a flat measurement on extracted parasitics have not run.

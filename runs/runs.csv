@@ -50,3 +50,7 @@ abstract_shapes_top,veq_top,final,9.6,,18.8,0,0,99958,,top on abstracts with the
 release_1_1_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,make signoff of 7b7206c from a clean checkout; SIGNOFF PASS; --release PASS (28)
 release_1_1_ring,veq_ring,final,0.8,0.0,8.1,0,0,15031,35914,same build; ECO rounds setup -1.1 -1.7 +0.8 ps as before; SIGNOFF PASS; --release PASS (28)
 release_1_1_top,veq_top,final,10.8,0.0,18.9,0,0,99958,,same build (17503 s); SIGNOFF PASS; --release PASS (29); flat clean (func SS setup +11.4 ps, FF hold +8.0 ps); port budgets miss by 0.3 ps at bank 2 rst_n min FF; check-abstracts miss
+make_signoff_2_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,make signoff of db2331f (partition stages of 150f421 reused by hash); SIGNOFF PASS (28 with lock); repeats release 1.1
+make_signoff_2_ring,veq_ring,final,-0.8,-0.8,8.1,0,0,15031,35504,same build; deferred timer MSI repair; ECO rounds -0.9 -1.4 -0.7 ps; SIGNOFF FAIL on slack (axi_wready to a clock gate enable)
+make_signoff_2_top,veq_top,final,31.2,0.0,24.3,0,0,99958,,same build (7501 s second invocation); SIGNOFF FAIL on levels only; flat timing clean; flat insertion 547.5 ps passes and skew 108.4 ps fails on extracted parasitics; check-abstracts passes; ECO changed no net
+bank_gate_copies_d,veq_bank,final,25.0,0.0,8.2,0,0,11305,14402,bank flow of 150f421 with VEQ_GATE_SPAN_UM 30 and VEQ_DELAY_BUFFERS_OUT 1; signoff 27 passed, record failed (wire length); extracted clock spread 63.8 ps against 92.9

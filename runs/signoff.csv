@@ -15,30 +15,30 @@ veq_bank,timed_endpoints,19377
 veq_bank,wire_length_um,168397
 veq_ring,bench_latency_cycles,14
 veq_ring,bench_records_per_cycle,0.9961
-veq_ring,cell_area_um2,5615.27
+veq_ring,cell_area_um2,5580.49
 veq_ring,core_area_um2,15030.8
 veq_ring,die_area_um2,15030.8
 veq_ring,excepted_endpoints,0
 veq_ring,exceptions,4
-veq_ring,hold_slack_ns,0.008088
+veq_ring,hold_slack_ns,0.008089
 veq_ring,period_ns,1.111
-veq_ring,power_mw,51.086
-veq_ring,setup_slack_ns,0.00084
-veq_ring,synth_cells,33205
+veq_ring,power_mw,51.0246
+veq_ring,setup_slack_ns,-0.000777
+veq_ring,synth_cells,33162
 veq_ring,timed_endpoints,34760
-veq_ring,wire_length_um,273873
+veq_ring,wire_length_um,270713
 veq_top,bench_latency_cycles,14
 veq_top,bench_records_per_cycle,0.9961
-veq_top,cell_area_um2,1974.64
+veq_top,cell_area_um2,1974.73
 veq_top,core_area_um2,99958.1
 veq_top,die_area_um2,99958.1
 veq_top,excepted_endpoints,60
 veq_top,exceptions,11
-veq_top,hold_slack_ns,0.018894
+veq_top,hold_slack_ns,0.024258
 veq_top,max_delays_ns,1.111
 veq_top,period_ns,1.111
-veq_top,power_mw,209.699
-veq_top,setup_slack_ns,0.010825
+veq_top,power_mw,209.683
+veq_top,setup_slack_ns,0.03116
 veq_top,synth_cells,6101
 veq_top,timed_endpoints,13035
-veq_top,wire_length_um,300736
+veq_top,wire_length_um,300466

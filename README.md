@@ -10,18 +10,15 @@ and thermal sensor. The block is built in ASAP7 at 900 MHz as a top
 (`veq_top`) with four copies of a hardened lookup bank (`veq_bank`), a hardened
 ring writer (`veq_ring`) and the sensor macro (`droop_sensor`), with 31 SRAMs.
 
-Release 1.1 is commit 7b7206c, with the second partition budget set and a
-route ECO stage of three rounds: one `make signoff` from a clean checkout of
-it (17,503 s) gives SIGNOFF PASS at every level with flat timing clean, and
-`signoff run --release` passes at every level on that build
-(`runs/release_1_1.rst`). Two of the project's own checks miss on it, both
-in `signoff/pending`: one port budget by 0.3 ps, and the abstract openings.
-Release 1.0 (commit c9d725b, `runs/release_1_0.rst`) came before it. Later
-commits (07d98e8 to the head) change the flow: partition abstracts that
-cover the partition shapes in the pin openings, and a top ECO that
-routes without the tree's clock rule. A top built with them passes
-routing, drc, lvs, slack and macros (`runs/abstract_shapes.rst`), but no
-whole `make signoff` has run on them yet.
+The head is not signed off. Its build (`runs/make_signoff_2.rst`, commit
+db2331f) gives SIGNOFF PASS for the bank, and SIGNOFF FAIL for the ring
+writer on 0.8 ps of setup at one clock gate enable and for the top on that
+alone (its `levels` check). Flat insertion delay and skew, now read on
+extracted parasitics, give 547.5 ps (limit 560) and 108.4 ps (limit 100).
+Release 1.1 (commit 7b7206c, `runs/release_1_1.rst`) is the last release;
+its flat clock figures were read on placement estimates, and its ring writer
+lacks the deferred timer MSI repair. Release 1.0 (commit c9d725b) came
+before it.
 
 ## Documents
 
@@ -67,19 +64,23 @@ case. `.ci/run` calls it.
 
 ## Status
 
-All figures below come from the build of release 1.1: `make signoff
-NUM_CORES=6 TOP_THREADS=8 SIGNOFF_CORES=4 SIGNOFF_JOBS=2
-SIGNOFF_RECORD=--record` in a fresh clone of commit 7b7206c with an empty
-build folder, 03:02 to 07:54 on 2026-12-24 (`runs/release_1_1.rst`). The
-sign-off runs are recorded in `runs/signoff.csv`, and `signoff run
---release` passed at every level on the same databases.
+All figures below come from the build of `runs/make_signoff_2.rst`: `make
+signoff NUM_CORES=6 TOP_THREADS=8 SIGNOFF_CORES=4 SIGNOFF_JOBS=2
+SIGNOFF_RECORD=--record` in a fresh clone with an empty build folder on
+2026-12-24. The first invocation, at commit 150f421, built both partitions
+and stopped at the top's floorplan on an abstract pin. The second, at
+commit db2331f (7,501 s), reused the partitions' flow stages by their input
+hashes and ran the top, every sign-off run and every check. The sign-off
+runs are recorded in `runs/signoff.csv`.
 
-- `veq_bank`: SIGNOFF PASS, 27 checks passed; `--release` 28 passed.
-- `veq_ring`: SIGNOFF PASS, 27 checks passed; `--release` 28 passed.
-- `veq_top`: SIGNOFF PASS, 28 checks passed, `levels` among them;
-  `--release` 29 passed.
-- The project's checks pass except `make port-budgets` (bank 2's `rst_n`
-  minimum at FF, 0.3 ps short) and `make check-abstracts` (pending list).
+- `veq_bank`: SIGNOFF PASS, 28 checks passed, `lock` among them.
+- `veq_ring`: SIGNOFF FAIL, 27 passed; `slack` fails by 0.8 ps at SS
+  (`veq_ring:slack` in `signoff/pending`).
+- `veq_top`: SIGNOFF FAIL, 28 passed; only `levels` fails, on the ring
+  writer's verdict.
+- The project's checks pass except `make top-clock-latency` (skew),
+  `make port-budgets` (bank 2's `ret_*` minimum at SS, 3.8 ps short) and
+  `make clock-routes` (one ring writer net), each in `signoff/pending`.
 
 ![veq_top routed: three banks in the north row; a bank, the sensor and its keep-out and the ring writer in the south row; the spine between them, port groups on the west and east edges](runs/img/veq_top_routed.png)
 
@@ -87,22 +88,22 @@ sign-off runs are recorded in `runs/signoff.csv`, and `signoff run
 |---|---|---|---|
 | records per cycle | >= 0.99 | 0.9961 | bench `test=workload`, every level's sign-off run |
 | latency, acceptance to `axi_awvalid` | <= 16 cycles | 14 | same |
-| setup slack at SS, extracted | >= 0 | bank +41.3 ps, ring writer +0.8 ps, top +10.8 ps | `signoff run`, build of release 1.1 (`runs/release_1_1.rst`) |
-| hold slack, extracted, both modes, SS and FF | >= 0 | bank +8.0 ps, ring writer +8.1 ps, top +18.9 ps | same |
+| setup slack at SS, extracted | >= 0 | bank +41.3 ps, ring writer -0.8 ps (miss), top +31.2 ps | `signoff run`, build of db2331f (`runs/make_signoff_2.rst`) |
+| hold slack, extracted, both modes, SS and FF | >= 0 | bank +8.0 ps, ring writer +8.1 ps, top +24.3 ps | same |
 | clock-pin slew at TT | <= 60 ps | within at every level (clocks passes) | same |
-| flat timing, both modes, SS and FF | >= 0 | func SS setup +11.4 ps, func FF hold +8.0 ps, shift SS hold +19.6 ps, shift FF hold +8.0 ps | `make flat-timing`, same build |
-| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 530.3 ps at the ring writer | `make top-clock-latency`, same build, SS |
-| clock skew across both levels | <= 100 ps | 78.1 ps | same |
-| static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.47% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir |
+| flat timing, both modes, SS and FF | >= 0 | func SS setup +26.4 ps, func FF hold +8.0 ps, shift SS hold +19.6 ps, shift FF hold +8.0 ps | `make flat-timing`, same build |
+| insertion delay, `clk` port to every flop and SRAM | <= 560 ps | 547.5 ps at bank 2 | `make top-clock-latency`, same build, SS, final netlists and extracted parasitics |
+| clock skew across both levels | <= 100 ps | 108.4 ps (miss) | same |
+| static IR drop | VDD, VSS <= 2.5% in all; shares 0.5% partition, 2% top | bank 0.47% and 0.43%, ring writer 0.45% and 0.43%, top 1.58% and 1.61% | `signoff run`, ir, same build |
 | `VDD_SNS` drop | <= 2% at 1 mW | 0.15%, fed from its own bump only | top `signoff run`, ir; `make vdd-sns-stack` passes |
-| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF, least hold slack 131.5 ps (enable, FF); code and toggle within their bound | `make sensor-timing`, same build |
-| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 16,067 routed nets | `make keepout`, same build |
-| SLVT share | <= 28% | 0% of 109,756 cells | `make vt-share`, same build |
-| one budget set at all four bank placements | every port within its budget | met at SS; at FF every port but one: bank 2's `rst_n` minimum 19.7 ps against 20 (-0.3 ps; +1.1 ps on the build of 27c1e02) | `make port-budgets`, same build; `doc/budgets.rst` |
-| clock routes | each clock net within 1.5 times its estimate | bank, ring writer and top pass (routed 0.95 to 0.97 of estimate in all) | `make clock-routes`, same build |
-| utilization | | bank 57.4%, ring writer 56.7%, top 62.7% | `make utilization`, same build |
-| detailed route | 0 markers | bank and ring writer 0 after their last ECO router run; top's round 89 markers of the router on the tree's rule (cause and fix in `runs/route_eco.rst`, The top's router markers), with sign-off's routing (0 opens, 0 shorts) and drc (0 markers) passing | `runs/release_1_1.rst` |
-| power at the workload | | bank 37.33 mW, ring writer 51.09 mW, top 209.70 mW in all (`VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
+| sensor pins, setup and hold | 90 ps, 25 ps | every pin met at SS and FF; code and toggle within their bound | `make sensor-timing`, same build |
+| sensor keep-out | no cell, no M1-M4 shape in 5 um | 0 cells, 0 shapes over 15,982 routed nets | `make keepout`, same build |
+| SLVT share | <= 28% | 0% of 109,266 cells | `make vt-share`, same build |
+| one budget set at all four bank placements | every port within its budget | met at FF; at SS every port but one: bank 2's `ret_*` minimum -63.8 ps against -60 (-3.8 ps) | `make port-budgets`, same build; `doc/budgets.rst` |
+| clock routes | each clock net within 1.5 times its estimate | bank and top pass; one ring writer net of 1,056 at 2.17 times (miss); 0.96 to 0.97 of estimate in all | `make clock-routes`, same build |
+| utilization | | bank 57.4%, ring writer 56.4%, top 62.7% | `make utilization`, same build |
+| detailed route | 0 markers | 0 at every level: bank and ring writer after their last ECO router run, the top after its route (its ECO round changed no net) | `runs/make_signoff_2.rst` |
+| power at the workload | | bank 37.33 mW, ring writer 51.02 mW, top 209.68 mW in all (`VDD_SNS` 1.0 mW, the sensor's stated figure) | `signoff run`, power |
 | die | <= 100,000 um2 | 447.12 x 223.56 um (99,958 um2) | outline goal |
 | partition outlines | bank <= 11,400, ring writer <= 15,100 um2 | 11,305 and 15,031 um2 | outline goals |
 | mutants / coverage | signoff's bars | pass at every level | `make test`, `signoff run` |
@@ -138,30 +139,35 @@ Closed:
 - Testbench of twelve self-checking runs with the reference model; it passes
   at every level, and on the partitions' final netlists from random and
   all-ones starts (runs/gatesim.rst). `make bench-fails` shows its sync-order,
-  AW and W hold, response-accounting, write-cap and MSI-fence checks each
-  failing on a planted fault (seven cases in `tests/cases`).
+  AW and W hold, response-accounting, write-cap, MSI-fence and deferred timer
+  MSI checks each failing on a planted fault (eight cases in `tests/cases`).
 - Constraints by mode and level, the partition budget set
   (`doc/budgets.rst`), and the flow at every level from synthesis to GDS,
   with a route ECO stage that keeps every unchanged net's wires
   (runs/route_eco.rst), runs three rounds, and copies a clock leaf buffer
   where a register clock pin is over 60 ps at SS.
-- SIGNOFF PASS at every level, flat timing in both modes at SS and FF, flat
-  insertion delay and skew, the sensor's interface, keep-out and `VDD_SNS`
-  figures, scan shift through every chain, the four-state check, SLVT share
-  and utilization, on the build of release 1.0 (`runs/release_1_0.rst`),
-  one `make signoff` from a clean checkout of commit c9d725b, and on the
-  build of release 1.1 (`runs/release_1_1.rst`), one `make signoff` from a
-  clean checkout of commit 7b7206c with `signoff run --release` passing at
-  every level.
-- Clock routes within 1.5 times their estimates at every level (`make
-  clock-routes`, build of release 1.1). One partition budget set held at
-  every port at all four bank placements at SS and FF on the build of
-  27c1e02; the release 1.1 build misses one port by 0.3 ps (Open).
+- SIGNOFF PASS at every level, flat timing in both modes at SS and FF, the
+  sensor's interface, keep-out and `VDD_SNS` figures, scan shift through
+  every chain, the four-state check, SLVT share and utilization, on the
+  builds of release 1.0 (`runs/release_1_0.rst`, commit c9d725b) and release
+  1.1 (`runs/release_1_1.rst`, commit 7b7206c, `signoff run --release`
+  passing at every level). Their flat insertion delay and skew were read on
+  placement estimates, and their ring writer lacks the deferred timer MSI
+  repair.
+- The deferred timer MSI repair (a written record raises the MSI once the
+  timer has reached a non-zero limit), with the bench's `deferred_timer` test
+  that fails on the ring writer before it, a planted-fault case in `make
+  bench-fails`, and the pipeline model; bench, coverage and mutants pass at
+  every level on the build of db2331f.
+- Partition abstracts that cover every partition shape in the pin openings:
+  `make check-abstracts` passes on the build of db2331f, and the top routes
+  on them to 0 markers.
 - `make test` as described above (`.ci/run` on a clean checkout with an
   empty HOME: 965 s in CI at commit c9d725b; in clones of our own, 1,233 s
   at commit 1713eda with no flow run beside it, 1,392 s at commit 35e8ac1
   beside a partition route, 1,166 s at commit 3228646, 1,373 s at
-  commit 2fbffc9 beside the release build, and 1,074 s at commit 13f1219).
+  commit 2fbffc9 beside the release build, 1,074 s at commit 13f1219, and
+  1,373 s at commit 04ad67c beside a partition route).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
@@ -172,37 +178,27 @@ Closed:
   `build/flow/handoff`; none is committed.
 
 Open (each miss stands in `signoff/pending` with its best figure and its
-three attempts):
+attempts):
 
-- `make port-budgets` on the release 1.1 build: bank 2's `rst_n` minimum at
-  FF reads 19.7 ps against 20 ps. The build of 27c1e02 had +1.1 ps there,
-  and the two tops differ only by 7 instance orientations after placement.
-  The top's ECO holds no partition input's minimum with a margin
-  (`runs/release_1_1.rst`).
-- `make check-abstracts` on the release build: 31 bank and 9 ring writer
-  wire shapes lie in pin openings that are a wide spacing wider than the
-  pin. The top's DRC and LVS on the merged GDS pass. The fourth attempt,
-  in the flow from commit 7c02560, writes those shapes as obstructions of
-  their own width. The check passes on it, and a top built on it routes
-  with 0 markers and passes routing, drc, lvs, slack and macros
-  (`runs/abstract_shapes.rst`). No whole `make signoff` has run with it
-  yet.
-- The top's ECO round on the release build ends with 89 router markers on
-  the tree's 40 clock nets with a non-default rule, which a new router
-  session reads against double spacing. Sign-off's routing and drc pass.
-  From commit 7c02560 the round takes the rule off, and its round on the
-  top above ended with 0 markers (`runs/route_eco.rst`, The top's router
-  markers). That change too awaits a whole `make signoff`.
+- Flat skew: 108.4 ps against 100 ps on extracted parasitics, set by the
+  banks' own spread of about 94 ps from their `clk` pins. Clock gate copies
+  with delay buffers taken out brought a whole bank flow to 63.8 ps of
+  spread and passed its sign-off but for the record check
+  (`runs/bank_clock_spread.rst`); the ring writer with the same steps and a
+  top on both have not run. Until the skew passes the block is not signed
+  off.
+- The ring writer's setup: -0.8 ps at SS from `axi_wready` to a clock gate
+  enable. Its three ECO rounds each lose their 5 ps aim when the changed
+  nets are routed again (`runs/make_signoff_2.rst`).
+- `make port-budgets`: bank 2's `ret_*` minimum at SS, 3.8 ps short. The
+  least minimum margins move by a few ps between tops, and the top's ECO
+  holds no partition port's minimum with a margin.
+- `make clock-routes`: one ring writer leaf net at 2.17 times its estimate.
+- `signoff run --release` and `make handoff` have not run on the build of
+  db2331f.
 - The top's placement is not repeatable to the last flip at eight threads:
   on identical inputs, 7 instances came out in another orientation than in
   the 27c1e02 build (`runs/release_1_1.rst`).
-- The ring writer's setup slack is +0.8 ps at SS after three ECO rounds;
-  its ECO rounds cannot buffer on the routed database, and a buffer added by
-  hand after the slow driver read worse until routed (runs/route_eco.rst,
-  Three rounds).
-- The bank's clock gate copies (runs/bank_clock_spread.rst) take its
-  internal spread from 82.2 to 50.1 ps routed, but are not yet routed clean
-  and are off in the flow.
 
 Known weaknesses, found by reasoning or by probes and not yet answered:
 
@@ -210,6 +206,10 @@ Known weaknesses, found by reasoning or by probes and not yet answered:
   shared ID beside another ID's out-of-order responses is left to the
   bench's ordering run, and model scenarios 12 and 13 have no directed bench
   case (`doc/models.rst`).
+- The reference model accepts a timer MSI after a record but does not
+  demand one; only the `deferred_timer` test demands it, within 16 cycles of
+  the record's response (a bound of ours, which the interface note does not
+  give), and its 16 waiting MSIs share one queue and one AXI ID.
 - A timer limit above 1 is never exercised, since token visits of one queue
   are 65,536 cycles apart, and the timer's saturation at 63 is the one
   uncovered branch.
