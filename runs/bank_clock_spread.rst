@@ -172,7 +172,18 @@ on each bank's sign-off run folder).
      - 37.33 mW
      - 37.48 mW
 
+The ring writer with the same two steps and its ECO rounds' final aim raised
+from 5 to 10 ps, also at four threads from a clone of 150f421, routed
+through its three ECO rounds (its sign-off run was not started). Its setup
+at SS read -11.9 ps before the first round, against -1.4 ps without the
+steps, and the rounds ended at -2.8, -3.4 and, on estimates after the third
+round's repair, -1.7 ps. Every round's worst endpoint was the enable of
+``u_wdata.u_second_gate`` from ``axi_wready``, which resizing and pin swaps
+alone could not mend. So the steps cost the ring writer setup on a path that
+already binds without them, and the ring writer takes them only once that
+path has margin before routing.
+
 The steps take 29 ps off the bank's own spread, which the flat skew limit of
 100 ps holds together with the top's trunk and the ring writer's spread. They
-are not yet set in the landed flow: the ring writer with the same steps, a top
-on both, and a flat measurement on extracted parasitics have not run.
+are not yet set in the landed flow: a top on the bank with the steps and a
+flat measurement on its extracted parasitics have not run.

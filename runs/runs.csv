@@ -54,3 +54,4 @@ make_signoff_2_bank,veq_bank,final,41.3,0.0,8.0,0,0,11305,14868,make signoff of 
 make_signoff_2_ring,veq_ring,final,-0.8,-0.8,8.1,0,0,15031,35504,same build; deferred timer MSI repair; ECO rounds -0.9 -1.4 -0.7 ps; SIGNOFF FAIL on slack (axi_wready to a clock gate enable)
 make_signoff_2_top,veq_top,final,31.2,0.0,24.3,0,0,99958,,same build (7501 s second invocation); SIGNOFF FAIL on levels only; flat timing clean; flat insertion 547.5 ps passes and skew 108.4 ps fails on extracted parasitics; check-abstracts passes; ECO changed no net
 bank_gate_copies_d,veq_bank,final,25.0,0.0,8.2,0,0,11305,14402,bank flow of 150f421 with VEQ_GATE_SPAN_UM 30 and VEQ_DELAY_BUFFERS_OUT 1; signoff 27 passed, record failed (wire length); extracted clock spread 63.8 ps against 92.9
+ring_gate_copies_a,veq_ring,route,-1.7,-1.7,8.0,0,,15031,,ring writer flow of 150f421 with VEQ_GATE_SPAN_UM 30 VEQ_DELAY_BUFFERS_OUT 1 and a final ECO aim of 10 ps; rounds -2.8 -3.4 ps extracted and -1.7 ps on estimates after the third repair; worst endpoint u_wdata.u_second_gate enable from axi_wready; not signed off

@@ -184,12 +184,13 @@ attempts):
   banks' own spread of about 94 ps from their `clk` pins. Clock gate copies
   with delay buffers taken out brought a whole bank flow to 63.8 ps of
   spread and passed its sign-off but for the record check
-  (`runs/bank_clock_spread.rst`); the ring writer with the same steps and a
-  top on both have not run. Until the skew passes the block is not signed
-  off.
+  (`runs/bank_clock_spread.rst`); a top on that bank has not run. Until the
+  skew passes the block is not signed off.
 - The ring writer's setup: -0.8 ps at SS from `axi_wready` to a clock gate
   enable. Its three ECO rounds each lose their 5 ps aim when the changed
-  nets are routed again (`runs/make_signoff_2.rst`).
+  nets are routed again (`runs/make_signoff_2.rst`), and a trial with the
+  clock gate copies read -1.7 ps at best on the same endpoint, which only
+  resizing and pin swaps could reach on the routed database.
 - `make port-budgets`: bank 2's `ret_*` minimum at SS, 3.8 ps short. The
   least minimum margins move by a few ps between tops, and the top's ECO
   holds no partition port's minimum with a margin.
