@@ -166,8 +166,9 @@ Closed:
   empty HOME: 965 s in CI at commit c9d725b; in clones of our own, 1,233 s
   at commit 1713eda with no flow run beside it, 1,392 s at commit 35e8ac1
   beside a partition route, 1,166 s at commit 3228646, 1,373 s at
-  commit 2fbffc9 beside the release build, 1,074 s at commit 13f1219, and
-  1,373 s at commit 04ad67c beside a partition route).
+  commit 2fbffc9 beside the release build, 1,074 s at commit 13f1219,
+  1,373 s at commit 04ad67c beside a partition route, and 1,198 s at commit
+  3357312).
 - The project's own checks, each with a `-fails` target: `make scan-shift`,
   `make xcheck`, `make check-abstracts`, `make clock-routes`, and the flat
   timing, budget, sensor, utilization, SLVT, keep-out and stack checks that
