@@ -60,6 +60,12 @@ export VEQ_SDC_FILE           = $(VEQ_ROOT)/constraints/veq_bank_func.sdc
 export SETUP_SLACK_MARGIN     = 10
 # The top reads hold inside a partition 4 to 6 ps worse than the partition alone does.
 export HOLD_SLACK_MARGIN      = 8
+# Each bank spread 92.9 ps from its clk pin on extracted SS parasitics with one clock gate for each enable and the
+# tree builder's delay buffers kept; gate copies within 30 um of their registers and the delay buffers taken out
+# brought it to 63.8 ps (runs/bank_clock_spread.rst). The ring writer keeps its tree: the same steps there cost
+# setup at a clock gate enable.
+export VEQ_GATE_SPAN_UM       = 30
+export VEQ_DELAY_BUFFERS_OUT  = 1
 
 # ROUTE
 export FASTROUTE_TCL        = $(VEQ_ROOT)/flow/common/fastroute.tcl
