@@ -150,6 +150,36 @@ set after [leaf_means $clock_net]
 puts [format "BALANCE %d leaf nets from %.1f to %.1f ps before, %.1f to %.1f ps after %d trims" [llength $after] \
   [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
   [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $::trim_count]
+
+# LATE CLOCK GATES
+# A clock gate takes its clock ahead of the tree below it, while an enable from an input port counts from the
+# registers' mean arrival, which the port budgets use. In the ring writer the enable of u_wdata.u_second_gate
+# comes from axi_wready through three gates; global routing's repair left it at -27.6 ps and the routed rounds
+# at -0.8 ps at SS (the build of commit db2331f, runs/make_signoff_2.rst), where the gate was clocked about
+# 170 ps before that mean and its 282 registers near it, with 356 ps of setup and 39 ps of hold to spare on
+# the sign-off run. Each gate named in VEQ_LATE_GATES gets trim cells ahead of its clock pin, one at a time,
+# until its clock comes VEQ_LATE_GATE_PS later on this estimate, at most four; hold repair below then sees the
+# later clock at its registers.
+set late_gates [expr {[info exists ::env(VEQ_LATE_GATES)] ? $::env(VEQ_LATE_GATES) : {}}]
+set late_count 0
+foreach name $late_gates {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} { error "clock gate $name named in VEQ_LATE_GATES not found" }
+  set clock_pin [$gate findITerm CLK]
+  set start [get_property [get_pins $name/CLK] arrival_max_rise]
+  set now $start
+  lassign [centre $gate] x y
+  set cells 0
+  while {$now - $start < $::env(VEQ_LATE_GATE_PS)} {
+    if {$cells == 4} { error "clock gate $name: four trim cells delay it only [format %.1f [expr {$now - $start}]] ps" }
+    set output [clock_buffer late_[incr late_count] $::trim_cell $x $y [$clock_pin getNet]]
+    move_loads [list $clock_pin] $output
+    incr cells
+    estimate_parasitics -placement
+    set now [get_property [get_pins $name/CLK] arrival_max_rise]
+  }
+  puts [format "LATE GATE %s: clock from %.1f to %.1f ps with %d trim cells" $name $start $now $cells]
+}
 detailed_placement
 
 # CONSTRAINTS WITH THE TREE

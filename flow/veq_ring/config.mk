@@ -60,6 +60,9 @@ export VEQ_SDC_FILE           = $(VEQ_ROOT)/constraints/veq_ring_func.sdc
 export SETUP_SLACK_MARGIN     = 10
 # The top reads hold inside a partition 4 to 6 ps worse than the partition alone does.
 export HOLD_SLACK_MARGIN      = 8
+# The clock gate whose enable comes from axi_wready takes its clock later (flow/common/clock.tcl, LATE CLOCK GATES).
+export VEQ_LATE_GATES         = u_wdata.u_second_gate.u_icg
+export VEQ_LATE_GATE_PS       = 30
 
 # ROUTE
 export FASTROUTE_TCL        = $(VEQ_ROOT)/flow/common/fastroute.tcl
