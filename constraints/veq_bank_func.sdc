@@ -45,9 +45,10 @@ set_input_delay {*}$outside -min 30 [get_ports dsp_*]
 
 # RETURN BUS
 # Captured by the return station register after the OR merge along the spine: 738.0 ps at banks 0 and 3, and
-# down to -43.6 ps at bank 2, where the station's late clock arrival meets the bank's early one.
+# down to -63.8 ps at bank 2 at SS (the build of commit db2331f), where the station's late clock arrival meets
+# the bank's early one.
 set_output_delay {*}$outside -max 780 [get_ports ret_*]
-set_output_delay {*}$outside -min -60 [get_ports ret_*]
+set_output_delay {*}$outside -min -75 [get_ports ret_*]
 
 # RESET AND STATUS
 # rst_n measured 27.4 ps at the earliest (bank 2, FF), init_done -30.8 ps (bank 3, SS).

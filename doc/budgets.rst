@@ -64,8 +64,8 @@ return station beside the ring writer.
      - 401
    * - ``ret_*`` out
      - 320 um, three OR levels, station setup
-     - 738.0 at banks 0 and 3, -43.6 at the earliest (first plan: 176 + 60 + 35 = 271)
-     - 780 / -60
+     - 738.0 at banks 0 and 3, -63.8 at the earliest (bank 2 at SS, build of commit db2331f; first plan: 176 + 60 + 35 = 271)
+     - 780 / -75
      - 301
    * - ``rst_n`` in
      - reset tree register near the partition
@@ -153,7 +153,7 @@ SDFHx1 clock to QN at FF with the early derate, and ``rst_n`` of the bank
 take the port budget's minimum of 0. An output's minimum is 0 where the
 top's side holds it, and negative where the top's capturing register is
 clocked later than the partition's reference register: the ring writer's
-``rrsp_`` -120 ps, the bank's ``ret_`` -60 ps and ``init_done`` -50 ps. A
+``rrsp_`` -120 ps, the bank's ``ret_`` -75 ps and ``init_done`` -50 ps. A
 negative minimum asks the partition for that much hold past the clock edge
 at the pin, which its own repair adds; the top keeps its short paths for
 the rest.
@@ -210,7 +210,8 @@ Measured at the four placements
 The build of commit 27c1e02 (``make signoff`` in a build folder that held
 the partitions' stages, runs/budget_set_2.rst) gives, from ``make
 port-budgets``, the top's side of each pin group at each bank placement and
-at the ring writer against the set above; ``scripts/budget_table.py`` writes
+at the ring writer against the set of that build, whose bank ``ret_``
+minimum was -60 ps; ``scripts/budget_table.py`` writes
 the table from the check's output. Every pin group meets the set at SS and
 FF, so one set holds at all four placements. The least margins on a maximum
 are 11.7 ps at the ring writer's AXI outputs (``axi_wvalid``, 588.3 ps of
