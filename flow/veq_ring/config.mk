@@ -60,8 +60,12 @@ export VEQ_SDC_FILE           = $(VEQ_ROOT)/constraints/veq_ring_func.sdc
 export SETUP_SLACK_MARGIN     = 10
 # The top reads hold inside a partition 4 to 6 ps worse than the partition alone does.
 export HOLD_SLACK_MARGIN      = 8
-# The clock gate whose enable comes from axi_wready takes its clock later (flow/common/clock.tcl, LATE CLOCK GATES).
-export VEQ_LATE_GATES         = u_wdata.u_second_gate.u_icg
+# The two clock gates of the write data skid, whose enables come from axi_wready, take their clock later
+# (flow/common/clock.tcl, LATE CLOCK GATES). With the second one alone, the first one's enable read -40.9 ps after
+# the tree step's repair, through the buffered take signal. On the sign-off run of the build of commit db2331f
+# the first gate's 281 registers had 31 ps of setup and 39 ps of hold to spare, and a later clock only adds to
+# their setup.
+export VEQ_LATE_GATES         = u_wdata.u_first_gate.u_icg u_wdata.u_second_gate.u_icg
 export VEQ_LATE_GATE_PS       = 30
 
 # ROUTE
