@@ -124,6 +124,27 @@ routing took that net 270 um around them against an estimate of 55 um, with
 in the bank and 160 in the ring writer (about 20 um each, runs of this
 closure round); the top's tree takes the same step.
 
+In the bank, two more steps narrow the spread (``runs/bank_clock_spread.rst``).
+Before the tree, a clock gate whose registers lie in groups more than 30 um
+apart gets a copy for each group, placed in its middle
+(``flow/common/clock_prepare.tcl``, ``VEQ_GATE_SPAN_UM``). After the tree,
+each of the builder's delay buffers is taken out where the latest leaf then
+comes sooner (``flow/common/clock.tcl``, ``VEQ_DELAY_BUFFERS_OUT``). A whole
+bank flow with both steps spread its register clock pins over 63.8 ps from
+its ``clk`` pin on extracted SS parasitics, against 92.9 ps without them,
+and its mean came 42.8 ps sooner. The ring writer takes neither: there they
+cost setup at a clock gate enable.
+
+A clock gate is clocked ahead of the tree below it, while an enable from an
+input port counts from the registers' mean arrival, as the port budgets do.
+The ring writer's two write-data skid gates take their enables from
+``axi_wready``; the second read -0.8 ps at SS on the build of commit
+db2331f, clocked about 170 ps before the mean. After the balance, each gate
+named in ``VEQ_LATE_GATES`` gets BUFx2 cells ahead of its clock pin until it
+comes ``VEQ_LATE_GATE_PS`` (30 ps) later on the estimate, so that its
+registers come later too; those had 31 ps or more of setup and 39 ps of hold
+to spare on that build's sign-off run.
+
 No clock net takes a non-default rule (``flow/common/clock_route.tcl``).
 Double spacing on every clock net took the bank's stash leaves around the
 crowded stash and stretched the register arrivals to 379 to 760 ps on the
