@@ -40,12 +40,12 @@ The port budgets count from the mean clock arrival at the block's port
 registers. The chip's tree must therefore balance those registers with the
 registers of the translation units and the fabric stop, using the clock
 latency that the block's Liberty gives. On the build of
-``runs/make_signoff_2.rst`` (commit db2331f) the flat insertion delay from the
-``clk`` pin is 547.5 ps and the skew 108.4 ps at SS, on each level's final
+``runs/make_signoff_3.rst`` (commit de8a416) the flat insertion delay from the
+``clk`` pin is 515.9 ps and the skew 94.3 ps at SS, on each level's final
 netlist and extracted parasitics (``make top-clock-latency``), against the
-specification's 560 ps and 100 ps, so the skew is not yet met. The top's own
-registers arrive from 472.8 to 496.6 ps, the banks' from 443.7 to 547.5 ps
-and the ring writer's from 439.2 to 507.3 ps. These figures will move, so the
+specification's 560 ps and 100 ps. The top's own registers arrive from 451.7
+to 496.9 ps, the banks' from 441.8 to 512.3 ps and the ring writer's from
+421.6 to 515.9 ps. These figures will move, so the
 chip should take the latency from the Liberty of the release it integrates.
 
 Views

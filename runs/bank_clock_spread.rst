@@ -184,6 +184,10 @@ already binds without them, and the ring writer takes them only once that
 path has margin before routing.
 
 The steps take 29 ps off the bank's own spread, which the flat skew limit of
-100 ps holds together with the top's trunk and the ring writer's spread. They
-are not yet set in the landed flow: a top on the bank with the steps and a
-flat measurement on its extracted parasitics have not run.
+100 ps holds together with the top's trunk and the ring writer's spread.
+
+Commit a043f83 sets both steps in ``flow/veq_bank/config.mk``, and the build
+of ``runs/make_signoff_3.rst`` takes them through a top: the bank's clock
+pins span 58.3 ps there, and flat skew on extracted parasitics reads 94.3 ps,
+set by the ring writer. The ring writer keeps its tree and takes late clock
+gates for its skid enables instead.

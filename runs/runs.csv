@@ -55,3 +55,6 @@ make_signoff_2_ring,veq_ring,final,-0.8,-0.8,8.1,0,0,15031,35504,same build; def
 make_signoff_2_top,veq_top,final,31.2,0.0,24.3,0,0,99958,,same build (7501 s second invocation); SIGNOFF FAIL on levels only; flat timing clean; flat insertion 547.5 ps passes and skew 108.4 ps fails on extracted parasitics; check-abstracts passes; ECO changed no net
 bank_gate_copies_d,veq_bank,final,25.0,0.0,8.2,0,0,11305,14402,bank flow of 150f421 with VEQ_GATE_SPAN_UM 30 and VEQ_DELAY_BUFFERS_OUT 1; signoff 27 passed, record failed (wire length); extracted clock spread 63.8 ps against 92.9
 ring_gate_copies_a,veq_ring,route,-1.7,-1.7,8.0,0,,15031,,ring writer flow of 150f421 with VEQ_GATE_SPAN_UM 30 VEQ_DELAY_BUFFERS_OUT 1 and a final ECO aim of 10 ps; rounds -2.8 -3.4 ps extracted and -1.7 ps on estimates after the third repair; worst endpoint u_wdata.u_second_gate enable from axi_wready; not signed off
+make_signoff_3_bank,veq_bank,final,21.0,0.0,8.0,0,0,11305,14774,make signoff of de8a416 (bank stages of 2382513 reused by hash); gate copies and delay buffers out; ret_ minimum -75 ps; SIGNOFF PASS (28 with lock); clock pins 265.2 to 323.5 ps extracted
+make_signoff_3_ring,veq_ring,final,26.0,0.0,8.0,0,0,15031,35551,same build (ring stages of 454afdd); two late clock gates on the write-data skid; ECO rounds +23.9 +24.9 +24.9 ps; SIGNOFF PASS (28) on the run repeated after the stale pending row was removed
+make_signoff_3_top,veq_top,final,10.9,0.0,6.2,0,0,99958,14713,same build (6894 s second invocation); SIGNOFF PASS (29 with levels); every project check passes; flat insertion 515.9 ps and skew 94.3 ps on extracted parasitics; ECO routed 2 nets
